@@ -1,0 +1,35 @@
+# boracite-agr: make targets for the bench, the models, the flow and sign-off
+
+SIGNOFF ?= signoff
+CONFIG  := signoff/agr.toml
+
+.PHONY: all bench model ci ci-signoff ci-early signoff own-checks clean
+
+all: final
+
+include flow/flow.mk
+
+# RTL bench, coverage and mutants under the sign-off command
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# Murphi models of the protocol and the bank pipeline (outside CI)
+model:
+	bash formal/run.sh build/model
+
+# What CI runs on every landing
+ci: ci-signoff ci-place ci-early
+	python3 scripts/check_floorplan.py build/agr
+
+ci-signoff:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+
+ci-early: ci-place
+	$(SIGNOFF) run $(CONFIG) --early build/agr/3_place.odb --out build/signoff-early
+
+# Whole sign-off from a clean checkout, ECO included
+signoff: final own-checks
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf build/agr build/signoff*

@@ -1,0 +1,277 @@
+boracite-agr interface
+======================
+
+This document describes what is seen at the ports of ``agr`` and in its
+registers. The testbench and the reference model are written from it, so every
+number that verification needs is given here once.
+
+Clocks and resets
+-----------------
+
+======================  =========  ===========================================
+port                    direction  meaning
+======================  =========  ===========================================
+``eng_clk``             in         engine clock, 800 MHz
+``eng_rst_n``           in         engine reset, active low, asynchronous pin
+``hclk``                in         AHB-Lite clock, 400 MHz, asynchronous to ``eng_clk``
+``hresetn``             in         fabric-side reset, active low, asynchronous pin
+``scan_en``             in         scan shift enable, 0 in functional use
+``test_mode``           in         scan test mode, 0 in functional use
+``scan_in[15:0]``       in         scan chain inputs
+``scan_out[15:0]``      out        scan chain outputs
+======================  =========  ===========================================
+
+Each reset pin passes a two-flop synchronizer in its own clock domain, so a
+reset takes effect two to three clock edges after the pin falls and ends two to
+three edges after it rises. Both clocks run during reset. In functional use
+``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is ignored.
+
+A reset of the engine alone clears all engine state: every collective in flight
+is dropped, every register returns to its reset value and ``CTRL.ENABLE``
+returns to 0. A reset of the fabric side alone clears the AHB front end only,
+and the engine keeps working. Either reset also clears both sides of both clock
+crossings. The crossings stay held until both domains are out of reset and each
+has seen the other's release, which takes at most 12 ``hclk`` cycles after the
+later of the two internal releases. While the crossings are held, the front end
+answers ERROR to every access except a read of ``STATUS``, and a read or
+doorbell that was waiting for the engine ends with ERROR. Posted writes that
+were still inside the request crossing are lost.
+
+No port accepts a transfer while the logic behind it is in reset:
+``arr*_ready``, ``req_valid`` and ``rel_valid`` are 0 while the engine is in
+reset, and ``hreadyout`` is 1 and ``irq`` is 0 while the fabric side is in reset.
+
+Arrival ports
+-------------
+
+There are four arrival ports, ``arr0`` to ``arr3``, one per fabric plane. Each
+is a valid/ready stream: a record transfers on a rising edge of ``eng_clk``
+where ``arrP_valid`` and ``arrP_ready`` are both 1. ``arrP_ready`` does not
+depend combinationally on ``arrP_valid``. While ``CTRL.ENABLE`` is 0 every
+record is accepted and dropped.
+
+The 128-bit record has four 32-bit lanes. Bit 31 of each lane is its even
+parity bit: the exclusive OR of all 32 bits of a correct lane is 0.
+
+=========  =======  ===================================================
+bits       field    meaning
+=========  =======  ===================================================
+3:0        opcode   ``4'h1`` data arrival; every other value is dropped
+7:4        status   fabric status, 0 for success; any other value is dropped
+13:8       peer     source peer, 0 to 63
+15:14      —        reserved, 0
+30:16      tag      ``{gen[3:0], bank[2:0], index[7:0]}`` of the chunk's row
+31         parity   lane 0
+39:32      coll     collective id (carried, not compared)
+48:40      bytes    byte count (carried, not compared)
+62:49      —        reserved, 0
+63         parity   lane 1
+94:64      —        reserved, 0
+95         parity   lane 2
+126:96     —        reserved, 0
+127        parity   lane 3
+=========  =======  ===================================================
+
+A record is dropped and counted in ``CNT_CHECK`` when a lane's parity is odd,
+a reserved bit is 1, the opcode is not ``4'h1``, the status is not 0, the tag's
+bank is 8 or more (never, with eight banks), or ``CTRL.ENABLE`` is 0.
+
+A record that passes those checks goes to its bank. There it is dropped and
+counted in ``CNT_TAG`` when its row is not armed (early record, or a row
+already complete) or its ``gen`` differs from the row's (stale record). A record
+for a peer whose bit is already set changes nothing and is counted in
+``CNT_DUP``. Otherwise the peer's bit is set.
+
+Request port
+------------
+
+``req_valid``, ``req_ready`` and ``req_data[255:0]`` form a valid/ready stream
+towards the transaction layer. Once ``req_valid`` is 1 it stays 1, with
+``req_data`` unchanged, until the transfer. Reserved bits are 0.
+
+=========  =========  ===================================================
+bits       field      meaning
+=========  =========  ===================================================
+3:0        opcode     ``4'h1`` post to the group, ``4'h2`` re-read from one peer
+11:4       coll       collective id from the descriptor
+26:12      tag        ``{gen, bank, index}`` of the chunk's row
+31:27      —          reserved, 0
+63:32      address    local byte address of the chunk: base + 256 x chunk number
+72:64      length     chunk length in bytes, 1 to 256
+79:73      —          reserved, 0
+85:80      peer       target peer of a re-read, 0 for a post
+127:86     —          reserved, 0
+191:128    mask       member mask of a post, 0 for a re-read
+255:192    —          reserved, 0
+=========  =========  ===================================================
+
+Release port
+------------
+
+``rel_valid``, ``rel_ready`` and ``rel_data[31:0]`` form a valid/ready stream
+towards the compute sync unit, with the same holding rule as the request port.
+One release is sent for each tile, when its fourth row completes.
+
+=========  =========  ===================================================
+bits       field      meaning
+=========  =========  ===================================================
+8:0        sequence   tile number within the collective, 0 for the first
+9          last       1 for the collective's last tile
+15:10      slot       descriptor slot
+23:16      coll       collective id
+27:24      gen        generation of the tile's rows
+31:28      —          reserved, 0
+=========  =========  ===================================================
+
+AHB-Lite slave
+--------------
+
+The slave follows AMBA 3 AHB-Lite on ``hclk`` with ``hsel``, ``haddr[11:0]``,
+``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+``hrdata[31:0]``, ``hreadyout`` and ``hresp``. A transfer starts in an address
+phase where ``hsel``, ``hready`` and ``htrans[1]`` are 1. Only 32-bit accesses
+to word addresses are supported: any other ``hsize``, or ``haddr[1:0]`` not 0,
+is answered ERROR. ERROR is the standard two-cycle response (``hresp`` 1 with
+``hreadyout`` 0, then ``hresp`` 1 with ``hreadyout`` 1).
+
+Writes to registers and to staging words are posted: they complete with OKAY
+and no wait state while the request crossing has room, and are carried out in
+the engine in the order they were accepted. A posted write to a read-only or
+unmapped address is ignored. Reads and doorbell writes are not posted: the
+front end holds ``hreadyout`` at 0 until the engine's answer comes back. A read
+of an unmapped address is answered ERROR.
+
+An access whose address phase falls while the fabric side is still in reset
+(``hresetn`` already 1 at the pin, the synchronizer not yet released) is not
+lost: the front end captures it and holds its data phase with ``hreadyout`` at
+0 until it can answer, with ERROR while the crossings are held.
+
+``irq`` is a level, the OR of ``IRQ_STATUS & IRQ_ENABLE``, synchronized to
+``hclk``.
+
+Registers
+---------
+
+All registers are 32 bits. Bits not listed read 0 and ignore writes.
+
+=======  ==============  ======  =======  ===================================
+offset   name            access  reset    contents
+=======  ==============  ======  =======  ===================================
+0x000    ``ID``          RO      0x41475201  block identifier
+0x004    ``CTRL``        RW      0        [0] ``ENABLE``: accept records and doorbells
+0x008    ``STATUS``      RO      —        [0] ``LINK``: crossings released; [1] ``ENGINE_RESET``: the engine is in reset, as seen from ``hclk``
+0x00C    ``TIMEOUT``     RW      0x1000   [20:0] cycles from arming to a row's first deadline
+0x010    ``RETRY``       RW      0x1000   [20:0] cycles between re-reads of one row
+0x014    ``DOORBELL``    WO      —        [5:0] slot to start (not posted)
+0x018    ``COMMIT``      WO      —        [5:0] slot to write from the staging words
+0x01C    ``IRQ_STATUS``  RW1C    0        [0] ``DONE``: a collective completed; [1] ``COMMIT_ERROR``: a commit to a busy slot was dropped
+0x020    ``IRQ_ENABLE``  RW      0        [1:0] enables for ``IRQ_STATUS``
+0x024    ``BUSY_LO``     RO      0        busy flags of slots 31 to 0
+0x028    ``BUSY_HI``     RO      0        busy flags of slots 63 to 32
+0x02C    ``CNT_CHECK``   RO      0        [15:0] records dropped by the ingress checks
+0x030    ``CNT_TAG``     RO      0        [15:0] records dropped at a bank (not armed, stale)
+0x034    ``CNT_DUP``     RO      0        [15:0] duplicate records
+0x038    ``CNT_REREAD``  RO      0        [15:0] re-read requests sent
+0x03C    ``CNT_RELEASE`` RO      0        [15:0] releases sent
+0x040    ``NOW``         RO      0        [21:0] engine time in cycles
+0x100    ``STAGE0``      RW      0        staging word 0, to 0x11C for word 7
+=======  ==============  ======  =======  ===================================
+
+``STATUS`` is answered by the front end itself and works while the crossings
+are held. Every other register lives in the engine. The counters wrap at
+16 bits. ``NOW`` counts engine cycles from reset and wraps at 22 bits.
+
+Descriptors
+-----------
+
+A descriptor occupies one of 64 slots of the descriptor SRAM. Software writes
+its eight words to ``STAGE0`` to ``STAGE7``, then writes the slot number to
+``COMMIT``. A commit to a busy slot is dropped and sets
+``IRQ_STATUS.COMMIT_ERROR``.
+
+=====  =======  ==============  ==========================================
+word   bits     field           meaning
+=====  =======  ==============  ==========================================
+0      31:0     base            local byte address of chunk 0
+1      31:0     mask[31:0]      member mask, one bit per peer whose record is expected
+2      31:0     mask[63:32]
+3      7:0      coll            collective id
+3      16:8     first           position of the first tile, 0 to 511
+3      23:20    gen             generation of every row of the collective
+4      8:0      tiles           number of tiles minus one (1 to 512 tiles)
+4      23:16    last            length of the last chunk minus one (1 to 256 bytes)
+5-7    —        —               stored, unused
+=====  =======  ==============  ==========================================
+
+Software allocates the tile positions and the generation for the whole group,
+so that every member's descriptor names the same rows with the same ``gen``
+and a record's tag matches the same chunk at every receiver. Tile position
+``p`` is row indexes ``{p[8:3], r}`` (``r`` = 0 to 3) of bank ``p[2:0]``, so
+consecutive tiles of a collective spread over the eight banks. The tile number
+of position ``p`` is ``{p[2:0], p[8:3]}``. Positions wrap at 512. Chunk
+``c = 4k + r`` of the collective, in row ``r`` of its ``k``-th tile
+(position ``first + k``), has address ``base + 256c`` and length 256, except the
+last chunk, whose length is ``last + 1``.
+
+Doorbells
+---------
+
+A write of a slot number to ``DOORBELL`` starts that slot's collective. The
+engine answers at once: OKAY when the doorbell queue (8 entries) took it, and
+ERROR when ``CTRL.ENABLE`` is 0, the slot is busy, or the queue is full. An
+accepted doorbell marks the slot busy. The slot stays busy, and its descriptor
+locked, until the collective's last release has been sent on the release port;
+then its busy flag clears and ``IRQ_STATUS.DONE`` is set.
+
+The post unit takes doorbells in order. For each tile ``k`` it waits until the
+tile position is free, arms the tile with its release word, and then, for each
+of its four rows, arms the row and posts the chunk on the request port. Arming
+a row writes its bitmap as the inverse of the member mask, so non-members read
+as arrived, and its deadline as ``NOW + TIMEOUT``. A row is always armed
+before its chunk is posted. A tile position is free again once its release has
+been queued for the release port.
+
+Timeouts and re-reads
+---------------------
+
+Each bank scans its armed rows in idle cycles, and at least once in every 64
+cycles. A scan that finds a row past its deadline queues one re-read for every
+missing peer and moves the deadline to ``NOW + RETRY``, so each missing peer is
+asked once per retry interval. Re-reads are queued in the reissue queue
+(128 entries) and sent on the request port, sharing it with posts. When the
+reissue queue is full, expired rows wait and nothing is lost. A scan that finds
+a row complete completes it as an arrival would.
+
+Requests that meet
+------------------
+
+============================================  =================================================
+case                                          outcome
+============================================  =================================================
+two records for one row, back to back         both bits are set; the second sees the first
+the same record twice                         the first sets the bit, the second counts as a duplicate
+a record before its row is armed              dropped and counted in ``CNT_TAG``; the peer is re-read at the deadline
+a record with an older ``gen``                dropped and counted in ``CNT_TAG``
+a record after its row completed              dropped and counted in ``CNT_TAG``
+an arm and a record for one row               the arm is applied first; the record then merges with the new use
+a scan and a record for one row               both are applied in slot order and each sees the other
+two rows of one tile completing together      both are counted; exactly one release is sent
+records on several ports for one bank         all are taken, in an order that is free
+a doorbell and a descriptor write (commit)    carried out in the order in which they were accepted on AHB-Lite
+a commit to a slot whose collective is busy   dropped, ``IRQ_STATUS.COMMIT_ERROR`` set
+an AHB access during either reset             ERROR, except a read of ``STATUS``
+an AHB access in the first cycle after reset  held until the front end can answer, then answered
+============================================  =================================================
+
+Latency and throughput
+----------------------
+
+Without contention, ``rel_valid`` rises at most 11 ``eng_clk`` cycles after the
+record that completes a tile transferred at its arrival port (10 by design).
+With records spread over the eight banks the block takes at least 3.8 records
+per cycle in steady state, with 64-member groups.
+
+A bank holds its arrivals while its row-full queue is full, so a held release
+port slows the arrival ports and loses nothing. The tile unit takes one
+row-full event per cycle, which is the banks' full rate for groups of five
+members or more.
