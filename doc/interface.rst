@@ -31,7 +31,7 @@ is dropped, every register returns to its reset value and ``CTRL.ENABLE``
 returns to 0. A reset of the fabric side alone clears the AHB front end only,
 and the engine keeps working. Either reset also clears both sides of both clock
 crossings. The crossings stay held until both domains are out of reset and each
-has seen the other's release, which takes at most 12 ``hclk`` cycles after the
+has seen the other's release, which takes at most 16 ``hclk`` cycles after the
 later of the two internal releases. While the crossings are held, the front end
 answers ERROR to every access except a read of ``STATUS``, and a read or
 doorbell that was waiting for the engine ends with ERROR. Posted writes that
@@ -56,8 +56,8 @@ parity bit: the exclusive OR of all 32 bits of a correct lane is 0.
 =========  =======  ===================================================
 bits       field    meaning
 =========  =======  ===================================================
-3:0        opcode   ``4'h1`` data arrival; every other value is dropped
-7:4        status   fabric status, 0 for success; any other value is dropped
+3:0        opcode   ``4'h1`` for a data arrival, other values dropped
+7:4        status   fabric status, 0 for success, other values dropped
 13:8       peer     source peer, 0 to 63
 15:14      —        reserved, 0
 30:16      tag      ``{gen[3:0], bank[2:0], index[7:0]}`` of the chunk's row
@@ -74,7 +74,8 @@ bits       field    meaning
 
 A record is dropped and counted in ``CNT_CHECK`` when a lane's parity is odd,
 a reserved bit is 1, the opcode is not ``4'h1``, the status is not 0, the tag's
-bank is 8 or more (never, with eight banks), or ``CTRL.ENABLE`` is 0.
+bank is 6 or more (the block has six banks, ``NUM_BANKS`` = 6), or
+``CTRL.ENABLE`` is 0.
 
 A record that passes those checks goes to its bank. There it is dropped and
 counted in ``CNT_TAG`` when its row is not armed (early record, or a row
@@ -154,28 +155,28 @@ Registers
 
 All registers are 32 bits. Bits not listed read 0 and ignore writes.
 
-=======  ==============  ======  =======  ===================================
-offset   name            access  reset    contents
-=======  ==============  ======  =======  ===================================
-0x000    ``ID``          RO      0x41475201  block identifier
-0x004    ``CTRL``        RW      0        [0] ``ENABLE``: accept records and doorbells
-0x008    ``STATUS``      RO      —        [0] ``LINK``: crossings released; [1] ``ENGINE_RESET``: the engine is in reset, as seen from ``hclk``
-0x00C    ``TIMEOUT``     RW      0x1000   [20:0] cycles from arming to a row's first deadline
-0x010    ``RETRY``       RW      0x1000   [20:0] cycles between re-reads of one row
-0x014    ``DOORBELL``    WO      —        [5:0] slot to start (not posted)
-0x018    ``COMMIT``      WO      —        [5:0] slot to write from the staging words
-0x01C    ``IRQ_STATUS``  RW1C    0        [0] ``DONE``: a collective completed; [1] ``COMMIT_ERROR``: a commit to a busy slot was dropped
-0x020    ``IRQ_ENABLE``  RW      0        [1:0] enables for ``IRQ_STATUS``
-0x024    ``BUSY_LO``     RO      0        busy flags of slots 31 to 0
-0x028    ``BUSY_HI``     RO      0        busy flags of slots 63 to 32
-0x02C    ``CNT_CHECK``   RO      0        [15:0] records dropped by the ingress checks
-0x030    ``CNT_TAG``     RO      0        [15:0] records dropped at a bank (not armed, stale)
-0x034    ``CNT_DUP``     RO      0        [15:0] duplicate records
-0x038    ``CNT_REREAD``  RO      0        [15:0] re-read requests sent
-0x03C    ``CNT_RELEASE`` RO      0        [15:0] releases sent
-0x040    ``NOW``         RO      0        [21:0] engine time in cycles
-0x100    ``STAGE0``      RW      0        staging word 0, to 0x11C for word 7
-=======  ==============  ======  =======  ===================================
+======  ===============  ======  ==========  ===================================
+offset  name             access  reset       contents
+======  ===============  ======  ==========  ===================================
+0x000   ``ID``           RO      0x41475201  block identifier
+0x004   ``CTRL``         RW      0           [0] ``ENABLE``: accept records and doorbells
+0x008   ``STATUS``       RO      —           [0] ``LINK``: crossings released; [1] ``ENGINE_RESET``: the engine is in reset, as seen from ``hclk``
+0x00C   ``TIMEOUT``      RW      0x1000      [20:0] cycles from arming to a row's first deadline
+0x010   ``RETRY``        RW      0x1000      [20:0] cycles between re-reads of one row
+0x014   ``DOORBELL``     WO      —           [5:0] slot to start (not posted)
+0x018   ``COMMIT``       WO      —           [5:0] slot to write from the staging words
+0x01C   ``IRQ_STATUS``   RW1C    0           [0] ``DONE``: a collective completed; [1] ``COMMIT_ERROR``: a commit was dropped               
+0x020   ``IRQ_ENABLE``   RW      0           [1:0] enables for ``IRQ_STATUS``
+0x024   ``BUSY_LO``      RO      0           busy flags of slots 31 to 0
+0x028   ``BUSY_HI``      RO      0           busy flags of slots 63 to 32
+0x02C   ``CNT_CHECK``    RO      0           [15:0] records dropped by the ingress checks
+0x030   ``CNT_TAG``      RO      0           [15:0] records dropped at a bank (not armed, stale)
+0x034   ``CNT_DUP``      RO      0           [15:0] duplicate records
+0x038   ``CNT_REREAD``   RO      0           [15:0] re-read requests sent
+0x03C   ``CNT_RELEASE``  RO      0           [15:0] releases sent
+0x040   ``NOW``          RO      0           [21:0] engine time in cycles
+0x100   ``STAGE0``       RW      0           staging word 0, to 0x11C for word 7
+======  ===============  ======  ==========  ===================================
 
 ``STATUS`` is answered by the front end itself and works while the crossings
 are held. Every other register lives in the engine. The counters wrap at
@@ -186,7 +187,8 @@ Descriptors
 
 A descriptor occupies one of 64 slots of the descriptor SRAM. Software writes
 its eight words to ``STAGE0`` to ``STAGE7``, then writes the slot number to
-``COMMIT``. A commit to a busy slot is dropped and sets
+``COMMIT``. A commit to a busy slot, or of a descriptor whose first tile
+position names bank 6 or 7 or whose tile count is over 384, is dropped and sets
 ``IRQ_STATUS.COMMIT_ERROR``.
 
 =====  =======  ==============  ==========================================
@@ -196,22 +198,26 @@ word   bits     field           meaning
 1      31:0     mask[31:0]      member mask, one bit per peer whose record is expected
 2      31:0     mask[63:32]
 3      7:0      coll            collective id
-3      16:8     first           position of the first tile, 0 to 511
+3      10:8     first bank      bank of the first tile, 0 to 5
+3      16:11    first index     tile within that bank, 0 to 63
 3      23:20    gen             generation of every row of the collective
-4      8:0      tiles           number of tiles minus one (1 to 512 tiles)
+4      8:0      tiles           number of tiles minus one (1 to 384 tiles)
 4      23:16    last            length of the last chunk minus one (1 to 256 bytes)
 5-7    —        —               stored, unused
 =====  =======  ==============  ==========================================
 
 Software allocates the tile positions and the generation for the whole group,
 so that every member's descriptor names the same rows with the same ``gen``
-and a record's tag matches the same chunk at every receiver. Tile position
-``p`` is row indexes ``{p[8:3], r}`` (``r`` = 0 to 3) of bank ``p[2:0]``, so
-consecutive tiles of a collective spread over the eight banks. The tile number
-of position ``p`` is ``{p[2:0], p[8:3]}``. Positions wrap at 512. Chunk
-``c = 4k + r`` of the collective, in row ``r`` of its ``k``-th tile
-(position ``first + k``), has address ``base + 256c`` and length 256, except the
-last chunk, whose length is ``last + 1``.
+and a record's tag matches the same chunk at every receiver. A tile position is a
+bank ``b`` (0 to 5) and a tile ``t`` within it (0 to 63), and holds the rows
+with indexes ``{t, r}`` (``r`` = 0 to 3) of bank ``b``. Its tile number is
+``{b, t}``. The tiles of a collective take consecutive positions with the bank
+counting fastest: after ``(b, t)`` comes ``(b + 1, t)``, and after ``(5, t)``
+comes ``(0, t + 1)``, with ``t`` wrapping at 64. So consecutive tiles spread
+over the six banks, and the ``k``-th tile lies ``k`` positions after the first,
+modulo 384. Chunk ``c = 4k + r`` of the collective, in row ``r`` of its
+``k``-th tile, has address ``base + 256c`` and length 256, except the last
+chunk, whose length is ``last + 1``.
 
 Doorbells
 ---------
@@ -220,8 +226,8 @@ A write of a slot number to ``DOORBELL`` starts that slot's collective. The
 engine answers at once: OKAY when the doorbell queue (8 entries) took it, and
 ERROR when ``CTRL.ENABLE`` is 0, the slot is busy, or the queue is full. An
 accepted doorbell marks the slot busy. The slot stays busy, and its descriptor
-locked, until the collective's last release has been sent on the release port;
-then its busy flag clears and ``IRQ_STATUS.DONE`` is set.
+locked, until the collective's last release has been sent on the release port.
+Its busy flag then clears and ``IRQ_STATUS.DONE`` is set.
 
 The post unit takes doorbells in order. For each tile ``k`` it waits until the
 tile position is free, arms the tile with its release word, and then, for each
@@ -237,7 +243,14 @@ Timeouts and re-reads
 Each bank scans its armed rows in idle cycles, and at least once in every 64
 cycles. A scan that finds a row past its deadline queues one re-read for every
 missing peer and moves the deadline to ``NOW + RETRY``, so each missing peer is
-asked once per retry interval. Re-reads are queued in the reissue queue
+asked at most once per retry interval. Because a bank reaches each row again
+only as its scan pointer comes round, a re-read follows the deadline by up to
+one scan sweep: at most 256 cycles in an idle bank and at most 16,384 cycles
+under full arrival load. A re-read is dropped at the request egress, and not counted, when its slot is no
+longer busy (the collective completed), when the slot's descriptor now has
+another ``gen``, or when the row lies outside the descriptor's tiles. A re-read
+already offered on the request port (``req_valid`` at 1) is sent, since the
+port's holding rule forbids taking it back. Re-reads are queued in the reissue queue
 (128 entries) and sent on the request port, sharing it with posts. When the
 reissue queue is full, expired rows wait and nothing is lost. A scan that finds
 a row complete completes it as an arrival would.
@@ -248,14 +261,14 @@ Requests that meet
 ============================================  =================================================
 case                                          outcome
 ============================================  =================================================
-two records for one row, back to back         both bits are set; the second sees the first
+two records for one row, back to back         both bits are set, and the second sees the first
 the same record twice                         the first sets the bit, the second counts as a duplicate
-a record before its row is armed              dropped and counted in ``CNT_TAG``; the peer is re-read at the deadline
+a record before its row is armed              dropped and counted in ``CNT_TAG``, and the peer is re-read at the deadline
 a record with an older ``gen``                dropped and counted in ``CNT_TAG``
 a record after its row completed              dropped and counted in ``CNT_TAG``
-an arm and a record for one row               the arm is applied first; the record then merges with the new use
+an arm and a record for one row               the arm is applied first, and the record merges with the new use
 a scan and a record for one row               both are applied in slot order and each sees the other
-two rows of one tile completing together      both are counted; exactly one release is sent
+two rows of one tile completing together      both are counted, and exactly one release is sent
 records on several ports for one bank         all are taken, in an order that is free
 a doorbell and a descriptor write (commit)    carried out in the order in which they were accepted on AHB-Lite
 a commit to a slot whose collective is busy   dropped, ``IRQ_STATUS.COMMIT_ERROR`` set
@@ -268,8 +281,11 @@ Latency and throughput
 
 Without contention, ``rel_valid`` rises at most 11 ``eng_clk`` cycles after the
 record that completes a tile transferred at its arrival port (10 by design).
-With records spread over the eight banks the block takes at least 3.8 records
-per cycle in steady state, with 64-member groups.
+With records spread over the six banks the block takes at least 2.85 records
+per cycle in steady state, with 64-member groups: each bank takes one record
+every two cycles less the slots of forced scans and arms (31.3 records in 64
+cycles), which gives 2.93 over six banks. The peak of the four arrival ports
+together is 4 per cycle, so at full offered load the ports are held back.
 
 A bank holds its arrivals while its row-full queue is full, so a held release
 port slows the arrival ports and loses nothing. The tile unit takes one

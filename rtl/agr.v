@@ -1,6 +1,6 @@
 // boracite-agr top level
 module agr #(
-  parameter NUM_BANKS = 8
+  parameter NUM_BANKS = 6
 ) (
   input  wire         eng_clk,
   input  wire         eng_rst_n,
@@ -190,6 +190,7 @@ module agr #(
   wire [NUM_BANKS-1:0] ev_tag;
   wire [NUM_BANKS-1:0] ev_dup;
   wire                 reread_sent;
+  wire [63:0]          slot_busy;
 
   // Releases are counted as they leave the pins
   wire release_fire = rel_valid & rel_ready;
@@ -227,7 +228,8 @@ module agr #(
     .ev_check       (ev_check),
     .ev_tag         (ev_tag),
     .ev_dup         (ev_dup),
-    .reread_sent    (reread_sent)
+    .reread_sent    (reread_sent),
+    .slot_busy      (slot_busy)
   );
 
   // Descriptor store
@@ -278,7 +280,9 @@ module agr #(
   wire [8:0]   post_length;
   wire [63:0]  post_mask;
 
-  agr_post u_post (
+  agr_post #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_post (
     .clk            (eng_clk),
     .rst            (eng_rst),
     .scan_en        (scan_en),
@@ -318,7 +322,9 @@ module agr #(
   wire [26:0] reissue_entry;
   wire        egress_valid;
 
-  agr_egress u_egress (
+  agr_egress #(
+    .NUM_BANKS (NUM_BANKS)
+  ) u_egress (
     .clk           (eng_clk),
     .rst           (eng_rst),
     .scan_en       (scan_en),
@@ -336,6 +342,7 @@ module agr #(
     .desc_slot     (egress_desc_slot),
     .desc_grant    (egress_desc_grant),
     .desc_data     (desc_data),
+    .slot_busy     (slot_busy),
     .req_valid     (egress_valid),
     .req_ready     (req_ready),
     .req_data      (req_data),

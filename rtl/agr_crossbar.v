@@ -1,6 +1,6 @@
 // Ingress to bank crossbar: a queue per port at every bank, credits back
 module agr_crossbar #(
-  parameter NUM_BANKS   = 8,
+  parameter NUM_BANKS   = 6,
   parameter QUEUE_DEPTH = 4
 ) (
   input  wire                      clk,

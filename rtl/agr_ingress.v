@@ -1,6 +1,6 @@
 // Arrival port ingress: pin register with skid, record checks, per-bank credits
 module agr_ingress #(
-  parameter NUM_BANKS   = 8,
+  parameter NUM_BANKS   = 6,
   parameter QUEUE_DEPTH = 4
 ) (
   input  wire                 clk,

@@ -4,8 +4,12 @@
 // Three stages run one behind the other: the tile stage waits until a tile
 // position is free and arms the tile, the row stage arms the tile's four rows,
 // and a two-entry queue hands each armed row's chunk to the request egress.
-// With the request port ready, one chunk is posted per cycle.
-module agr_post (
+// With the request port ready, one chunk is posted per cycle. Tile positions
+// advance with the bank counting fastest, so consecutive tiles land in
+// consecutive banks.
+module agr_post #(
+  parameter NUM_BANKS = 6
+) (
   input  wire         clk,
   input  wire         rst,
   input  wire         scan_en,
@@ -99,7 +103,8 @@ module agr_post (
   // Tile stage
   reg       tile_active_q;
   reg [8:0] tile_k_q;
-  reg [8:0] tile_position_q;
+  reg [2:0] tile_bank_q;
+  reg [5:0] tile_index_q;
   reg       lookup_valid_q;
   reg       tile_busy_q;
 
@@ -109,8 +114,9 @@ module agr_post (
   reg [8:0] wait_position_q;
   reg       wait_last_q;
 
-  wire [8:0] tile_number = {tile_position_q[2:0], tile_position_q[8:3]};
+  wire [8:0] tile_number = {tile_bank_q, tile_index_q};
   wire       tile_last   = tile_k_q == tiles_q;
+  wire       bank_last   = ({29'd0, tile_bank_q} == NUM_BANKS - 1);
 
   assign arm_tile_valid = tile_active_q & lookup_valid_q & ~tile_busy_q & ~wait_valid_q;
   assign arm_tile_num   = tile_number;
@@ -137,7 +143,7 @@ module agr_post (
   wire wait_moves  = wait_valid_q & row_free;
 
   assign arm_row_valid  = row_valid_q & (post_count_q != 2'd2);
-  assign arm_row_tag    = {gen_q, row_position_q[2:0], row_position_q[8:3], row_r_q};
+  assign arm_row_tag    = {gen_q, row_position_q, row_r_q};
   assign arm_row_bitmap = ~mask_q;
   assign arm_row_word   = {gen_q, slot_q, deadline};
 
@@ -188,11 +194,22 @@ module agr_post (
   always @(posedge clk) begin
     tile_busy_q <= tile_busy[tile_number];
     if (state_q == LOAD) begin
-      tile_k_q        <= 9'd0;
-      tile_position_q <= desc_data[112:104];
+      tile_k_q <= 9'd0;
     end else if (tile_fire) begin
-      tile_k_q        <= tile_k_q + 1'b1;
-      tile_position_q <= tile_position_q + 1'b1;
+      tile_k_q <= tile_k_q + 1'b1;
+    end
+  end
+
+  // Next tile position
+  always @(posedge clk) begin
+    if (state_q == LOAD) begin
+      tile_bank_q  <= desc_data[106:104];
+      tile_index_q <= desc_data[112:107];
+    end else if (tile_fire & bank_last) begin
+      tile_bank_q  <= 3'd0;
+      tile_index_q <= tile_index_q + 1'b1;
+    end else if (tile_fire) begin
+      tile_bank_q  <= tile_bank_q + 1'b1;
     end
   end
 
@@ -217,7 +234,7 @@ module agr_post (
 
   always @(posedge wait_clk) begin
     wait_k_q        <= tile_k_q;
-    wait_position_q <= tile_position_q;
+    wait_position_q <= tile_number;
     wait_last_q     <= tile_last;
   end
 

@@ -6,7 +6,7 @@
 // block also keeps the slot busy flags with a remaining-tile count per slot,
 // which releases count down, and the event counters and interrupt causes.
 module agr_regs #(
-  parameter NUM_BANKS = 8
+  parameter NUM_BANKS = 6
 ) (
   input  wire                 clk,
   input  wire                 rst,
@@ -46,7 +46,8 @@ module agr_regs #(
   input  wire [3:0]           ev_check,
   input  wire [NUM_BANKS-1:0] ev_tag,
   input  wire [NUM_BANKS-1:0] ev_dup,
-  input  wire                 reread_sent
+  input  wire                 reread_sent,
+  output wire [63:0]          slot_busy
 );
 
   localparam [9:0] ID_WORD          = 10'h000;
@@ -195,9 +196,9 @@ module agr_regs #(
 
   wire doorbell_full  = (doorbell_write_q ^ doorbell_read_q) == 4'b1000;
   wire doorbell_empty = doorbell_write_q == doorbell_read_q;
-  wire slot_busy      = busy_q[command_slot];
+  wire command_busy   = busy_q[command_slot];
 
-  wire doorbell_accept = write_doorbell & enable_q & ~slot_busy & ~doorbell_full;
+  wire doorbell_accept = write_doorbell & enable_q & ~command_busy & ~doorbell_full;
   wire doorbell_refuse = write_doorbell & ~doorbell_accept;
 
   always @(posedge clk) begin
@@ -223,10 +224,15 @@ module agr_regs #(
   assign doorbell_valid = ~doorbell_empty;
   assign doorbell_slot  = doorbell_entry_q[doorbell_read_q[2:0]];
 
-  // Commit, dropped when the slot is busy
-  wire commit_refuse = write_commit & slot_busy;
+  // Commit, dropped when the slot is busy or the staged tiles do not fit
+  wire [2:0] staged_bank  = stage_words[106:104];
+  wire [8:0] staged_tiles = stage_words[136:128];
+  wire       staged_ok    = ({29'd0, staged_bank} < NUM_BANKS) & ({23'd0, staged_tiles} < 64 * NUM_BANKS);
+  wire       commit_ok    = ~command_busy & staged_ok;
 
-  assign commit_valid = write_commit & ~slot_busy;
+  wire commit_refuse = write_commit & ~commit_ok;
+
+  assign commit_valid = write_commit & commit_ok;
   assign commit_slot  = command_slot;
   assign stage_write  = write_stage;
   assign stage_index  = command_word_q[2:0];
@@ -417,5 +423,6 @@ module agr_regs #(
   assign now            = now_q;
   assign deadline       = deadline_q;
   assign retry_interval = retry_q;
+  assign slot_busy      = busy_q;
 
 endmodule

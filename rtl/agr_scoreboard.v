@@ -6,7 +6,7 @@
 // Rows past their deadline go to the timeout scanner, which queues one re-read
 // per missing peer for the request egress.
 module agr_scoreboard #(
-  parameter NUM_BANKS = 8
+  parameter NUM_BANKS = 6
 ) (
   input  wire                 clk,
   input  wire                 rst,

@@ -1,12 +1,12 @@
 // Tile unit: row-full events to tile counts, one release per four rows
 //
-// The count entries live in two SRAMs, tiles of banks 0-3 and of banks 4-7,
-// and follow the bank's slot rule: the write-back of the read two cycles
+// The count entries live in two SRAMs, tiles of banks 0-3 and of banks 4 and
+// up, and follow the bank's slot rule: the write-back of the read two cycles
 // earlier, then a tile arm, then one row-full event per cycle over both SRAMs.
 // The merge adds one to rows_done, forwarding from the write-back register,
 // and the fourth row queues the stored release word and frees the tile.
 module agr_tile_unit #(
-  parameter NUM_BANKS = 8
+  parameter NUM_BANKS = 6
 ) (
   input  wire                   clk,
   input  wire                   rst,

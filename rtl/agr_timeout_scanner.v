@@ -1,6 +1,6 @@
 // Timeout scanner: expired rows from the banks to one re-read entry per missing peer
 module agr_timeout_scanner #(
-  parameter NUM_BANKS = 8
+  parameter NUM_BANKS = 6
 ) (
   input  wire                    clk,
   input  wire                    rst,
