@@ -58,7 +58,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=latency",
+      "+test=merge",
+      "+test=timeout",
+      "+test=doorbell",
+      "+test=small_group",
+      "+test=checks",
+      "+test=eng_reset",
+      "+test=fab_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
