@@ -1,11 +1,12 @@
 boracite-agr integration notes
 ==============================
 
-boracite-agr is delivered as a flat hard block in ASAP7, about 264 x 132 um,
-with 20 SRAM macros inside. The chip carries two copies, one per scale-up
-endpoint. This note gives what the chip needs to place, connect, time, power and
-test them. The formats seen at the ports are in the interface document
-(``doc/interface.rst``).
+boracite-agr is delivered as a flat hard block in ASAP7, 272.16 x 136.08 um,
+with 16 SRAM macros inside. The outline follows from the synthesized area and
+is fixed at RTL freeze. The chip carries two copies, one per scale-up endpoint.
+This note gives what the chip needs to place, connect, time, power and test
+them. The formats seen at the ports are in the interface specification
+(*boracite-agr interface*).
 
 Placement
 ---------
@@ -15,8 +16,8 @@ interface is on that edge, in the transaction layer's bundle order, and the
 bundles cross the abutment straight. From west to east the edge carries
 ``arr0``, ``arr1``, ``arr2``, ``arr3`` and ``req``, each as valid, ready, then
 data bit 0 upward, followed by ``eng_clk`` and ``eng_rst_n``. The pin order
-document (``doc/pin_order.rst``) gives all pins in order, and the LEF gives
-their layers and positions.
+document (*Pin order of agr*) gives all pins in order, and the LEF gives their
+layers and positions.
 
 The release port, the AHB-Lite slave with its clock and reset, and ``irq`` are
 on the north edge, toward the compute sync unit and the SoC fabric. The scan
@@ -61,6 +62,21 @@ The arrival and request ports are valid/ready streams. ``arrP_ready`` does not
 depend on ``arrP_valid`` within the cycle, and the block holds ``req_valid``
 and ``rel_valid`` with their data unchanged until the transfer.
 
+Throughput and latency
+----------------------
+
+The block has six scoreboard banks. With records spread over them and
+64-member groups it takes 2.93 arrival records per cycle by design, and the
+sustained workload measured 2.95. The four arrival ports together can offer 4
+per cycle, so at full offered load ``arrP_ready`` holds the ports back. The
+specification's goal of 3.8 per cycle was written for eight banks. Restated
+for six it is 2.85, and the goal stays pending until the limits are restated.
+
+Without contention ``rel_valid`` rises at most 11 ``eng_clk`` cycles after the
+record that completes a tile transferred at its arrival port. The design's
+worst case is 10 cycles, and the testbench measured 7. A held release port
+holds back the arrival ports and loses nothing.
+
 Clocks and resets
 -----------------
 
@@ -80,7 +96,8 @@ after the fabric has drained, so that no record of a collective from before the
 reset can still arrive.
 
 After either reset the AHB crossings stay held until both sides are out of
-reset, at most 12 ``hclk`` cycles after the later release. Meanwhile all
+reset, at most 16 ``hclk`` cycles after the later of the two internal
+releases. Meanwhile all
 accesses except a read of ``STATUS`` are answered ERROR. Software reads
 ``STATUS.LINK`` before using the block again.
 
@@ -95,8 +112,10 @@ analysed again.
 
 The specification's limit of 3% per rail is the block's share, from those feed
 points down to the cells. The drop from the package to the bumps adds to it and
-must fit in the chip's own share. The block's estimate is under 2% at about
-65 mW, and the sign-off run gives the measured figure.
+must fit in the chip's own share. The block draws about 57 mW (27 mW of macros
+at the specification's figures and an estimated 30 mW of logic), and the
+estimate of its drop is about 1.3%. The sign-off run gives the measured
+figure.
 
 Hand-off views
 --------------

@@ -39,7 +39,8 @@ were still inside the request crossing are lost.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``arr*_ready``, ``req_valid`` and ``rel_valid`` are 0 while the engine is in
-reset, and ``hreadyout`` is 1 and ``irq`` is 0 while the fabric side is in reset.
+reset, and ``hreadyout`` is 1, ``hresp`` is 0 (OKAY) and ``irq`` is 0 while the
+fabric side is in reset.
 
 Arrival ports
 -------------

@@ -125,7 +125,8 @@ module agr_model;
   int unsigned count_total [5];
   longint      count_history [8][$];
 
-  // Descriptor store, which no reset clears
+  // Descriptor store. The interface leaves its contents after an engine
+  // reset open, so the model forgets them and runs commit again.
   bit [31:0] descriptor [64][8];
   bit        descriptor_written [64];
 
@@ -142,7 +143,6 @@ module agr_model;
   bit [63:0] row_bits [2048];
   int        row_owner [2048];
   int        row_chunk [2048];
-  longint    row_arm_cycle [2048];
   longint    row_done_cycle [2048];
   bit [20:0] row_timeout [2048];
   int        previous_owner [2048];
@@ -185,6 +185,7 @@ module agr_model;
     for (int i = 0; i < 64; i++) begin
       busy_clear_cycle[i] = -1000000;
       slot_owner[i] = -1;
+      descriptor_written[i] = 0;
     end
     for (int i = 0; i < 5; i++) begin
       count_total[i] = 0;
@@ -251,7 +252,7 @@ module agr_model;
     return count_total[counter] - later;
   endfunction
 
-  // Field helpers
+  // Field formats
   function automatic int tile_of_row(int row);
     return {row[10:8], row[7:2]};
   endfunction
@@ -265,39 +266,39 @@ module agr_model;
     return {gen, bank[2:0], tile[5:0], row[1:0]};
   endfunction
 
-  function automatic int chunk_length(collective_t c, int chunk);
-    if (chunk == 4 * c.tiles + 3) begin
-      return c.last_length;
+  function automatic int chunk_length(collective_t collective, int chunk);
+    if (chunk == 4 * collective.tiles + 3) begin
+      return collective.last_length;
     end
     return 256;
   endfunction
 
-  function automatic bit [31:0] chunk_address(collective_t c, int chunk);
-    return c.base + 32'(256 * chunk);
+  function automatic bit [31:0] chunk_address(collective_t collective, int chunk);
+    return collective.base + 32'(256 * chunk);
   endfunction
 
-  function automatic bit [31:0] release_word(collective_t c, int k);
+  function automatic bit [31:0] release_word(collective_t collective, int k);
     bit [31:0] word;
     word = 0;
     word[8:0] = k[8:0];
-    word[9] = (k == c.tiles);
-    word[15:10] = c.slot[5:0];
-    word[23:16] = c.coll;
-    word[27:24] = c.gen;
+    word[9] = (k == collective.tiles);
+    word[15:10] = collective.slot[5:0];
+    word[23:16] = collective.coll;
+    word[27:24] = collective.gen;
     return word;
   endfunction
 
-  function automatic bit [255:0] post_data(collective_t c, bit [14:0] tag, int chunk);
+  function automatic bit [255:0] post_data(collective_t collective, bit [14:0] tag, int chunk);
     bit [255:0] data;
     int length;
     data = 0;
-    length = chunk_length(c, chunk);
+    length = chunk_length(collective, chunk);
     data[3:0] = 4'h1;
-    data[11:4] = c.coll;
+    data[11:4] = collective.coll;
     data[26:12] = tag;
-    data[63:32] = chunk_address(c, chunk);
+    data[63:32] = chunk_address(collective, chunk);
     data[72:64] = length[8:0];
-    data[191:128] = c.mask;
+    data[191:128] = collective.mask;
     return data;
   endfunction
 
@@ -346,7 +347,7 @@ module agr_model;
     return address >= AddrStage && address <= AddrStage + 12'h01C;
   endfunction
 
-  function automatic read_expect_t register_read(bit [11:0] address, longint issue_cycle);
+  function automatic read_expect_t register_read(bit [11:0] address, longint start_cycle);
     read_expect_t expected;
     int counter;
     expected = '{default: 0};
@@ -366,7 +367,7 @@ module agr_model;
       AddrIrqStatus: begin
         expected.value = {30'b0, irq_status};
         for (int i = 0; i < 2; i++) begin
-          if (irq_event_cycle[i] > issue_cycle - settle_cycles) begin
+          if (irq_event_cycle[i] > start_cycle - settle_cycles) begin
             expected.care[i] = 0;
           end
         end
@@ -377,7 +378,7 @@ module agr_model;
           int slot;
           slot = (address == AddrBusyHigh) ? i + 32 : i;
           expected.value[i] = busy[slot];
-          if (busy_clear_cycle[slot] > issue_cycle - settle_cycles) begin
+          if (busy_clear_cycle[slot] > start_cycle - settle_cycles) begin
             expected.care[i] = 0;
           end
         end
@@ -387,7 +388,7 @@ module agr_model;
         if (address >= AddrCountCheck && address <= AddrCountRelease) begin
           counter = (address - AddrCountCheck) >> 2;
           expected.counter = 1;
-          expected.low = 16'(count_at(counter, issue_cycle - count_lag));
+          expected.low = 16'(count_at(counter, start_cycle - count_lag));
           expected.high = 16'(count_total[counter]);
           expected.care = 32'h0000_FFFF;
           expected.value = {16'b0, expected.high};
@@ -397,15 +398,6 @@ module agr_model;
       end
     endcase
     return expected;
-  endfunction
-
-  function automatic bit counters_settled(longint issue_cycle);
-    for (int i = 0; i < 5; i++) begin
-      if (count_at(i, issue_cycle - count_lag) != count_total[i]) begin
-        return 0;
-      end
-    end
-    return 1;
   endfunction
 
   // Doorbells
@@ -422,11 +414,13 @@ module agr_model;
 
   // The post unit may hold up to two doorbells outside the queue (one being
   // armed, one with its last post waiting at the egress), so the queue is
-  // certainly full only two entries later.
+  // certainly full only two entries later. A doorbell is tentative from its
+  // data phase until its answer, because its posts can reach the request
+  // port before the OKAY reaches the bus.
   function automatic int doorbell_begin(int slot);
     int answer;
     int queued;
-    collective_t c;
+    collective_t collective;
     if (!enable || busy[slot]) begin
       return AnswerError;
     end
@@ -444,35 +438,36 @@ module agr_model;
     if (queued >= DoorbellQueueDepth) begin
       answer = AnswerEither;
     end
-    c.slot = slot;
-    c.base = descriptor[slot][0];
-    c.mask = {descriptor[slot][2], descriptor[slot][1]};
-    c.coll = descriptor[slot][3][7:0];
-    c.first = descriptor[slot][3][16:11] * Banks + descriptor[slot][3][10:8];
-    c.gen = descriptor[slot][3][23:20];
-    c.tiles = descriptor[slot][4][8:0];
-    c.last_length = descriptor[slot][4][23:16] + 1;
-    c.posts_total = 4 * (c.tiles + 1);
-    c.posts_seen = 0;
-    c.releases_left = c.tiles + 1;
-    c.confirmed = 0;
-    c.accept_cycle = cycle;
-    c.done_cycle = -1;
-    collectives[next_id] = c;
+    collective.slot = slot;
+    collective.base = descriptor[slot][0];
+    collective.mask = {descriptor[slot][2], descriptor[slot][1]};
+    collective.coll = descriptor[slot][3][7:0];
+    collective.first = descriptor[slot][3][16:11] * Banks + descriptor[slot][3][10:8];
+    collective.gen = descriptor[slot][3][23:20];
+    collective.tiles = descriptor[slot][4][8:0];
+    collective.last_length = descriptor[slot][4][23:16] + 1;
+    collective.posts_total = 4 * (collective.tiles + 1);
+    collective.posts_seen = 0;
+    collective.releases_left = collective.tiles + 1;
+    collective.confirmed = 0;
+    collective.accept_cycle = cycle;
+    collective.done_cycle = -1;
+    collectives[next_id] = collective;
     tentative_id = next_id;
+    slot_owner[slot] = next_id;
     pending_ids.push_back(next_id);
-    for (int k = 0; k <= c.tiles; k++) begin
+    for (int k = 0; k <= collective.tiles; k++) begin
       int position;
-      position = (c.first + k) % Positions;
+      position = (collective.first + k) % Positions;
       for (int r = 0; r < 4; r++) begin
-        post_t p;
+        post_t entry;
         bit [14:0] tag;
-        tag = position_tag(c.gen, position, r);
-        p.data = post_data(c, tag, 4 * k + r);
-        p.id = next_id;
-        p.tile = k;
-        p.row = r;
-        posts.push_back(p);
+        tag = position_tag(collective.gen, position, r);
+        entry.data = post_data(collective, tag, 4 * k + r);
+        entry.id = next_id;
+        entry.tile = k;
+        entry.row = r;
+        posts.push_back(entry);
       end
     end
     next_id++;
@@ -489,9 +484,9 @@ module agr_model;
     if (okay) begin
       collectives[id].confirmed = 1;
       busy[collectives[id].slot] = 1;
-      slot_owner[collectives[id].slot] = id;
       return;
     end
+    slot_owner[collectives[id].slot] = -1;
     if (collectives[id].posts_seen != 0) begin
       fail($sformatf("doorbell for slot %0d refused after its chunks were posted", collectives[id].slot));
     end
@@ -593,39 +588,39 @@ module agr_model;
   endfunction
 
   function automatic void post(bit [255:0] data);
-    post_t p;
-    collective_t c;
+    post_t entry;
+    collective_t collective;
     int row;
     int tile;
     if (posts.size() == 0) begin
       fail($sformatf("post with no doorbell outstanding: %s", diff_post(data, 0)));
       return;
     end
-    p = posts.pop_front();
-    if (data != p.data) begin
-      fail($sformatf("post differs (got/expected): %s", diff_post(data, p.data)));
+    entry = posts.pop_front();
+    if (data != entry.data) begin
+      fail($sformatf("post differs (got/expected): %s", diff_post(data, entry.data)));
     end
-    collectives[p.id].posts_seen++;
-    c = collectives[p.id];
-    if (c.posts_seen == c.posts_total) begin
+    collectives[entry.id].posts_seen++;
+    collective = collectives[entry.id];
+    if (collective.posts_seen == collective.posts_total) begin
       foreach (pending_ids[i]) begin
-        if (pending_ids[i] == p.id) begin
+        if (pending_ids[i] == entry.id) begin
           pending_ids.delete(i);
           break;
         end
       end
     end
-    row = p.data[22:12];
+    row = entry.data[22:12];
     tile = tile_of_row(row);
 
     // Tile arm comes ahead of its first row
-    if (p.row == 0) begin
+    if (entry.row == 0) begin
       if (tile_state[tile] == TileArmed) begin
         fail($sformatf("tile %0d re-armed before its previous use completed", tile));
       end
       tile_state[tile] = TileArmed;
       tile_rows[tile] = 0;
-      tile_word[tile] = release_word(c, p.tile);
+      tile_word[tile] = release_word(collective, entry.tile);
     end
 
     // Row arm
@@ -637,11 +632,10 @@ module agr_model;
     previous_chunk[row] = row_chunk[row];
     previous_done_cycle[row] = row_done_cycle[row];
     row_armed[row] = 1;
-    row_gen[row] = c.gen;
-    row_bits[row] = ~c.mask;
-    row_owner[row] = p.id;
-    row_chunk[row] = 4 * p.tile + p.row;
-    row_arm_cycle[row] = cycle;
+    row_gen[row] = collective.gen;
+    row_bits[row] = ~collective.mask;
+    row_owner[row] = entry.id;
+    row_chunk[row] = 4 * entry.tile + entry.row;
     row_timeout[row] = timeout_cycles;
     for (int i = 0; i < 64; i++) begin
       bit_set_cycle[row][i] = cycle;
@@ -658,7 +652,7 @@ module agr_model;
     int row;
     int peer;
     int owner;
-    collective_t c;
+    collective_t collective;
     bit [255:0] want;
     tag = data[26:12];
     row = tag[10:0];
@@ -673,11 +667,11 @@ module agr_model;
         return;
       end
       owner = previous_owner[row];
-      c = collectives[owner];
-      if (c.releases_left == 0 && c.done_cycle + settle_cycles < offered_cycle) begin
-        fail($sformatf("re-read for tag %h offered after slot %0d completed", tag, c.slot));
+      collective = collectives[owner];
+      if (collective.releases_left == 0 && collective.done_cycle + settle_cycles < offered_cycle) begin
+        fail($sformatf("re-read for tag %h offered after slot %0d completed", tag, collective.slot));
       end
-      if (data[63:32] != chunk_address(c, previous_chunk[row]) || data[11:4] != c.coll) begin
+      if (data[63:32] != chunk_address(collective, previous_chunk[row]) || data[11:4] != collective.coll) begin
         fail($sformatf("re-read differs (got/expected): %s", diff_post(data, 0)));
       end
       return;
@@ -686,31 +680,31 @@ module agr_model;
       fail($sformatf("re-read for tag %h, whose row completed at cycle %0d", tag, row_done_cycle[row]));
     end
     owner = row_owner[row];
-    c = collectives[owner];
-    if (c.releases_left == 0 && c.done_cycle + settle_cycles < offered_cycle) begin
+    collective = collectives[owner];
+    if (collective.releases_left == 0 && collective.done_cycle + settle_cycles < offered_cycle) begin
       fail($sformatf("re-read for tag %h offered at cycle %0d, after slot %0d completed at cycle %0d", tag,
-                     offered_cycle, c.slot, c.done_cycle));
+                     offered_cycle, collective.slot, collective.done_cycle));
     end
     want = 0;
     want[3:0] = 4'h2;
-    want[11:4] = c.coll;
+    want[11:4] = collective.coll;
     want[26:12] = tag;
-    want[63:32] = chunk_address(c, row_chunk[row]);
-    want[72:64] = 9'(chunk_length(c, row_chunk[row]));
+    want[63:32] = chunk_address(collective, row_chunk[row]);
+    want[72:64] = 9'(chunk_length(collective, row_chunk[row]));
     want[85:80] = peer[5:0];
     if (data != want) begin
       fail($sformatf("re-read differs (got/expected): %s", diff_post(data, want)));
     end
-    if (!c.mask[peer]) begin
+    if (!collective.mask[peer]) begin
       fail($sformatf("re-read of tag %h asks peer %0d, which is not a member", tag, peer));
     end
     if (row_bits[row][peer] && bit_set_cycle[row][peer] < cycle - reread_slack) begin
       fail($sformatf("re-read of tag %h asks peer %0d, which arrived at cycle %0d", tag, peer,
                      bit_set_cycle[row][peer]));
     end
-    if (cycle < c.accept_cycle + longint'(row_timeout[row])) begin
+    if (cycle < collective.accept_cycle + longint'(row_timeout[row])) begin
       fail($sformatf("re-read of tag %h before its deadline (doorbell at cycle %0d, timeout %0d)", tag,
-                     c.accept_cycle, row_timeout[row]));
+                     collective.accept_cycle, row_timeout[row]));
     end
   endfunction
 
@@ -755,22 +749,11 @@ module agr_model;
     return n;
   endfunction
 
-  function automatic bit row_is_armed(bit [14:0] tag);
-    return row_armed[tag[10:0]] && row_gen[tag[10:0]] == tag[14:11];
-  endfunction
-
-  function automatic bit peer_arrived(bit [14:0] tag, int peer);
-    return row_bits[tag[10:0]][peer];
-  endfunction
-
   function automatic collective_t owner_of(bit [14:0] tag);
     return collectives[row_owner[tag[10:0]]];
   endfunction
 
   initial begin
-    for (int i = 0; i < 64; i++) begin
-      descriptor_written[i] = 0;
-    end
     irq_level = 0;
     engine_reset();
   end

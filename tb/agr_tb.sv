@@ -20,8 +20,8 @@ package agr_tb_pkg;
     bit        aborted;
     bit        first_error;
     bit [31:0] rdata;
-    longint    issue_cycle;
-    longint    issue_engine_edges;
+    longint    start_cycle;
+    longint    start_engine_edges;
     longint    done_cycle;
     longint    done_engine_edges;
     int        wait_states;
@@ -220,7 +220,7 @@ module agr_tb;
     return (tag[1:0] + tag[10:8]) % 4;
   endfunction
 
-  // Engine side
+  // Engine clock domain
 
   longint cycle = 0;
   int eng_low_run = 0;
@@ -378,7 +378,8 @@ module agr_tb;
       queue_record(port, make_record(order[i], tag, coll, length), delay);
       sent_bits[tag][order[i]] = 1;
       if (tag_homed[tag] && chance(policy.duplicate_per_mille)) begin
-        queue_record(port, make_record(order[i], tag, coll, length), random_range(policy.delay_low, policy.delay_high + 20));
+        delay = random_range(policy.delay_low, policy.delay_high + 20);
+        queue_record(port, make_record(order[i], tag, coll, length), delay);
       end
     end
     if (tag_homed[tag] && chance(policy.trouble_per_mille)) begin
@@ -454,7 +455,7 @@ module agr_tb;
     return 1;
   endfunction
 
-  // Engine edge: sample, check, then drive
+  // Sample, check, then drive at each engine edge
   always @(posedge eng_clk) begin
     bit transferred [4];
     bit req_transfer;
@@ -597,9 +598,9 @@ module agr_tb;
     req_ready <= #(DriveDelay) !req_hold && chance(req_ready_per_mille);
   end
 
-  // Fabric side: AHB-Lite master
+  // AHB-Lite master
 
-  longint hcycle = 0;
+  longint hclk_cycle = 0;
   int fab_low_run = 0;
   int fab_high_run = 0;
   bit fab_reset_certain = 0;
@@ -608,14 +609,14 @@ module agr_tb;
   ahb_transfer ahb_queue [$];
   ahb_transfer address_phase = null;
   ahb_transfer data_phase = null;
-  bit dp_to_dut = 0;
-  bit dp_idle_select = 0;
+  bit data_phase_to_dut = 0;
+  bit idle_selected = 0;
   logic other_ready = 1;
   int other_wait_left = 0;
   bit ahb_idle_select = 0;
-  longint last_busy_hcycle = 0;
+  longint last_busy_hclk = 0;
 
-  assign hready = dp_to_dut ? hreadyout : other_ready;
+  assign hready = data_phase_to_dut ? hreadyout : other_ready;
 
   // Bus values for the next cycle, driven at the end of the hclk process
   logic        next_hsel = 0;
@@ -625,8 +626,8 @@ module agr_tb;
   logic [2:0]  next_hsize = 0;
   logic [31:0] next_hwdata = 0;
 
-  function automatic void ahb_drive_address(ahb_transfer t);
-    if (t == null) begin
+  function automatic void ahb_drive_address(ahb_transfer access);
+    if (access == null) begin
       next_htrans = 2'b00;
       next_hsel = ahb_idle_select && chance(500);
       next_haddr = 12'(random32()) & 12'hFFC;
@@ -634,11 +635,11 @@ module agr_tb;
       next_hsize = 3'd2;
       return;
     end
-    next_hsel = t.select;
-    next_haddr = t.address;
-    next_htrans = t.sequential ? 2'b11 : 2'b10;
-    next_hwrite = t.write;
-    next_hsize = t.size;
+    next_hsel = access.select;
+    next_haddr = access.address;
+    next_htrans = access.sequential ? 2'b11 : 2'b10;
+    next_hwrite = access.write;
+    next_hsize = access.size;
   endfunction
 
   function automatic void ahb_abort();
@@ -657,62 +658,62 @@ module agr_tb;
     data_phase = null;
   endfunction
 
-  function automatic void ahb_start_data_phase(ahb_transfer t);
-    t.issue_cycle = cycle;
-    t.issue_engine_edges = eng_high_run;
-    t.wait_states = 0;
-    if (t.write) begin
-      next_hwdata = t.wdata;
+  function automatic void ahb_start_data_phase(ahb_transfer access);
+    access.start_cycle = cycle;
+    access.start_engine_edges = eng_high_run;
+    access.wait_states = 0;
+    if (access.write) begin
+      next_hwdata = access.wdata;
     end else begin
       next_hwdata = random32();
     end
-    if (t.select && t.write && t.address == model.AddrDoorbell && t.size == 3'd2) begin
-      t.doorbell = 1;
-      t.answer = model.doorbell_begin(t.wdata[5:0]);
+    if (access.select && access.write && access.address == model.AddrDoorbell && access.size == 3'd2) begin
+      access.doorbell = 1;
+      access.answer = model.doorbell_begin(access.wdata[5:0]);
     end
   endfunction
 
-  function automatic void ahb_finish(ahb_transfer t, bit error, bit [31:0] rdata);
-    t.error = error;
-    t.rdata = rdata;
-    t.done_cycle = cycle;
-    t.done_engine_edges = eng_high_run;
-    if (t.doorbell) begin
-      if (t.checked) begin
-        if (t.answer == model.AnswerOkay && error) begin
-          fail($sformatf("doorbell for slot %0d answered ERROR, the model expects OKAY", t.wdata[5:0]));
+  function automatic void ahb_finish(ahb_transfer access, bit error, bit [31:0] rdata);
+    access.error = error;
+    access.rdata = rdata;
+    access.done_cycle = cycle;
+    access.done_engine_edges = eng_high_run;
+    if (access.doorbell) begin
+      if (access.checked) begin
+        if (access.answer == model.AnswerOkay && error) begin
+          fail($sformatf("doorbell for slot %0d answered ERROR, the model expects OKAY", access.wdata[5:0]));
         end
-        if (t.answer == model.AnswerError && !error) begin
-          fail($sformatf("doorbell for slot %0d answered OKAY, the model expects ERROR", t.wdata[5:0]));
+        if (access.answer == model.AnswerError && !error) begin
+          fail($sformatf("doorbell for slot %0d answered OKAY, the model expects ERROR", access.wdata[5:0]));
         end
       end
       model.doorbell_end(!error);
-    end else if (t.select && t.write && !error) begin
-      model.register_write(t.address, t.wdata);
+    end else if (access.select && access.write && !error) begin
+      model.register_write(access.address, access.wdata);
     end
-    if (t.select && t.checked) begin
-      check_response(t);
+    if (access.select && access.checked) begin
+      check_response(access);
     end
-    t.done = 1;
+    access.done = 1;
   endfunction
 
-  function automatic void check_response(ahb_transfer t);
+  function automatic void check_response(ahb_transfer access);
     agr_model_pkg::read_expect_t expected;
     bit bad_form;
-    bad_form = t.size != 3'd2 || t.address[1:0] != 0;
-    if (t.no_wait && t.wait_states != 0) begin
-      fail($sformatf("posted write to %h took %0d wait states", t.address, t.wait_states));
+    bad_form = access.size != 3'd2 || access.address[1:0] != 0;
+    if (access.no_wait && access.wait_states != 0) begin
+      fail($sformatf("posted write to %h took %0d wait states", access.address, access.wait_states));
     end
-    if (t.write) begin
-      if (bad_form && !t.error) begin
-        fail($sformatf("write to %h with hsize %0d answered OKAY", t.address, t.size));
+    if (access.write) begin
+      if (bad_form && !access.error) begin
+        fail($sformatf("write to %h with hsize %0d answered OKAY", access.address, access.size));
       end
-      if (!bad_form && !t.doorbell && t.error) begin
-        fail($sformatf("posted write to %h answered ERROR", t.address));
+      if (!bad_form && !access.doorbell && access.error) begin
+        fail($sformatf("posted write to %h answered ERROR", access.address));
       end
       return;
     end
-    expected = model.register_read(t.address, t.issue_cycle);
+    expected = model.register_read(access.address, access.start_cycle);
     if (bad_form) begin
       expected.error = 1;
     end
@@ -720,61 +721,63 @@ module agr_tb;
       return;
     end
     if (expected.error) begin
-      if (!t.error) begin
-        fail($sformatf("read of %h answered OKAY, expected ERROR", t.address));
+      if (!access.error) begin
+        fail($sformatf("read of %h answered OKAY, expected ERROR", access.address));
       end
       return;
     end
-    if (t.error) begin
-      fail($sformatf("read of %h answered ERROR", t.address));
+    if (access.error) begin
+      fail($sformatf("read of %h answered ERROR", access.address));
       return;
     end
     if (expected.status) begin
-      if (t.rdata !== 32'h1) begin
-        fail($sformatf("STATUS read %h, expected 1 (link up, engine running)", t.rdata));
+      if (access.rdata !== 32'h1) begin
+        fail($sformatf("STATUS read %h, expected 1 (link up, engine running)", access.rdata));
       end
       return;
     end
     if (expected.now) begin
-      check_now(t);
+      check_now(access);
       return;
     end
     if (expected.counter) begin
       bit [15:0] value;
-      value = t.rdata[15:0];
-      if (t.rdata[31:16] != 0 || 16'(value - expected.low) > 16'(expected.high - expected.low)) begin
-        fail($sformatf("counter %h read %0d, expected %0d to %0d", t.address, t.rdata, expected.low, expected.high));
+      value = access.rdata[15:0];
+      if (access.rdata[31:16] != 0 || 16'(value - expected.low) > 16'(expected.high - expected.low)) begin
+        fail($sformatf("counter %h read %0d, expected %0d to %0d", access.address, access.rdata, expected.low,
+                       expected.high));
       end
       return;
     end
-    if ((t.rdata & expected.care) !== (expected.value & expected.care)) begin
-      fail($sformatf("read of %h gave %h, expected %h (mask %h)", t.address, t.rdata, expected.value, expected.care));
+    if ((access.rdata & expected.care) !== (expected.value & expected.care)) begin
+      fail($sformatf("read of %h gave %h, expected %h (mask %h)", access.address, access.rdata, expected.value,
+                     expected.care));
     end
   endfunction
 
   // NOW counts engine cycles from the end of reset, which the pin shows two
   // or three edges early.
-  function automatic void check_now(ahb_transfer t);
+  function automatic void check_now(ahb_transfer access);
     longint low;
     longint span;
     bit [21:0] offset;
-    if (t.done_engine_edges < t.issue_engine_edges) begin
+    if (access.done_engine_edges < access.start_engine_edges) begin
       return;
     end
-    low = t.issue_engine_edges - 5;
-    span = t.done_engine_edges - t.issue_engine_edges + 6;
-    offset = t.rdata[21:0] - 22'(low);
-    if (t.rdata[31:22] != 0 || offset > span) begin
-      fail($sformatf("NOW read %0d, expected %0d to %0d", t.rdata, low, low + span));
+    low = access.start_engine_edges - 5;
+    span = access.done_engine_edges - access.start_engine_edges + 6;
+    offset = access.rdata[21:0] - 22'(low);
+    if (access.rdata[31:22] != 0 || offset > span) begin
+      fail($sformatf("NOW read %0d, expected %0d to %0d", access.rdata, low, low + span));
     end
   endfunction
 
   always @(posedge hclk) begin
     bit ready_now;
-    hcycle++;
+    hclk_cycle++;
 
     if (!hresetn) begin
-      if (fab_high_run > 0 || hcycle == 1) begin
+      if (fab_high_run > 0 || hclk_cycle == 1) begin
         fab_low_run = 0;
       end
       link_expected = 0;
@@ -805,14 +808,14 @@ module agr_tb;
 
     if (!hresetn) begin
       ahb_abort();
-      dp_to_dut <= #(DriveDelay) 0;
+      data_phase_to_dut <= #(DriveDelay) 0;
       other_ready <= #(DriveDelay) 1;
       next_htrans = 2'b00;
       next_hsel = 0;
     end else begin
       ready_now = hready;
       if (data_phase != null) begin
-        last_busy_hcycle = hcycle;
+        last_busy_hclk = hclk_cycle;
       end
 
       // Data phase
@@ -845,7 +848,7 @@ module agr_tb;
           ahb_finish(data_phase, hresp === 1'b1, hrdata);
           data_phase = null;
         end
-      end else if (dp_idle_select && hresetn && fab_high_run > 3) begin
+      end else if (idle_selected && hresetn && fab_high_run > 3) begin
         if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
           fail("IDLE transfer not answered OKAY with no wait state");
         end
@@ -855,15 +858,15 @@ module agr_tb;
       if (ready_now) begin
         data_phase = address_phase;
         address_phase = null;
-        dp_idle_select <= 0;
+        idle_selected <= 0;
         if (data_phase != null) begin
           ahb_start_data_phase(data_phase);
-          dp_to_dut <= #(DriveDelay) data_phase.select;
+          data_phase_to_dut <= #(DriveDelay) data_phase.select;
           other_wait_left = data_phase.select ? 0 : data_phase.other_waits;
           other_ready <= #(DriveDelay) data_phase.select || data_phase.other_waits == 0;
         end else begin
-          dp_to_dut <= #(DriveDelay) hsel;
-          dp_idle_select <= hsel;
+          data_phase_to_dut <= #(DriveDelay) hsel;
+          idle_selected <= hsel;
           other_ready <= #(DriveDelay) 1;
         end
         if (ahb_queue.size() != 0 && hresetn) begin
@@ -872,7 +875,7 @@ module agr_tb;
           // A posted write after a long idle stretch finds the request crossing empty
           if (address_phase.write && address_phase.select && address_phase.checked && address_phase.size == 3'd2 &&
               address_phase.address[1:0] == 0 && address_phase.address != model.AddrDoorbell && link_expected &&
-              data_phase == null && hcycle - last_busy_hcycle > 16) begin
+              data_phase == null && hclk_cycle - last_busy_hclk > 16) begin
             address_phase.no_wait = 1;
           end
         end
@@ -891,7 +894,7 @@ module agr_tb;
     hwdata <= #(DriveDelay) next_hwdata;
   end
 
-  // Every waiting helper is expanded at each call, so it stays small and a
+  // Every waiting task is expanded at each call, so it stays small and a
   // single process reports the step that timed out.
   string  step = "";
   longint step_deadline = 0;
@@ -908,38 +911,38 @@ module agr_tb;
     step_deadline = cycle + limit;
   endfunction
 
-  task automatic ahb_run(ahb_transfer t);
-    ahb_queue.push_back(t);
-    wait_transfer(t);
+  task automatic ahb_run(ahb_transfer access);
+    ahb_queue.push_back(access);
+    wait_transfer(access);
   endtask
 
   function automatic ahb_transfer new_transfer(bit write, bit [11:0] address, bit [31:0] data);
-    ahb_transfer t;
-    t = new;
-    t.write = write;
-    t.address = address;
-    t.wdata = data;
-    return t;
+    ahb_transfer access;
+    access = new;
+    access.write = write;
+    access.address = address;
+    access.wdata = data;
+    return access;
   endfunction
 
   // Queue a transfer without waiting for it
   function automatic ahb_transfer push_transfer(bit write, bit [11:0] address, bit [31:0] data);
-    ahb_transfer t;
-    t = new_transfer(write, address, data);
-    ahb_queue.push_back(t);
-    return t;
+    ahb_transfer access;
+    access = new_transfer(write, address, data);
+    ahb_queue.push_back(access);
+    return access;
   endfunction
 
-  task automatic wait_transfer(ahb_transfer t);
-    while (!t.done) begin
+  task automatic wait_transfer(ahb_transfer access);
+    while (!access.done) begin
       @(posedge hclk);
     end
   endtask
 
   task automatic write_reg(bit [11:0] address, bit [31:0] data);
-    ahb_transfer t;
-    t = new_transfer(1, address, data);
-    ahb_run(t);
+    ahb_transfer access;
+    access = new_transfer(1, address, data);
+    ahb_run(access);
   endtask
 
   task automatic check_reg(bit [11:0] address);
@@ -947,10 +950,10 @@ module agr_tb;
   endtask
 
   task automatic ring(int slot, output bit okay);
-    ahb_transfer t;
-    t = new_transfer(1, model.AddrDoorbell, slot);
-    ahb_run(t);
-    okay = !t.error;
+    ahb_transfer access;
+    access = new_transfer(1, model.AddrDoorbell, slot);
+    ahb_run(access);
+    okay = !access.error;
   endtask
 
   task automatic ring_expect(int slot, bit okay);
@@ -961,7 +964,7 @@ module agr_tb;
     end
   endtask
 
-  // Test helpers
+  // Test steps
 
   task automatic wait_engine(int cycles);
     repeat (cycles) begin
@@ -1001,20 +1004,20 @@ module agr_tb;
 
   // Poll STATUS until the crossings are up
   task automatic wait_link();
-    ahb_transfer t;
+    ahb_transfer access;
     int polls;
     polls = 0;
     forever begin
-      t = new_transfer(0, model.AddrStatus, 0);
-      t.checked = 0;
-      ahb_run(t);
-      if (t.error) begin
+      access = new_transfer(0, model.AddrStatus, 0);
+      access.checked = 0;
+      ahb_run(access);
+      if (access.error) begin
         fail("STATUS read answered ERROR");
       end
-      if (t.rdata[31:2] != 0) begin
-        fail($sformatf("STATUS read %h has unused bits set", t.rdata));
+      if (access.rdata[31:2] != 0) begin
+        fail($sformatf("STATUS read %h has unused bits set", access.rdata));
       end
-      if (t.rdata[0]) begin
+      if (access.rdata[0]) begin
         break;
       end
       polls++;
@@ -1024,20 +1027,20 @@ module agr_tb;
 
       // While held, any other access is refused
       if (polls == 2) begin
-        t = new_transfer(0, model.AddrId, 0);
-        t.checked = 0;
-        ahb_run(t);
-        if (!t.error && !t.aborted) begin
-          t = new_transfer(0, model.AddrStatus, 0);
-          t.checked = 0;
-          ahb_run(t);
-          if (!t.rdata[0]) begin
+        access = new_transfer(0, model.AddrId, 0);
+        access.checked = 0;
+        ahb_run(access);
+        if (!access.error && !access.aborted) begin
+          access = new_transfer(0, model.AddrStatus, 0);
+          access.checked = 0;
+          ahb_run(access);
+          if (!access.rdata[0]) begin
             fail("ID read answered OKAY while the crossings were held");
           end
         end
       end
     end
-    if (t.rdata[1]) begin
+    if (access.rdata[1]) begin
       fail("STATUS shows the engine in reset with the link up");
     end
     link_expected = 1;
@@ -1147,11 +1150,11 @@ module agr_tb;
 
   // Every register except the staging words
   function automatic ahb_transfer push_reads(bit [11:0] first, int count);
-    ahb_transfer t;
+    ahb_transfer access;
     for (int i = 0; i < count; i++) begin
-      t = push_transfer(0, first + 12'(4 * i), 0);
+      access = push_transfer(0, first + 12'(4 * i), 0);
     end
-    return t;
+    return access;
   endfunction
 
   task automatic check_all_registers();
@@ -1185,20 +1188,20 @@ module agr_tb;
 
   // Send one member's record and remember it, so a re-read is not answered twice
   task automatic send_member(int port, bit [14:0] tag, int peer, int delay);
-    agr_model_pkg::collective_t c;
-    c = model.owner_of(tag);
+    agr_model_pkg::collective_t collective;
+    collective = model.owner_of(tag);
     sent_bits[tag][peer] = 1;
-    queue_record(port, make_record(peer, tag, c.coll, 256), delay);
+    queue_record(port, make_record(peer, tag, collective.coll, 256), delay);
   endtask
 
   task automatic respond_all(int slot);
     foreach (slot_tags[slot][i]) begin
       bit [14:0] tag;
-      agr_model_pkg::collective_t c;
+      agr_model_pkg::collective_t collective;
       tag = slot_tags[slot][i];
-      c = model.owner_of(tag);
+      collective = model.owner_of(tag);
       for (int peer = 0; peer < 64; peer++) begin
-        if (c.mask[peer] && !sent_bits[tag][peer]) begin
+        if (collective.mask[peer] && !sent_bits[tag][peer]) begin
           send_member(home_port(tag), tag, peer, random_range(0, 4));
         end
       end
@@ -1231,7 +1234,7 @@ module agr_tb;
 
   // Registers, one small collective, and a second use of its slot
   task automatic run_smoke();
-    ahb_transfer t;
+    ahb_transfer access;
     ahb_transfer burst [$];
     policy_t policy;
 
@@ -1279,36 +1282,36 @@ module agr_tb;
     check_reg(12'hFFC);
 
     // Sizes and alignment
-    t = new_transfer(0, 12'h006, 0);
-    ahb_run(t);
-    t = new_transfer(0, model.AddrId, 0);
-    t.size = 3'd0;
-    ahb_run(t);
-    t = new_transfer(1, model.AddrCtrl, 1);
-    t.size = 3'd1;
-    ahb_run(t);
-    t = new_transfer(1, model.AddrCtrl, 1);
-    t.size = 3'd3;
-    ahb_run(t);
-    t = new_transfer(1, model.AddrTimeout + 12'h2, 7);
-    ahb_run(t);
+    access = new_transfer(0, 12'h006, 0);
+    ahb_run(access);
+    access = new_transfer(0, model.AddrId, 0);
+    access.size = 3'd0;
+    ahb_run(access);
+    access = new_transfer(1, model.AddrCtrl, 1);
+    access.size = 3'd1;
+    ahb_run(access);
+    access = new_transfer(1, model.AddrCtrl, 1);
+    access.size = 3'd3;
+    ahb_run(access);
+    access = new_transfer(1, model.AddrTimeout + 12'h2, 7);
+    ahb_run(access);
     check_reg(model.AddrCtrl);
     check_reg(model.AddrTimeout);
 
     // Transfers to another slave, and a burst with no idle cycles
-    t = new_transfer(1, model.AddrCtrl, 1);
-    t.select = 0;
-    t.other_waits = 3;
-    ahb_run(t);
+    access = new_transfer(1, model.AddrCtrl, 1);
+    access.select = 0;
+    access.other_waits = 3;
+    ahb_run(access);
     check_reg(model.AddrCtrl);
     burst.push_back(new_transfer(0, model.AddrId, 0));
     burst.push_back(new_transfer(1, model.AddrStage, 32'hCAFE_0001));
     burst.push_back(new_transfer(1, model.AddrStage + 12'h4, 32'hCAFE_0002));
     burst[2].sequential = 1;
-    t = new_transfer(1, model.AddrCtrl, 1);
-    t.select = 0;
-    t.other_waits = 2;
-    burst.push_back(t);
+    access = new_transfer(1, model.AddrCtrl, 1);
+    access.select = 0;
+    access.other_waits = 2;
+    burst.push_back(access);
     burst.push_back(new_transfer(0, model.AddrStage + 12'h4, 0));
     burst.push_back(new_transfer(0, model.AddrStage, 0));
     burst[5].sequential = 1;
@@ -1321,11 +1324,11 @@ module agr_tb;
     end
     ahb_run(new_transfer(0, model.AddrRetry, 0));
 
-    // A burst of posted writes long enough to fill the request crossing
+    // A long burst of posted writes
     for (int round = 0; round < 4; round++) begin
       for (int i = 0; i < 8; i++) begin
-        t = push_transfer(1, model.AddrStage + 12'(4 * i), random32());
-        t.sequential = i != 0;
+        access = push_transfer(1, model.AddrStage + 12'(4 * i), random32());
+        access.sequential = i != 0;
       end
       void'(push_transfer(1, model.AddrIrqEnable, round));
     end
@@ -1333,9 +1336,9 @@ module agr_tb;
     check_reg(model.AddrIrqEnable);
     ahb_idle_select = 1;
     wait_hclk(20);
-    t = new_transfer(1, model.AddrStage + 12'h8, 32'h1234_5678);
-    t.no_wait = 1;
-    ahb_run(t);
+    access = new_transfer(1, model.AddrStage + 12'h8, 32'h1234_5678);
+    access.no_wait = 1;
+    ahb_run(access);
     check_reg(model.AddrStage + 12'h8);
     write_reg(model.AddrIrqEnable, 0);
 
@@ -1370,7 +1373,7 @@ module agr_tb;
     clear_irq();
   endtask
 
-  // Steady-state window of the workload: every bank has records waiting
+  // Steady-state window, while every bank has records waiting
   int     window_state = 0;
   longint window_start = 0;
   longint window_end = 0;
@@ -1731,7 +1734,7 @@ module agr_tb;
 
   // Doorbell answers and the order of commits and doorbells
   task automatic run_doorbell();
-    ahb_transfer t;
+    ahb_transfer access;
     ahb_transfer burst [$];
     policy_t manual;
     policy_t policy;
@@ -1747,9 +1750,9 @@ module agr_tb;
     write_descriptor(7, 32'h6000_0000, peer_mask(10, 4), 8'h60, 70, 4'd1, 2, 256);
     ring_expect(7, 0);
     configure(21'h1F_FFFF, 21'h1F_FFFF);
-    t = new_transfer(1, model.AddrDoorbell, 7);
-    t.size = 3'd1;
-    ahb_run(t);
+    access = new_transfer(1, model.AddrDoorbell, 7);
+    access.size = 3'd1;
+    ahb_run(access);
     check_reg(model.AddrBusyLow);
 
     // A commit then a doorbell, back to back
@@ -1771,7 +1774,7 @@ module agr_tb;
     end
     wait_posts(7, 12);
 
-    // The slot is busy: a doorbell is refused and a commit is dropped
+    // A busy slot refuses a doorbell and drops a commit
     ring_expect(7, 0);
     write_descriptor(7, 32'h6200_0000, peer_mask(20, 2), 8'h62, 80, 4'd3, 1, 256);
     check_reg(model.AddrIrqStatus);
@@ -1995,7 +1998,7 @@ module agr_tb;
   task automatic run_eng_reset();
     policy_t traffic;
     ahb_transfer pending;
-    ahb_transfer t;
+    ahb_transfer access;
     ahb_transfer second;
     longint releases_before;
 
@@ -2008,15 +2011,21 @@ module agr_tb;
     start_collective(14, 32'h9000_0000, peer_mask(8, 16), 8'hE1, 0, 4'd1, 32, 256, traffic);
     wait_releases(3, 20000);
 
-    // Posted writes and a read in the request crossing
+    // Posted writes and a read in the request crossing, and more writes
+    // arriving while the reset takes hold
     for (int i = 0; i < 4; i++) begin
-      t = new_transfer(1, model.AddrStage + 12'(4 * i), random32());
-      t.checked = 0;
-      ahb_queue.push_back(t);
+      access = new_transfer(1, model.AddrStage + 12'(4 * i), random32());
+      access.checked = 0;
+      ahb_queue.push_back(access);
     end
     pending = new_transfer(0, model.AddrCountRelease, 0);
     pending.checked = 0;
     ahb_queue.push_back(pending);
+    for (int i = 0; i < 16; i++) begin
+      access = new_transfer(1, model.AddrStage + 12'(4 * (i % 8)), random32());
+      access.checked = 0;
+      ahb_queue.push_back(access);
+    end
     while (data_phase != pending) begin
       @(posedge hclk);
     end
@@ -2033,38 +2042,38 @@ module agr_tb;
 
     // While the engine is in reset
     wait_hclk(8);
-    t = new_transfer(0, model.AddrStatus, 0);
-    t.checked = 0;
-    ahb_run(t);
-    if (t.error || t.rdata !== 32'h2) begin
-      fail($sformatf("STATUS in engine reset: %s %h, expected OKAY 2", t.error ? "ERROR" : "OKAY", t.rdata));
+    access = new_transfer(0, model.AddrStatus, 0);
+    access.checked = 0;
+    ahb_run(access);
+    if (access.error || access.rdata !== 32'h2) begin
+      fail($sformatf("STATUS in engine reset: %s %h, expected OKAY 2", access.error ? "ERROR" : "OKAY", access.rdata));
     end
-    t = new_transfer(0, model.AddrCtrl, 0);
-    t.checked = 0;
-    ahb_run(t);
-    if (!t.error) begin
+    access = new_transfer(0, model.AddrCtrl, 0);
+    access.checked = 0;
+    ahb_run(access);
+    if (!access.error) begin
       fail("CTRL read answered OKAY during the engine reset");
     end
-    t = new_transfer(1, model.AddrCtrl, 1);
-    t.checked = 0;
-    ahb_run(t);
-    if (!t.error) begin
+    access = new_transfer(1, model.AddrCtrl, 1);
+    access.checked = 0;
+    ahb_run(access);
+    if (!access.error) begin
       fail("CTRL write answered OKAY during the engine reset");
     end
-    t = new_transfer(1, model.AddrDoorbell, 14);
-    t.checked = 0;
-    ahb_run(t);
-    if (!t.error) begin
+    access = new_transfer(1, model.AddrDoorbell, 14);
+    access.checked = 0;
+    ahb_run(access);
+    if (!access.error) begin
       fail("doorbell answered OKAY during the engine reset");
     end
 
     // Accesses in the first cycles after the reset ends
     @(negedge hclk);
-    t = new_transfer(1, model.AddrCtrl, 1);
-    t.checked = 0;
+    access = new_transfer(1, model.AddrCtrl, 1);
+    access.checked = 0;
     second = new_transfer(0, model.AddrStatus, 0);
     second.checked = 0;
-    ahb_queue.push_back(t);
+    ahb_queue.push_back(access);
     ahb_queue.push_back(second);
     @(posedge hclk);
     #0.5;
@@ -2072,11 +2081,21 @@ module agr_tb;
     while (!second.done) begin
       @(posedge hclk);
     end
-    if (!t.error) begin
+    if (!access.error) begin
       fail("CTRL write in the first cycle after the engine reset answered OKAY");
     end
     if (second.error || second.rdata[0]) begin
       fail($sformatf("STATUS right after the engine reset: %s %h", second.error ? "ERROR" : "OKAY", second.rdata));
+    end
+
+    // Short resets again while the crossings come up
+    for (int delay = 2; delay <= 14; delay += 3) begin
+      wait_hclk(delay);
+      #0.7;
+      eng_rst_n = 0;
+      wait_engine(6);
+      #0.2;
+      eng_rst_n = 1;
     end
     wait_link();
 
@@ -2111,27 +2130,27 @@ module agr_tb;
     wait_hclk(hold_cycles);
   endtask
 
-  task automatic first_cycle_access(ahb_transfer t, bit second_edge);
+  task automatic first_cycle_access(ahb_transfer access, bit second_edge);
     if (second_edge) begin
       @(posedge hclk);
       #0.6;
       hresetn = 1;
       @(negedge hclk);
-      ahb_queue.push_back(t);
+      ahb_queue.push_back(access);
     end else begin
       @(negedge hclk);
-      ahb_queue.push_back(t);
+      ahb_queue.push_back(access);
       @(posedge hclk);
       #0.6;
       hresetn = 1;
     end
-    wait_transfer(t);
+    wait_transfer(access);
   endtask
 
   task automatic run_fab_reset();
     policy_t traffic;
     ahb_transfer pending;
-    ahb_transfer t;
+    ahb_transfer access;
     longint releases_before;
     agr_model_pkg::read_expect_t expected;
 
@@ -2143,16 +2162,16 @@ module agr_tb;
     wait_releases(3, 20000);
 
     // Posted writes and a read in the crossings, then the reset
-    t = new_transfer(1, model.AddrIrqEnable, 3);
-    t.checked = 0;
-    ahb_queue.push_back(t);
-    t = new_transfer(1, model.AddrTimeout, 20000);
-    t.checked = 0;
-    ahb_queue.push_back(t);
+    access = new_transfer(1, model.AddrIrqEnable, 3);
+    access.checked = 0;
+    ahb_queue.push_back(access);
+    access = new_transfer(1, model.AddrTimeout, 20000);
+    access.checked = 0;
+    ahb_queue.push_back(access);
     for (int i = 0; i < 4; i++) begin
-      t = new_transfer(1, model.AddrStage + 12'(4 * i), random32());
-      t.checked = 0;
-      ahb_queue.push_back(t);
+      access = new_transfer(1, model.AddrStage + 12'(4 * i), random32());
+      access.checked = 0;
+      ahb_queue.push_back(access);
     end
     pending = new_transfer(0, model.AddrCountRelease, 0);
     pending.checked = 0;
@@ -2168,46 +2187,56 @@ module agr_tb;
       fail("no release sent while the fabric side was in reset");
     end
 
-    // A write in the first cycle after the reset: OKAY only if it took effect
-    t = new_transfer(1, model.AddrIrqEnable, 1);
-    t.checked = 0;
-    first_cycle_access(t, 0);
-    note($sformatf("IRQ_ENABLE write in the first cycle after reset answered %s", t.error ? "ERROR" : "OKAY"));
+    // A write in the first cycle after the reset is OKAY only if it takes effect
+    access = new_transfer(1, model.AddrIrqEnable, 1);
+    access.checked = 0;
+    first_cycle_access(access, 0);
+    note($sformatf("IRQ_ENABLE write in the first cycle after reset answered %s", access.error ? "ERROR" : "OKAY"));
     wait_link();
     check_reg(model.AddrIrqEnable);
 
     // A counter read in the first cycle
     fabric_reset_pulse(10);
-    t = new_transfer(0, model.AddrCountRelease, 0);
-    t.checked = 0;
-    first_cycle_access(t, 0);
-    if (!t.error) begin
-      expected = model.register_read(t.address, t.issue_cycle);
-      if (16'(t.rdata[15:0] - expected.low) > 16'(expected.high - expected.low)) begin
-        fail($sformatf("CNT_RELEASE read in the first cycle after reset gave %0d", t.rdata));
+    access = new_transfer(0, model.AddrCountRelease, 0);
+    access.checked = 0;
+    first_cycle_access(access, 0);
+    if (!access.error) begin
+      expected = model.register_read(access.address, access.start_cycle);
+      if (16'(access.rdata[15:0] - expected.low) > 16'(expected.high - expected.low)) begin
+        fail($sformatf("CNT_RELEASE read in the first cycle after reset gave %0d", access.rdata));
       end
     end
     wait_link();
 
     // STATUS in the first cycle, then an access at the second edge
     fabric_reset_pulse(10);
-    t = new_transfer(0, model.AddrStatus, 0);
-    t.checked = 0;
-    first_cycle_access(t, 0);
-    if (t.error || t.rdata[31:1] != 0) begin
-      fail($sformatf("STATUS in the first cycle after reset: %s %h", t.error ? "ERROR" : "OKAY", t.rdata));
+    access = new_transfer(0, model.AddrStatus, 0);
+    access.checked = 0;
+    first_cycle_access(access, 0);
+    if (access.error || access.rdata[31:1] != 0) begin
+      fail($sformatf("STATUS in the first cycle after reset: %s %h", access.error ? "ERROR" : "OKAY", access.rdata));
     end
     wait_link();
     fabric_reset_pulse(6);
-    t = new_transfer(1, model.AddrIrqEnable, 3);
-    t.checked = 0;
-    first_cycle_access(t, 1);
+    access = new_transfer(1, model.AddrIrqEnable, 3);
+    access.checked = 0;
+    first_cycle_access(access, 1);
+
+    // Short resets again while the crossings come up
+    for (int delay = 1; delay <= 13; delay += 3) begin
+      wait_hclk(delay);
+      #0.9;
+      hresetn = 0;
+      wait_hclk(3);
+      #0.4;
+      hresetn = 1;
+    end
     wait_link();
     check_reg(model.AddrIrqEnable);
     write_reg(model.AddrIrqEnable, 3);
     check_all_registers();
 
-    // The engine carried on; a new collective after the resets
+    // The engine carried on, and a new collective follows the resets
     drain(40000);
     traffic.delay_high = 8;
     start_collective(16, 32'hA100_0000, peer_mask(40, 3), 8'hF2, 200, 4'd4, 3, 256, traffic);
@@ -2289,7 +2318,7 @@ module agr_tb;
 
   task automatic random_bus_access();
     bit [11:0] address;
-    ahb_transfer t;
+    ahb_transfer access;
     case (random_range(0, 9))
       0: address = model.AddrCountCheck;
       1: address = model.AddrCountTag;
@@ -2302,9 +2331,9 @@ module agr_tb;
       8: address = model.AddrStatus;
       default: address = 12'(random_range(0, 1023) * 4);
     endcase
-    t = new_transfer(0, address, 0);
-    t.sequential = chance(200);
-    ahb_run(t);
+    access = new_transfer(0, address, 0);
+    access.sequential = chance(200);
+    ahb_run(access);
   endtask
 
   // Watchdog
@@ -2327,11 +2356,10 @@ module agr_tb;
       slot_policy[i] = default_policy();
     end
     note($sformatf("run %s seed %0d, eng_clk %0.3f ns", test_name, seed, eng_period));
-    case (test_name)
-      "smoke", "workload", "latency", "merge", "timeout", "doorbell", "small_group", "checks", "eng_reset", "fab_reset", "random": begin
-      end
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
+    if (!(test_name inside {"smoke", "workload", "latency", "merge", "timeout", "doorbell", "small_group", "checks",
+                            "eng_reset", "fab_reset", "random"})) begin
+      fail($sformatf("unknown run %s", test_name));
+    end
     power_up();
     powered = 1;
   end
