@@ -148,9 +148,15 @@ design or of its use.
 1. Software must not arm a tile position with a gen that the position used less
    than the fabric's maximum record lifetime ago. The bank cannot tell a record
    of an earlier use from one of the current use once the gen has wrapped.
-2. The request egress sends queued re-reads ahead of posts, so posts wait while
-   the reissue queue holds an entry. A queued re-read then never outlives more
-   than one use of its row, and the gen check of rule 3 is enough.
+2. The model sends queued re-reads ahead of posts, so that a queued re-read
+   never outlives more than one use of its row and the gen check of rule 3 is
+   enough. The RTL does not do this: its request egress takes posts and
+   re-reads in turn, because a strict priority would let a flood of re-reads
+   hold posts back without bound. A queued re-read then waits for at most the
+   128 re-reads ahead of it and as many posts, and rule 1 covers that wait:
+   the lifetime that software counts before it reuses a ``gen`` on a position
+   includes the time to send 256 requests. The counterexample below needs a
+   ``gen`` to wrap within that wait.
 3. The request egress drops a re-read whose descriptor slot is no longer busy,
    or whose gen differs from the slot's descriptor. The entry may have been
    queued just before the missing record arrived and the collective completed.

@@ -307,9 +307,10 @@ state) showed that two rules fall to software, because the block cannot check
 them.
 
 * A tile position must not be armed with a ``gen`` that the position used
-  within the fabric's longest record lifetime. The ``gen`` wraps at 16, and
-  after the wrap a bank cannot tell a late record of an earlier use from one of
-  the current use.
+  within the fabric's longest record lifetime, plus the time the request port
+  takes for 256 requests (the longest wait of a queued re-read, since posts and
+  re-reads take turns). The ``gen`` wraps at 16, and after the wrap a bank
+  cannot tell a late record of an earlier use from one of the current use.
 * A collective's source data must be kept until every member of the group has
   completed, because a late re-read from any member reads it.
 
