@@ -1623,6 +1623,156 @@ module agr_tb;
       fail("doorbell refused for an idle slot");
     end
     drain(5000);
+
+    model.count_lag = 48;
+    gen_lifetime_phase();
+    duplicate_at_completion_phase();
+    scan_at_completion_phase();
+    model.count_lag = 400;
+  endtask
+
+  // One tile position through all 16 gens, with a member's records of every
+  // earlier gen ahead of its current one
+  task automatic gen_lifetime_phase();
+    policy_t manual;
+    bit [14:0] tag;
+    longint released;
+    int position;
+
+    manual = manual_policy();
+    position = 100;
+    for (int gen = 0; gen < 16; gen++) begin
+      start_collective(24, 32'h3800_0000 + 32'(gen) * 32'h1000, peer_mask(12, 2), 8'(8'hC0 + gen), position,
+                       4'(gen), 1, 256, manual);
+      wait_posts(24, 4);
+      released = releases_seen;
+      for (int row = 0; row < 4; row++) begin
+        tag = make_tag(4'(gen), position, row);
+        send_member(home_port(tag), tag, 12, 0);
+        for (int old = 0; old < gen; old++) begin
+          queue_record(home_port(tag), make_record(13, make_tag(4'(old), position, row), 8'(8'hC0 + old), 256), 0);
+        end
+      end
+      wait_quiet(model.count_lag + 16, 5000);
+      if (releases_seen != released) begin
+        fail($sformatf("release in gen %0d before the current record of every member", gen));
+      end
+      check_counters();
+      for (int row = 0; row < 4; row++) begin
+        tag = make_tag(4'(gen), position, row);
+        send_member(home_port(tag), tag, 13, 0);
+      end
+      drain(5000);
+      if (releases_seen != released + 1) begin
+        fail($sformatf("%0d releases in gen %0d, expected 1", releases_seen - released, gen));
+      end
+    end
+    check_counters();
+  endtask
+
+  // The completing record and its copy on the next port in the same cycle
+  task automatic duplicate_at_completion_phase();
+    policy_t manual;
+    bit [14:0] tag;
+    int port;
+
+    manual = manual_policy();
+    start_collective(25, 32'h3900_0000, peer_mask(21, 1), 8'hC8, 140, 4'd5, 6, 256, manual);
+    wait_posts(25, 24);
+    foreach (slot_tags[25][i]) begin
+      tag = slot_tags[25][i];
+      port = home_port(tag);
+      send_member(port, tag, 21, 0);
+      queue_record((port + 1) % 4, make_record(21, tag, 8'hC8, 256), 0);
+      wait_ports_empty(200);
+    end
+    drain(5000);
+    check_counters();
+  endtask
+
+  // The completing record read one cycle before a scan of its row. With
+  // RETRY at 1 every scan pass over an expired row sends a re-read, so the
+  // re-reads of row 3 give the pass's period and phase, and its completing
+  // record is sent a swept number of cycles ahead of the next pass. Row 2
+  // stays missing until then, so a second merge of row 3 shows as an early
+  // release.
+  task automatic scan_at_completion_phase();
+    policy_t manual;
+    bit [14:0] tag;
+    bit [14:0] watched [6];
+    longint last_pass [6];
+    longint pass_period [6];
+    int passes [6];
+    bit sent [6];
+    int left;
+    int position;
+    int lead;
+    longint target;
+    longint released;
+
+    write_reg(model.AddrTimeout, 100);
+    write_reg(model.AddrRetry, 1);
+    manual = manual_policy();
+    manual.respond_reread = 0;
+    for (int round = 0; round < 4; round++) begin
+      for (int bank = 0; bank < 6; bank++) begin
+        // Tiles 32 rows apart, so the banks' re-reads do not queue together
+        position = 6 * (16 + 8 * bank + round) + bank;
+        start_collective(48 + bank, 32'h3A00_0000 + 32'(position) * 32'h1000, peer_mask(30, 1), 8'(8'hD0 + bank),
+                         position, 4'(round), 1, 256, manual);
+        wait_posts(48 + bank, 4);
+        for (int row = 0; row < 2; row++) begin
+          tag = make_tag(4'(round), position, row);
+          send_member(home_port(tag), tag, 30, 0);
+        end
+        watched[bank] = make_tag(4'(round), position, 3);
+        passes[bank] = 0;
+        sent[bank] = 0;
+      end
+      reread_log.delete();
+      released = releases_seen;
+
+      left = 6;
+      begin_step("scan passes over row 3", 3000);
+      while (left != 0) begin
+        @(posedge eng_clk);
+        foreach (reread_log[i]) begin
+          for (int bank = 0; bank < 6; bank++) begin
+            if (reread_log[i].tag == watched[bank]) begin
+              pass_period[bank] = reread_log[i].at - last_pass[bank];
+              last_pass[bank] = reread_log[i].at;
+              passes[bank]++;
+            end
+          end
+        end
+        reread_log.delete();
+        for (int bank = 0; bank < 6; bank++) begin
+          if (sent[bank] || passes[bank] < 2) begin
+            continue;
+          end
+          lead = 4 + 6 * round + bank;
+          target = last_pass[bank] + pass_period[bank] - lead;
+          if (cycle >= target) begin
+            send_member(bank % 4, watched[bank], 30, 0);
+            sent[bank] = 1;
+            left--;
+          end
+        end
+      end
+      step_deadline = 0;
+      wait_quiet(40, 2000);
+      if (releases_seen != released) begin
+        fail("tile released with its row 2 still missing");
+      end
+      for (int bank = 0; bank < 6; bank++) begin
+        tag = make_tag(4'(round), 6 * (16 + 8 * bank + round) + bank, 2);
+        send_member(home_port(tag), tag, 30, 0);
+      end
+      drain(5000);
+    end
+    write_reg(model.AddrTimeout, 1200);
+    write_reg(model.AddrRetry, 1000);
+    check_counters();
   endtask
 
   // Re-reads of a slow peer, and a full reissue queue
@@ -1730,6 +1880,83 @@ module agr_tb;
     end
     respond_all(11);
     drain(10000);
+
+    stale_reread_phase();
+  endtask
+
+  // A re-read queued behind a held request port for a row that then
+  // completes. Its slot is committed and rung again with another gen before
+  // the port is let go, so the re-read must be dropped.
+  task automatic stale_reread_phase();
+    policy_t slow;
+    policy_t policy;
+    bit [14:0] tag;
+    bit [14:0] stale;
+    longint armed_first;
+    longint armed_second;
+    longint released;
+    bit okay;
+
+    write_reg(model.AddrTimeout, 1000);
+    write_reg(model.AddrRetry, 21'h1F_FFFF);
+    model.reread_slack = 400;
+    slow = manual_policy();
+    slow.respond_reread = 0;
+    start_collective(30, 32'h4200_0000, peer_mask(1, 2), 8'h4C, 210, 4'd6, 1, 256, slow);
+    wait_posts(30, 4);
+    armed_first = cycle;
+    wait_engine(300);
+    start_collective(31, 32'h4300_0000, peer_mask(1, 2), 8'h4D, 216, 4'd6, 1, 256, slow);
+    wait_posts(31, 4);
+    armed_second = cycle;
+    req_hold = 1;
+    if (armed_first + 1000 - cycle < 200) begin
+      fail("request port held too late for the first deadline");
+    end
+
+    // Peer 2 is missing from rows 0 and 1 of slot 30 and row 0 of slot 31
+    for (int row = 0; row < 4; row++) begin
+      tag = make_tag(4'd6, 210, row);
+      send_member(home_port(tag), tag, 1, 0);
+      if (row >= 2) begin
+        send_member(home_port(tag), tag, 2, 0);
+      end
+      tag = make_tag(4'd6, 216, row);
+      send_member(home_port(tag), tag, 1, 0);
+      if (row >= 1) begin
+        send_member(home_port(tag), tag, 2, 0);
+      end
+    end
+    stale = make_tag(4'd6, 216, 0);
+    wait_engine(int'(armed_second + 1000 + 256 + 100 - cycle));
+    if (req_valid !== 1'b1 || req_data[3:0] != 4'h2 || req_data[26:12] == stale) begin
+      fail("slot 30's re-read is not the one waiting at the request port");
+    end
+
+    // Row 0 of slot 31 completes, and the slot starts again
+    released = releases_seen;
+    send_member(home_port(stale), stale, 2, 0);
+    wait_releases(released + 1, 500);
+    wait_engine(model.settle_cycles + 8);
+    policy = default_policy();
+    slot_tags[31].delete();
+    slot_policy[31] = policy;
+    write_descriptor(31, 32'h4400_0000, peer_mask(1, 2), 8'h4E, 216, 4'd7, 1, 256);
+    ring(31, okay);
+    if (!okay) begin
+      fail("doorbell refused for slot 31 after its collective completed");
+    end
+    wait_engine(50);
+    req_hold = 0;
+
+    respond_all(30);
+    drain(10000);
+    foreach (reread_log[i]) begin
+      if (reread_log[i].tag == stale) begin
+        fail($sformatf("re-read for tag %h sent at cycle %0d, after its row completed", stale, reread_log[i].at));
+      end
+    end
+    check_counters();
   endtask
 
   // Doorbell answers and the order of commits and doorbells
@@ -1837,6 +2064,64 @@ module agr_tb;
     req_hold = 0;
     drain(20000);
     check_all_registers();
+    clear_irq();
+
+    // Every slot in flight, loaded in both orders
+    every_slot_round(1, 4'd10, 0);
+    every_slot_round(0, 4'd11, 130);
+  endtask
+
+  // All 64 slots busy at once with 1 to 3 tiles each, released one tile at a
+  // time in a scrambled order, with BUSY and DONE read after every release
+  task automatic every_slot_round(bit descending, bit [3:0] gen, int first_position);
+    policy_t manual;
+    int first [64];
+    int position;
+    int slot;
+    longint released;
+    ahb_transfer access;
+
+    manual = manual_policy();
+    position = first_position;
+    for (int i = 0; i < 64; i++) begin
+      slot = descending ? 63 - i : i;
+      first[slot] = position;
+      position += slot % 3 + 1;
+      start_collective(slot, 32'h6800_0000 + 32'(slot) * 32'h1_0000, peer_mask(slot, 1), 8'(8'h80 + slot),
+                       first[slot] % model.Positions, gen, slot % 3 + 1, 256, manual);
+    end
+    begin_step("posts of every slot", 20000);
+    while (model.posts.size() != 0) begin
+      @(posedge eng_clk);
+    end
+    step_deadline = 0;
+    check_reg(model.AddrBusyLow);
+    check_reg(model.AddrBusyHigh);
+
+    released = releases_seen;
+    for (int tile = 0; tile < 3; tile++) begin
+      for (int i = 0; i < 64; i++) begin
+        slot = (i * 37 + tile * 11) % 64;
+        if (slot % 3 + 1 <= tile) begin
+          continue;
+        end
+        for (int row = 0; row < 4; row++) begin
+          send_member(row, make_tag(gen, first[slot] + tile, row), slot, 0);
+        end
+        released++;
+        wait_releases(released, 500);
+        wait_engine(model.settle_cycles + 8);
+        void'(push_transfer(0, model.AddrBusyLow, 0));
+        void'(push_transfer(0, model.AddrBusyHigh, 0));
+        access = push_transfer(0, model.AddrIrqStatus, 0);
+        if (model.irq_status[0]) begin
+          access = push_transfer(1, model.AddrIrqStatus, 1);
+        end
+        wait_transfer(access);
+      end
+    end
+    drain(5000);
+    check_all_registers();
   endtask
 
   // A two-member group at full rate, with backpressure on both output ports
@@ -1885,6 +2170,57 @@ module agr_tb;
     req_ready_per_mille = 1000;
     small_group_phase(14, 64, 64, 1);
     check_all_registers();
+    bank_burst_phase();
+  endtask
+
+  // Each port in turn sends 32 records of one row to one bank, for every
+  // port and bank. The bank takes one record every two cycles, so the port's
+  // credits for it run out and refill many times in each burst.
+  task automatic bank_burst_phase();
+    policy_t manual;
+    bit [14:0] tag;
+    int position;
+    longint start;
+    longint released;
+    longint longest;
+
+    manual = manual_policy();
+    model.count_lag = 48;
+    longest = 0;
+    for (int bank = 0; bank < model.Banks; bank++) begin
+      position = 6 * 50 + bank;
+      start_collective(40 + bank, 32'h7800_0000 + 32'(bank) * 32'h1000, peer_mask(16, 32), 8'(8'hB0 + bank),
+                       position, 4'd7, 1, 256, manual);
+      wait_posts(40 + bank, 4);
+      released = releases_seen;
+      for (int port = 0; port < 4; port++) begin
+        tag = make_tag(4'd7, position, port);
+        start = cycle;
+        for (int peer = 16; peer < 48; peer++) begin
+          send_member(port, tag, peer, 0);
+        end
+        begin_step($sformatf("burst from port %0d to bank %0d", port, bank), 2000);
+        while (port_queue[port].size() != 0 || arr_valid[port]) begin
+          @(posedge eng_clk);
+        end
+        step_deadline = 0;
+        if (cycle - start > 2 * 32 + 24) begin
+          fail($sformatf("32 records from port %0d to bank %0d took %0d cycles", port, bank, cycle - start));
+        end
+        if (cycle - start > longest) begin
+          longest = cycle - start;
+        end
+      end
+      wait_releases(released + 1, 500);
+      wait_quiet(model.count_lag + 16, 2000);
+      if (releases_seen != released + 1) begin
+        fail($sformatf("%0d releases for the tile in bank %0d", releases_seen - released, bank));
+      end
+      check_counters();
+    end
+    drain(5000);
+    model.count_lag = 400;
+    note($sformatf("bursts of 32 records into one bank: longest %0d cycles", longest));
   endtask
 
   // Records the checks drop, then ENABLE 0, then held ports
@@ -2241,6 +2577,65 @@ module agr_tb;
     traffic.delay_high = 8;
     start_collective(16, 32'hA100_0000, peer_mask(40, 3), 8'hF2, 200, 4'd4, 3, 256, traffic);
     drain(20000);
+
+    // Reset falling across ERROR responses, one from the front end and one
+    // from the engine
+    wait_hclk(40);
+    if (irq !== 1'b1) begin
+      fail("irq low before the reset sweep, with DONE set and enabled");
+    end
+    for (int trial = 0; trial < 12; trial++) begin
+      access = new_transfer(0, model.AddrId, 0);
+      access.size = 3'd0;
+      access.checked = 0;
+      reset_across(access, 0.3 + 0.5 * trial);
+    end
+    for (int trial = 0; trial < 64; trial++) begin
+      access = new_transfer(0, 12'h800, 0);
+      access.checked = 0;
+      reset_across(access, 0.3 + 0.6 * trial);
+    end
+  endtask
+
+  // Drop hresetn a given time after the edge that drives the access's
+  // address phase
+  bit     fab_pulse_watch = 0;
+  int     fab_pulse_edges = 0;
+  bit     fab_pulse_irq = 0;
+
+  always @(posedge hclk) begin
+    if (fab_pulse_watch && !hresetn) begin
+      fab_pulse_edges++;
+
+      // irq drops when the reset takes hold, and so do hresp and hreadyout
+      if (fab_pulse_edges >= 3 || (fab_pulse_irq && irq === 1'b0)) begin
+        if (hresp !== 1'b0 || hreadyout !== 1'b1 || irq !== 1'b0) begin
+          fail($sformatf("hresp %b, hreadyout %b, irq %b at edge %0d of a fabric reset", hresp, hreadyout, irq,
+                         fab_pulse_edges));
+        end
+      end
+    end
+  end
+
+  task automatic reset_across(ahb_transfer access, real delay);
+    ahb_queue.push_back(access);
+    forever begin
+      @(posedge hclk);
+      #0.05;
+      if (address_phase == access) begin
+        break;
+      end
+    end
+    fab_pulse_irq = irq === 1'b1;
+    fab_pulse_edges = 0;
+    fab_pulse_watch = 1;
+    #(delay - 0.05);
+    hresetn = 0;
+    wait_hclk(6);
+    #0.4;
+    hresetn = 1;
+    fab_pulse_watch = 0;
+    wait_link();
   endtask
 
   // Random collectives, records, faults and bus traffic
@@ -2340,7 +2735,7 @@ module agr_tb;
   initial begin
     real limit_ns;
     void'($value$plusargs("test=%s", test_name));
-    limit_ns = test_name == "random" ? 150000.0 : 60000.0;
+    limit_ns = test_name == "random" ? 150000.0 : test_name == "doorbell" ? 90000.0 : 60000.0;
     #(limit_ns);
     fail("watchdog expired");
   end
