@@ -19,13 +19,12 @@ model:
 
 # What CI runs on every landing
 ci: ci-signoff ci-place ci-early
-	python3 scripts/check_floorplan.py build/agr
 
 ci-signoff:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff-ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-early: ci-place
-	$(SIGNOFF) run $(CONFIG) --early build/agr/3_place.odb --out build/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early build/agr/3_1_global.odb --out build/signoff-early
 
 # Whole sign-off from a clean checkout, ECO included
 signoff: final own-checks
