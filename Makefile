@@ -8,6 +8,7 @@ CONFIG  := signoff/agr.toml
 all: final
 
 include flow/flow.mk
+include flow/checks.mk
 
 # RTL bench, coverage and mutants under the sign-off command
 bench:

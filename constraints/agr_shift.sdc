@@ -69,7 +69,11 @@ proc register_clock {cell} {
   if {$clock_pin eq ""} {
     return ""
   }
-  return [get_name [lindex [get_property $clock_pin clocks] 0]]
+  set clocks [get_property $clock_pin clocks]
+  if {[llength $clocks] == 0} {
+    return ""
+  }
+  return [get_name [lindex $clocks 0]]
 }
 
 # Each scan port is timed against the clock of the chain it feeds or ends

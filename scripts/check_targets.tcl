@@ -122,7 +122,7 @@ proc utilization {path growth} {
 
 if {"utilization" in $parts} {
   puts "== utilization"
-  puts "limit: at most [expr {100 * $utilization_limit}]% at the floorplan, with ${repair_growth} growth, and as placed"
+  puts "limit: at most [expr {100 * $utilization_limit}]% at the floorplan, with [expr {round(100 * $repair_growth)}]% growth of the logic, and as placed"
   foreach {stage growth label} [list 2_floorplan $repair_growth "floorplan, planned" 3_place 0.0 "placed"] {
     if {![file exists $build/$stage.odb]} {
       miss "no $build/$stage.odb"
@@ -207,6 +207,7 @@ if {"clocks" in $parts} {
       read_spef $spef
     } else {
       set parasitics "extracted"
+      define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     }
     puts "database [file tail $path], parasitics $parasitics"
