@@ -24,9 +24,14 @@ module agr_sram #(
   // logic behind the macro is controllable in capture.
   wire bypass_clk;
 
+  // The register also loads on functional writes. A gate held off by
+  // test_mode alone would leave these flops with no clock in functional
+  // mode, and the scan paths through them unconstrained there.
+  wire bypass_load = test_mode | (ce & we);
+
   agr_clock_gate u_bypass_gate (
     .clk     (clk),
-    .enable  (test_mode),
+    .enable  (bypass_load),
     .scan_en (scan_en),
     .gclk    (bypass_clk)
   );

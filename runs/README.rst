@@ -1,0 +1,22 @@
+Runs
+====
+
+One row per stage of each run that decided something. Slack is at SS for
+setup and at FF for hold, in ps, from the flow's own reports at that stage
+(parasitics estimated from placement before routing). Area is standard-cell
+area. The records beside this file give the cause and the fix.
+
+============================  ==============  =======  ========  ========  ========  =========  ===========
+run                           stage           WNS      TNS       hold WNS  overflow  DRC count  area (um2)
+============================  ==============  =======  ========  ========  ========  =========  ===========
+eight banks (bank-count)      synthesis       —        —         —         —         —          60,817 cells
+six banks (trial-placement)   synthesis       —        —         —         —         —          7,162.8
+six banks (trial-placement)   global place    +136.7   0         -10.5     —         —          8,089.7
+six banks (trial-placement)   placement       +118.4   0         -10.5     —         —          8,094.7
+six banks (first-route)       clock tree      -1.0     -1.0      +12.4     —         —          9,599.0
+six banks (first-route)       global route    -5.2     -76.2     -3.2      0         —          9,599.0
+six banks (first-route)       detailed route  open     open      open      —         20,720     open
+============================  ==============  =======  ========  ========  ========  =========  ===========
+
+Hold at placement is not repaired; the flow repairs hold after the clock
+tree. The detailed-route row is the count after the router's first pass.
