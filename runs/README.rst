@@ -16,6 +16,8 @@ six banks (trial-placement)   placement       +118.4   0         -10.5     —  
 six banks (first-route)       clock tree      -1.0     -1.0      +12.4     —         —          9,599.0
 six banks (first-route)       global route    -5.2     -76.2     -3.2      0         —          9,599.0
 six banks (first-route)       detailed route  open     open      open      —         20,720     open
+bypass fix (placement-9bc)    synthesis       —        —         —         —         —          7,137.8
+bypass fix (placement-9bc)    placement       +177.1   0         -10.0     —         —          8,054.6
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
