@@ -1,0 +1,46 @@
+First clock tree and route (netlist before the bypass fix)
+==========================================================
+
+This run took the six-bank trial placement on through ``make route`` at eight
+threads. Its netlist predates the SRAM bypass fix, so its figures are for that
+netlist.
+
+Clock tree (308 s). The SRAM clock pins are taken off the net before the tree
+is built and hung on the register tree afterwards. After hold repair:
+
+.. code-block:: text
+
+   slow   max   worst slack      -1.0 ps  total negative slack        -1.0 ps
+   fast   min   worst slack      12.4 ps  total negative slack         0.0 ps
+   cells 75041  cell area 9599.0 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 52.7%
+
+Insertion delay at SS was 204 to 570 ps on ``eng_clk``; the latest sinks are
+the SRAM clock pins of bank 3, which the project's own clock check
+(``make targets-check``) finds 81 and 90 ps after the mean arrival of the
+registers, outside the 50 ps that it holds macros to. The plan wants the SRAM
+clocks early, to cover their 50 ps hold. This is the first thing to change in
+the clock step.
+
+Global route had no overflow on any layer (M2 at 28.5% of its resource, M3
+at 33.9%), and repair on the global-route parasitics ended with:
+
+.. code-block:: text
+
+   final |       0 |       5 |        0 |      0 |     0 |    +0.0% |   25.433 |    -2193.0 |        0.0 |      0 | u_egress.field_mask_q\[31\]$_SDFF_PN0_/D
+   final |       0 |     355 |            0 |    +0.1% |  15.008 |   0.000 | u_scoreboard.g_bank[1].u_bank.expired_missing_q[11]$_DFF_P_/SI
+   [INFO ANT-0002] Found 0 net violations.
+
+Detailed route was slow. The first pass took 35 minutes and left 20,720
+violations, most of them end-of-line keep-out, shorts and spacing on M2 and
+M3:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Metal Spacing       16    514      0   1359      0    261      0     74      0      2      0      1
+   Short                0   1845     72    528     16    203     11     90      6     42      4      0
+   eolKeepOut           0   6666      0    847      0    526      0     45      0      3      0      3
+
+The second pass took 37 minutes and left 2,855. The route had not finished
+when this record was written; its end, the GDS and the whole sign-off were not
+reached in this run.

@@ -21,8 +21,8 @@ are the room kept for the failed-peer mask ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +177.1 ps placed; -5.2 ps at global route of the earlier netlist | `runs/placement-9bc.rst`; `runs/first-route.rst` |
-| hold at FF | >= 0 | -3.2 ps at global route (earlier netlist); not judged after routing | `runs/first-route.rst` |
+| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +177.1 ps placed; +25.4 ps after repair at global route of the earlier netlist | `runs/placement-9bc.rst`; `runs/first-route.rst` |
+| hold at FF | >= 0 | +15.0 ps after repair at global route (earlier netlist); not judged after routing | `runs/first-route.rst` |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, `make bench` at 339decc |
 | records per cycle, 64-member groups | >= 3.8 (locked, for eight banks) | 2.94 at six banks; pending | bench `workload`, `make bench` at 339decc |
 | synthesized cells | about 48,000, locked ceiling 96,000 | 49,031 (102.1%) | `make synth` at 9bc308c |
