@@ -18,6 +18,7 @@ six banks (first-route)       global route    -5.2     -76.2     -3.2      0    
 six banks (first-route)       detailed route  open     open      open      —         20,720     open
 bypass fix (placement-9bc)    synthesis       —        —         —         —         —          7,137.8
 bypass fix (placement-9bc)    placement       +177.1   0         -10.0     —         —          8,054.6
+bypass fix (cts-9bc)          clock tree      stopped  —         -23.8     —         —          +5.0% hold buffers
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
