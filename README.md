@@ -54,9 +54,15 @@ Open:
   cycles) and the bench measures 2.94, above the 2.85 that the goal restates
   to. The locked figure stays in `signoff/pending` until the limits are
   restated.
-- Routing: the first detailed route (netlist from before the bypass fix) left
-  20,720 violations after the router's first pass and 2,855 after its second;
-  its result, the GDS and the whole sign-off are still to come.
+- Clock tree and routing. At the current commit `make cts` stops in hold
+  repair (RSZ-0060, buffer limit reached with 8,118 hold endpoints), because
+  the tree spreads over about 200 to 570 ps across 274 clock gates and the
+  chains run across gated and free branches (`runs/cts-9bc.rst`). So
+  `make signoff` does not reach the GDS yet. An earlier netlist, from before
+  the SRAM bypass fix, went through the clock tree and global routing without
+  overflow; its detailed route left 20,720 violations after the router's first
+  pass and 2,855 after its second (`runs/first-route.rst`). No GDS and no
+  whole sign-off run exist yet.
 - The SRAM macros have only a typical Liberty view, so every timing figure
   that involves them is an estimate.
 
