@@ -95,7 +95,7 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 
 repair_timing -setup -setup_margin $setup_margin_place -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

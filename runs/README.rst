@@ -19,6 +19,7 @@ six banks (first-route)       detailed route  open     open      open      —  
 bypass fix (placement-9bc)    synthesis       —        —         —         —         —          7,137.8
 bypass fix (placement-9bc)    placement       +177.1   0         -10.0     —         —          8,054.6
 bypass fix (cts-9bc)          clock tree      stopped  —         -23.8     —         —          +5.0% hold buffers
+bypass fix (cts-9bc), 40%     clock tree      +22.2    0         -24.4     —         —          9,633.4
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock

@@ -30,3 +30,27 @@ next clock-tree pass: stitch each chain so that flops of one clock-gate branch
 stay together, balance the gated branches against the free ones, and set the
 clock wire estimate on M5. Until then ``make cts`` at this commit fails, and
 so does everything after it in ``make signoff``.
+
+Second attempt: a larger buffer limit
+-------------------------------------
+
+With the hold repair allowed 40% of the instances (``hold_buffer_percent``
+in the flow settings), the same stage completed (15 minutes from synthesis,
+since the settings file feeds every stage):
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 8118 endpoints with hold violations.
+       final |       0 |   16291 |            0 |    +6.8% | -19.722 | -523.852 | u_scoreboard.g_bank[1].u_bank.u_row_ram.g_256x64.u_macro/wd_in[29]
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+   slow   max   worst slack      22.2 ps  total negative slack         0.0 ps
+   fast   min   worst slack     -24.4 ps  total negative slack      -597.3 ps
+   cells 75993  cell area 9633.4 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 52.8%
+
+Of the 3,697 endpoints with negative hold slack before repair, 1,346 were D
+inputs (1,035 of them arrival-port registers, whose inputs have a minimum
+delay of 0 at the mean clock arrival), 1,320 scan inputs, 911 SRAM data
+inputs and 118 SRAM address inputs. The misses left are SRAM data inputs. So
+the stage now completes, at the cost of 16,291 hold buffers, and the SRAM
+clock arrival and the chain order remain the fixes to make.
