@@ -41,6 +41,7 @@ M3:
    Short                0   1845     72    528     16    203     11     90      6     42      4      0
    eolKeepOut           0   6666      0    847      0    526      0     45      0      3      0      3
 
-The second pass took about 35 minutes and left 2,855. The route had not finished
+The second pass took about 35 minutes and left 2,855, and the third left
+1,978. The route had not finished
 when this record was written; its end, the GDS and the whole sign-off were not
 reached in this run.

@@ -22,7 +22,7 @@ are the room kept for the failed-peer mask ECO.
 | target | specification | measured | run |
 |---|---|---|---|
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +177.1 ps placed; +25.4 ps after repair at global route of the earlier netlist | `runs/placement-9bc.rst`; `runs/first-route.rst` |
-| hold at FF | >= 0 | +15.0 ps after repair at global route (earlier netlist); not judged after routing | `runs/first-route.rst` |
+| hold at FF | >= 0 | -24.4 ps after the clock tree; +15.0 ps after repair at global route of the earlier netlist | `runs/cts-9bc.rst`; `runs/first-route.rst` |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, `make bench` at 339decc |
 | records per cycle, 64-member groups | >= 3.8 (locked, for eight banks) | 2.94 at six banks; pending | bench `workload`, `make bench` at 339decc |
 | synthesized cells | about 48,000, locked ceiling 96,000 | 49,031 (102.1%) | `make synth` at 9bc308c |
@@ -54,15 +54,16 @@ Open:
   cycles) and the bench measures 2.94, above the 2.85 that the goal restates
   to. The locked figure stays in `signoff/pending` until the limits are
   restated.
-- Clock tree and routing. At the current commit `make cts` stops in hold
-  repair (RSZ-0060, buffer limit reached with 8,118 hold endpoints), because
-  the tree spreads over about 200 to 570 ps across 274 clock gates and the
-  chains run across gated and free branches (`runs/cts-9bc.rst`). So
-  `make signoff` does not reach the GDS yet. An earlier netlist, from before
-  the SRAM bypass fix, went through the clock tree and global routing without
-  overflow; its detailed route left 20,720 violations after the router's first
-  pass and 2,855 after its second (`runs/first-route.rst`). No GDS and no
-  whole sign-off run exist yet.
+- Clock tree and routing. The clock tree spreads over about 200 to 570 ps
+  across 274 clock gates, and the chains run across gated and free branches,
+  so hold repair after the tree needs 16,291 buffers for 8,118 endpoints and
+  still leaves -24.4 ps at FF on SRAM data inputs, whose clocks arrive late
+  (`runs/cts-9bc.rst`; setup after the tree +22.2 ps at SS). The fixes still to
+  make are an early SRAM clock and chains that keep each clock-gate branch
+  together. An earlier netlist, from before the SRAM bypass fix, went through
+  global routing without overflow; its detailed route left 20,720 violations
+  after the router's first pass, 2,855 after the second and 1,978 after the
+  third (`runs/first-route.rst`). No GDS and no whole sign-off run exist yet.
 - The SRAM macros have only a typical Liberty view, so every timing figure
   that involves them is an estimate.
 
