@@ -15,7 +15,8 @@ six banks (trial-placement)   global place    +136.7   0         -10.5     —  
 six banks (trial-placement)   placement       +118.4   0         -10.5     —         —          8,094.7
 six banks (first-route)       clock tree      -1.0     -1.0      +12.4     —         —          9,599.0
 six banks (first-route)       global route    -5.2     -76.2     -3.2      0         —          9,599.0
-six banks (first-route)       detailed route  open     open      open      —         1,978      open
+six banks (first-route)       detailed route  —        —         —         —         0          —
+six banks (first-route)       final           +24.9    0         +7.2      —         0          9,625.5
 bypass fix (placement-9bc)    synthesis       —        —         —         —         —          7,137.8
 bypass fix (placement-9bc)    placement       +177.1   0         -10.0     —         —          8,054.6
 bypass fix (cts-9bc)          clock tree      stopped  —         -23.8     —         —          +5.0% hold buffers
@@ -23,5 +24,6 @@ bypass fix (cts-9bc), 40%     clock tree      +22.2    0         -24.4     —  
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
-tree. The detailed-route row is the count after the router's third pass (20,720
-after the first); the route had not finished.
+tree. The detailed-route row is the router's own count at its end (20,720 after
+its first pass). The final row is the flow's own report on extracted
+parasitics, not sign-off.

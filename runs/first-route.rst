@@ -1,4 +1,4 @@
-First clock tree and route (netlist before the bypass fix)
+First clock tree, route and GDS (netlist before the bypass fix)
 ==========================================================
 
 This run took the six-bank trial placement on through ``make route`` at eight
@@ -41,7 +41,24 @@ M3:
    Short                0   1845     72    528     16    203     11     90      6     42      4      0
    eolKeepOut           0   6666      0    847      0    526      0     45      0      3      0      3
 
-The second pass took about 35 minutes and left 2,855, and the third left
-1,978. The route had not finished
-when this record was written; its end, the GDS and the whole sign-off were not
-reached in this run.
+The second pass left 2,855, the third 1,978, and the router then converged:
+81, 13, 12, 12 and finally 0 violations. The whole route stage took 8,010 s
+at eight threads, and fill, extraction and the GDS another 132 s.
+
+The flow's own final report, with parasitics extracted from the routed
+layout (``6_final_summary.txt``):
+
+.. code-block:: text
+
+   slow   max   worst slack      24.9 ps  total negative slack         0.0 ps
+   fast   min   worst slack       7.2 ps  total negative slack         0.0 ps
+   cells 75404  cell area 9625.5 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 52.7%
+   SLVT cells 6419, 8.5% of cells (at most 35%)
+
+Its electrical report lists 218 max-slew misses, the worst a chain of
+buffers at 3,190 ps against 320 ps. They sit on the test-pin nets, which the
+repair stages left unbuffered because the functional constraints hold
+``scan_en`` and ``test_mode`` constant; the flow now frees both pins during
+repair. This database is from the netlist before the SRAM bypass fix, so it
+is not the current design; it was the first to reach a GDS, and its sign-off
+run is recorded separately where it was made.
