@@ -1,5 +1,5 @@
 First clock tree, route and GDS (netlist before the bypass fix)
-==========================================================
+===============================================================
 
 This run took the six-bank trial placement on through ``make route`` at eight
 threads. Its netlist predates the SRAM bypass fix, so its figures are for that

@@ -21,8 +21,8 @@ are the room kept for the failed-peer mask ECO.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +177.1 ps placed; +25.4 ps after repair at global route of the earlier netlist | `runs/placement-9bc.rst`; `runs/first-route.rst` |
-| hold at FF | >= 0 | -24.4 ps after the clock tree; +15.0 ps after repair at global route of the earlier netlist | `runs/cts-9bc.rst`; `runs/first-route.rst` |
+| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +177.1 ps placed; +24.9 ps routed (earlier netlist, flow's own report) | `runs/placement-9bc.rst`; `runs/first-route.rst` |
+| hold at FF | >= 0 | -24.4 ps after the clock tree; +7.2 ps routed (earlier netlist, flow's own report) | `runs/cts-9bc.rst`; `runs/first-route.rst` |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, `make bench` at 339decc |
 | records per cycle, 64-member groups | >= 3.8 (locked, for eight banks) | 2.94 at six banks; pending | bench `workload`, `make bench` at 339decc |
 | synthesized cells | about 48,000, locked ceiling 96,000 | 49,031 (102.1%) | `make synth` at 9bc308c |
@@ -61,9 +61,10 @@ Open:
   (`runs/cts-9bc.rst`; setup after the tree +22.2 ps at SS). The fixes still to
   make are an early SRAM clock and chains that keep each clock-gate branch
   together. An earlier netlist, from before the SRAM bypass fix, went through
-  global routing without overflow; its detailed route left 20,720 violations
-  after the router's first pass, 2,855 after the second and 1,978 after the
-  third (`runs/first-route.rst`). No GDS and no whole sign-off run exist yet.
+  global routing without overflow and a detailed route with no router
+  violation, then a GDS; the flow's own final report gave +24.9 ps setup at SS
+  and +7.2 ps hold at FF, with 218 max-slew misses on the test-pin nets
+  (`runs/first-route.rst`). No whole sign-off run has been made.
 - The SRAM macros have only a typical Liberty view, so every timing figure
   that involves them is an estimate.
 
