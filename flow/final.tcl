@@ -2,7 +2,7 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $build/5_route.odb
-read_constraints
+read_constraints 0
 
 # Filler
 set fillers {}
@@ -24,5 +24,6 @@ write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 report_stage 6_final
+report_budget_paths $reports/6_final_paths.txt
 report_clock_skew > $reports/6_final_skew.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 
 read_physical_views
+read_timing_views
 read_verilog $build/1_synth.v
 link_design $design_name
 set block [ord::get_db_block]
@@ -169,6 +170,18 @@ foreach bank [lsort -integer [array names channel]] {
     $eco_bank_room_width $eco_bank_room_um2
 }
 
+# One tie cell for each constant load, since synthesis leaves a single one
+set primary [lindex $vt_flavours 0]
+repair_tie_fanout -separation 0.5 TIELOx1_ASAP7_75t_$primary/L
+repair_tie_fanout -separation 0.5 TIEHIx1_ASAP7_75t_$primary/H
+# The new tie cells stand beside loads that are not placed yet, some in
+# macro keep-outs, so they are left to global placement.
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Scan flops
 source flow/scan_swap.tcl
 
@@ -181,4 +194,4 @@ source flow/pdn.tcl
 # Results
 write_db $build/2_floorplan.odb
 write_def $build/2_floorplan.def
-report_design_area > $reports/2_floorplan_area.txt
+tee -quiet -file $reports/2_floorplan_area.txt report_design_area

@@ -64,3 +64,22 @@ proc report_named_path {file title args} {
   close $handle
   report_checks -path_delay max -scenes slow {*}$args -fields {slew cap fanout} -digits 1 >> $file
 }
+
+# The named paths of the timing budget
+proc report_budget_paths {paths} {
+  file delete $paths
+  report_named_path $paths "merge, row SRAM read data to the write-back register" \
+    -through [get_pins u_scoreboard.g_bank*.u_bank.u_row_ram.*u_macro/rd_out*] \
+    -to [registers_matching {g_bank\[\d\]\.u_bank\.wb_bitmap_q}]
+  set bank_count [llength [get_cells u_scoreboard.g_bank*.u_bank.u_row_ram.*u_macro]]
+  set far_banks {}
+  for {set bank [expr {($bank_count + 1) / 2}]} {$bank < $bank_count} {incr bank} {
+    lappend far_banks $bank
+  }
+  report_named_path $paths "crossbar far leg, ingress register to a far bank queue" \
+    -from [registers_matching {u_scoreboard\.g_ingress\[\d\]\.}] \
+    -to [registers_matching "u_crossbar\\.g_bank\\\[([join $far_banks |])\\\]\\."]
+  report_named_path $paths "row full to the tile SRAM" \
+    -from [registers_matching {u_scoreboard\.g_bank\[\d\]\.}] \
+    -to [get_pins u_scoreboard.u_tile.u_count_ram*.*u_macro/*_in*]
+}

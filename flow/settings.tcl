@@ -48,7 +48,7 @@ set scan_chain_count 16
 # Placement
 set place_density 0.62
 set setup_margin_place 0.0
-set hold_margin 15.0
+set hold_margin 8.0
 
 # Hold buffers, as a share of the instances, that one repair may add. The
 # arrival and AHB inputs (minimum input delay 0 at the mean clock arrival),

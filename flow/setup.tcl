@@ -56,8 +56,11 @@ proc load_stage {odb} {
   set_parasitic_models
 }
 
-# Any name in the constraints that matches nothing stops the stage
-proc read_constraints {} {
+# Any name in the constraints that matches nothing stops the stage.
+# The functional constraints hold scan_en low. The repair stages free it, so
+# that the shift paths from each QN to the next SI get hold repair and the
+# net gets a buffer tree; the checks read the constraints as written.
+proc read_constraints {{free_scan_enable 1}} {
   global reports
   tee -file $reports/constraints_read.txt [list read_sdc $::env(AGR_SDC)]
   set handle [open $reports/constraints_read.txt r]
@@ -66,10 +69,9 @@ proc read_constraints {} {
   if {[llength $unmatched] > 0} {
     error "constraints name objects that do not exist:\n[join $unmatched \n]"
   }
-
-  # The functional constraints hold scan_en low. The flow frees it so that
-  # the shift paths from each QN to the next SI get hold repair too.
-  unset_case_analysis [get_ports scan_en]
+  if {$free_scan_enable} {
+    unset_case_analysis [get_ports scan_en]
+  }
 }
 
 proc dont_use_cells {} {

@@ -30,7 +30,9 @@ set bank_share 0.667
 set bank_channel 12.0
 set bank_gap 12.0
 set eco_bank_room_um2 30.0
+set eco_bank_room_width 5.0
 set eco_register_room_um2 120.0
+set eco_register_room_width 10.0
 
 # Pins
 set pin_order_file doc/pin_order.rst
@@ -46,7 +48,13 @@ set scan_chain_count 16
 # Placement
 set place_density 0.62
 set setup_margin_place 0.0
-set hold_margin 15.0
+set hold_margin 8.0
+
+# Hold buffers, as a share of the instances, that one repair may add. The
+# arrival and AHB inputs (minimum input delay 0 at the mean clock arrival),
+# the SRAM data inputs (50 ps of hold, SRAM clocks late) and the scan paths
+# took 16,291 buffers for 8,118 endpoints, past the resizer's default of 20%.
+set hold_buffer_percent 40
 
 # Clock tree
 set clock_buffer_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
