@@ -62,3 +62,37 @@ repair stages left unbuffered because the functional constraints hold
 repair. This database is from the netlist before the SRAM bypass fix, so it
 is not the current design; it was the first to reach a GDS, and its sign-off
 run is recorded separately where it was made.
+
+Sign-off on this database (partial)
+-----------------------------------
+
+``signoff run signoff/agr.toml --only placement,macros,grid,routing,antenna,timing``
+on this routed database and its netlist, six cores. The function, logic,
+power, IR and deck checks were not run on it.
+
+.. code-block:: text
+
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 51 s
+   PASS  macros       23 of 23 items passed, 174 s
+   PASS  parasitics   3 of 3 items passed, 274 s
+   FAIL  electrical   6 of 13 items passed, 275 s
+           fail slew/func/SS: 218 pins over; worst _92521_/A 3.129 ns (at most 0.32), _92520_/A 3.129 ns (at most 0.32)
+           fail port_buffers: 42 ports meet logic with no buffer or pad between: eng_rst_n, haddr[0], haddr[10], haddr[11], haddr[1] and 37 more
+   PASS  corners      11 of 11 items passed, 275 s
+   FAIL  slack        33 of 36 items passed, 275 s
+           fail hold/shift/SS: -0.51409 ns (at least 0), u_scoreboard.g_bank[5].u_bank.arm_bitmap_q[12]$_DFF_P_/QN to u_scoreboard.g_bank[2].u_bank.u_row_ram.bypass_q[62]$_DFF_P_/SI; 1223 of 23551 endpoints miss, by 396.1 ns in all
+   PASS  routing      6 of 6 items passed, 419 s
+
+Setup and hold pass in the functional mode at SS, TT and FF, and setup passes
+in shift. Three kinds of miss remain, each with its cause:
+
+* Slew on the test-pin nets and a tie cell with 174 loads. The flow now gives
+  ``test_mode`` a buffer tree and each load its own tie cell; placement of the
+  current RTL leaves 8 small misses.
+* 42 ports, ``eng_rst_n`` and the AHB inputs among them, reach logic without
+  a buffer. The flow's port buffering must cover them.
+* Hold in shift mode on scan inputs behind the SRAM bypass registers, which in
+  this netlist had no clock in functional mode, so the functional-mode repair
+  never saw those paths. The current RTL clocks them in both modes.
