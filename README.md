@@ -64,7 +64,10 @@ Open:
   global routing without overflow and a detailed route with no router
   violation, then a GDS; the flow's own final report gave +24.9 ps setup at SS
   and +7.2 ps hold at FF, with 218 max-slew misses on the test-pin nets
-  (`runs/first-route.rst`). No whole sign-off run has been made.
+  (`runs/first-route.rst`). A partial sign-off on it passed placement, grid,
+  macros, routing and functional-mode setup and hold at SS, TT and FF, and
+  failed on slew (test-pin nets), 42 unbuffered ports and shift-mode hold. No
+  whole sign-off run has been made.
 - The SRAM macros have only a typical Liberty view, so every timing figure
   that involves them is an estimate.
 
