@@ -22,9 +22,9 @@ clock_tree_synthesis -buf_list $clock_buffer_list -root_buf [lindex $clock_buffe
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # SRAM clock pins back on the register tree
-# Each SRAM joins the leaf net of the nearest register cluster on an
-# ungated branch of its clock, so it sees the clock of the registers around
-# it. A branch behind a clock gate would stop the SRAM clock with the gate.
+# Each SRAM takes its clock from the ungated branch of the nearest register
+# cluster, so it sees the clock of the registers around it. A branch behind
+# a clock gate would stop the SRAM clock with the gate.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -65,6 +65,66 @@ foreach net [$block getNets] {
   }
 }
 
+# Each SRAM is clocked ahead of the registers around it, by sram_clock_lead
+# at the slow corner, so that its 50 ps hold at every input is covered by
+# the clock and not by hold buffers. Its clock comes from a buffer of its own,
+# placed by the SRAM's clock pin, on a net up the nearest leaf's branch. The
+# tap is chosen by the arrival it gives: every SRAM is tried one level
+# further up its branch at a time, and keeps the level whose arrival comes
+# nearest the aim. Only nets driven from within sram_tap_reach of the pin
+# are tried, since a long wire on a trunk net would slow the whole tree.
+
+# Lead of each SRAM clock over the registers beside it, at the slow corner
+# (ps), and the reach of a tap (um). The SRAM asks 50 ps of hold at every
+# input and corner; with ideal clocks at placement its data inputs had
+# -10 to +18 ps of hold slack at FF, and its inputs 200 ps or more of setup
+# slack at SS and its outputs 350 ps or more. A lead of 60 ps at SS is about
+# 30 ps at FF.
+set sram_clock_lead 60.0
+set sram_tap_reach 80.0
+
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc pin_arrival {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc sink_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set total [expr {$total + [pin_arrival $iterm]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# The nets from a leaf up its branch whose drivers lie within reach (dbu)
+# of the point x y
+proc branch_nets {net x y reach} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [net_driver $net]
+    if {$upper eq ""} break
+    lassign [[$upper getInst] getLocation] upper_x upper_y
+    if {abs($upper_x - $x) + abs($upper_y - $y) > $reach} break
+    lappend nets $net
+  }
+  return $nets
+}
+
+set sram_buffer_master [[ord::get_db] findMaster [lindex $clock_buffer_list 2]]
+set srams {}
+set index 0
 foreach entry $sram_clocks {
   lassign $entry inst root
   set pin [[$inst findITerm clk] getBBox]
@@ -85,8 +145,86 @@ foreach entry $sram_clocks {
   if {$nearest eq ""} {
     error "no ungated clock tree leaf for [$inst getName] on [$root getName]"
   }
-  [$inst findITerm clk] connect $nearest
+  set leaf_arrival [sink_arrival $nearest]
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clkbuf_$index"]
+  # Beside the macro's edge that carries the clock pin, clear of its halo
+  set box [$inst getBBox]
+  set clearance [expr {round(3.0 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set buffer_x [expr {max([$box xMin] - $clearance, [[$block getCoreArea] xMin])}]
+  } else {
+    set buffer_x [expr {min([$box xMax] + $clearance, [[$block getCoreArea] xMax] - [$sram_buffer_master getWidth])}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clk_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  dict set srams $inst [dict create buffer $buffer leaf $nearest leaf_arrival $leaf_arrival \
+    aim [expr {$leaf_arrival - $sram_clock_lead}] \
+    branch [branch_nets $nearest $x $y [expr {round($sram_tap_reach * [[ord::get_db_tech] getDbUnitsPerMicron])}]] \
+    trials {}]
+  incr index
 }
+
+proc try_level {srams level} {
+  foreach {inst sram} $srams {
+    set branch [dict get $sram branch]
+    set tap [lindex $branch [expr {min($level, [llength $branch] - 1)}]]
+    set input [[dict get $sram buffer] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $tap
+  }
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach {inst sram} $srams {
+    dict set arrivals $inst [pin_arrival [$inst findITerm clk]]
+  }
+  return $arrivals
+}
+
+set depth 0
+dict for {inst sram} $srams {
+  set depth [expr {max($depth, [llength [dict get $sram branch]])}]
+}
+set choice {}
+set distance {}
+for {set level 0} {$level < $depth} {incr level} {
+  set arrivals [try_level $srams $level]
+  dict for {inst sram} $srams {
+    if {$level >= [llength [dict get $sram branch]]} continue
+    set arrival [dict get $arrivals $inst]
+    dict set srams $inst trials [concat [dict get $sram trials] [list [format %.1f $arrival]]]
+    set off [expr {abs($arrival - [dict get $sram aim])}]
+    if {![dict exists $choice $inst] || $off < [dict get $distance $inst]} {
+      dict set choice $inst $level
+      dict set distance $inst $off
+    }
+  }
+}
+
+set branch_taps {}
+foreach {inst sram} $srams {
+  set branch [dict get $sram branch]
+  lappend branch_taps $inst [dict replace $sram branch [list [lindex $branch [dict get $choice $inst]]]]
+}
+set arrivals [try_level $branch_taps 0]
+
+set sram_report [open $reports/4_cts_sram_clocks.txt w]
+puts $sram_report "# SRAM clocks at the slow corner (ps): the mean arrival at the registers of the nearest"
+puts $sram_report "# leaf, the aim, the SRAM's arrival and lead, the net tapped, and the arrival at each level tried"
+foreach {inst sram} $branch_taps {
+  set arrival [dict get $arrivals $inst]
+  set registers [sink_arrival [dict get $sram leaf]]
+  puts $sram_report [format "%s registers %.1f aim %.1f arrival %.1f lead %.1f tap %s tried %s" \
+    [$inst getName] $registers [dict get $sram aim] $arrival \
+    [expr {$registers - $arrival}] [[lindex [dict get $sram branch] 0] getName] \
+    [join [dict get [dict get $srams $inst] trials] /]]
+}
+close $sram_report
 
 # Timing with the built tree
 set ::clock_tree_built 1

@@ -11,6 +11,9 @@ estimate_parasitics -placement
 # is freed for the electrical repair alone, since freed it also opens
 # reset-bypass paths that exist in no mode.
 unset_case_analysis [get_ports test_mode]
+# Every port but the clocks gets a buffer of its own at the pin, so that no
+# port meets logic directly and its wire is driven from the edge.
+buffer_ports -inputs -outputs
 repair_design
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin_place -skip_last_gasp

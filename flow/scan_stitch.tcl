@@ -153,6 +153,29 @@ proc output_net {inst} {
   return $net
 }
 
+# The constant that drove a scan_out port before stitching, a tie cell or a
+# buffer of one, goes with its net once the port has left it. A buffer left
+# behind would keep a net of the port's name, which a written netlist joins
+# to the port as a second driver.
+proc release_constant {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set driver [lindex [$net getITerms] 0]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![$driver isOutputSignal] || !([string match TIE* $master] || [string match BUF* $master])} {
+    return
+  }
+  set upstream "NULL"
+  if {[string match BUF* $master]} {
+    set upstream [[$inst findITerm A] getNet]
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  release_constant $upstream
+}
+
 # Stitch and record
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain NUMBER CLOCK SCAN_IN SCAN_OUT LENGTH, then a line a flop from scan_in on:"
@@ -181,13 +204,7 @@ foreach entry $ordered input $inputs output $outputs {
   set output_term [$block findBTerm $output_name]
   set tied [$output_term getNet]
   $output_term disconnect
-  if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
-    set tie [[lindex [$tied getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
-      odb::dbInst_destroy $tie
-      odb::dbNet_destroy $tied
-    }
-  }
+  release_constant $tied
   $output_term connect $previous
   puts $chain_file "chain [string range $input_name 8 end-1] $domain $input_name $output_name [llength $order]"
   set position 0

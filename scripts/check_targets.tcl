@@ -5,14 +5,18 @@
 # Limits
 # Utilization, Vt mix and clock frequencies are the specification's. The cell
 # ceiling is the locked one. The port-register window is the sign-off clocks
-# rule for ASAP7, and the macro window is the 50 ps hold of the fakeram views.
+# rule for ASAP7. The plan clocks each macro early, to cover the 50 ps hold
+# of the fakeram views: a macro may be clocked at most half of that hold
+# after the mean of its clock's flops, and at most half of the 200 ps of
+# setup slack that its inputs had at placement before it.
 set utilization_limit 0.52
 set slvt_limit 0.35
 set planned_cells 48000
 set cell_ceiling 96000
 set port_skew_share 0.05
 set port_skew_floor_ps 30.0
-set macro_window_ps 50.0
+set macro_late_ps 25.0
+set macro_early_ps 100.0
 
 set build [expr {[info exists ::env(AGR_BUILD)] ? $::env(AGR_BUILD) : "build/agr"}]
 set parts [expr {[info exists ::env(CHECK_PARTS)] ? $::env(CHECK_PARTS) : "size utilization vt clocks"}]
@@ -175,7 +179,7 @@ if {"vt" in $parts} {
 if {"clocks" in $parts} {
   puts "== clock arrival at SS, propagated"
   puts "limits: port flops within the larger of [expr {100 * $port_skew_share}]% of the period and $port_skew_floor_ps ps\
-        of the mean over all flops of their clock, macro clock pins within $macro_window_ps ps of that mean"
+        of the mean over all flops of their clock, macro clock pins from $macro_early_ps ps before to $macro_late_ps ps after that mean"
   set path [latest {6_final 5_route 4_cts}]
   if {$path eq ""} {
     miss "no post-CTS or final database"
@@ -311,8 +315,9 @@ if {"clocks" in $parts} {
         }
         set offset [expr {$time - $mean}]
         puts [format "  macro %-70s %7.1f ps, %+6.1f from the mean" $name $time $offset]
-        if {abs($offset) > $macro_window_ps} {
-          miss [format "%s: macro %s clocked %+.1f ps from the mean, outside %.0f ps" $clock $name $offset $macro_window_ps]
+        if {$offset > $macro_late_ps || $offset < -$macro_early_ps} {
+          miss [format "%s: macro %s clocked %+.1f ps from the mean, outside -%.0f to +%.0f ps" $clock $name $offset \
+                  $macro_early_ps $macro_late_ps]
         }
       }
     }
