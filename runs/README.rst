@@ -21,6 +21,8 @@ bypass fix (placement-9bc)    synthesis       —        —         —        
 bypass fix (placement-9bc)    placement       +177.1   0         -10.0     —         —          8,054.6
 bypass fix (cts-9bc)          clock tree      stopped  —         -23.8     —         —          +5.0% hold buffers
 bypass fix (cts-9bc), 40%     clock tree      +22.2    0         -24.4     —         —          9,633.4
+early SRAM clocks (cts-sram)  placement       +157.5   0         -9.8      —         —          8,125.8
+early SRAM clocks (cts-sram)  clock tree      +53.7    0         +4.1      —         —          8,965.8
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
