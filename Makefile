@@ -27,9 +27,17 @@ ci-signoff:
 ci-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early build/agr/3_1_global.odb --out build/signoff-early
 
-# Whole sign-off from a clean checkout, ECO included
-signoff: final own-checks
-	$(SIGNOFF) run $(CONFIG)
+# Whole sign-off from a clean checkout: every stage to GDS, then the
+# project's own checks and the sign-off command. Both run even when the
+# other fails, and the target fails when either does.
+SIGNOFF_CORES ?= 8
+
+signoff: final
+	@status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (own checks or sign-off)"; fi; \
+	exit $$status
 
 clean:
 	rm -rf build/agr build/signoff*

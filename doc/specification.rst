@@ -494,43 +494,66 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The plan estimated 6,500 um2 of standard cells after scan insertion and
-11,100 um2 of macros for eight banks. The floorplan script now sizes the core
-from the synthesized netlist at six banks.
+11,100 um2 of macros for eight banks. The floorplan script sizes the core
+from the synthesized netlist at six banks (``make synth`` and ``make
+floorplan`` at commit 9bc308c).
 
 ==========================================  ===========
 figure (floorplan size report)              value
 ==========================================  ===========
-standard cells, synthesized                 7,162.8 um2
+standard cells, synthesized                 7,137.8 um2
 growth from swapping flops for scan flops   810.5 um2
 allowance for repair and clock tree         12%
-standard cells, planned                     8,930.1 um2
+standard cells, planned                     8,902.1 um2
 macros                                      8,987.5 um2
-core needed at 52%                          34,457 um2
+core needed at 52%                          34,403 um2
 core                                        267.84 x 131.76 um
 die                                         272.16 x 136.08 um
 ==========================================  ===========
 
-The planned cells are (7,162.8 + 810.5) x 1.12 = 8,930.1 um2, and with the
-macros the core needs (8,930.1 + 8,987.5) / 0.52 = 34,457 um2. The script keeps
+The planned cells are (7,137.8 + 810.5) x 1.12 = 8,902.1 um2, and with the
+macros the core needs (8,902.1 + 8,987.5) / 0.52 = 34,403 um2. The script keeps
 the die at 2:1 with a 2.16 um margin and rounds its height up to a multiple of
 2.16 um, the common multiple of the row height, the site width and the M4 and
 M5 track pitches, so that macros land on tracks. The core is then 35,291 um2,
-and the planned utilization is (8,930.1 + 8,987.5) / 35,291 = 50.8%. The banks
+and the planned utilization is (8,902.1 + 8,987.5) / 35,291 = 50.7%. The banks
 need 164 um of the width and the control column's widest macro 33 um plus
 spacing, so area sets the outline and not the macros.
-
-The outline is fixed at RTL freeze and never grows. Until then the floorplan
-script recomputes it at each synthesis.
 
 =====================================  ============  ========================================
 figure                                 plan          measured
 =====================================  ============  ========================================
-standard cells                         48,000        49,362 at synthesis
-standard-cell area after scan (um2)    6,500         7,973 from synthesis, 8,095 at placement
+standard cells                         48,000        49,031 at synthesis
+standard-cell area after scan (um2)    6,500         7,948 from synthesis, 8,126 at placement
 core outline (um)                      264 x 132     267.84 x 131.76
-utilization                            50.5%         50.8% planned, 48.4% at placement
-SLVT cells                             at most 35%   11.0% at placement
+utilization                            50.5%         50.7% planned, 48.5% at placement
+SLVT cells                             at most 35%   9.9% at placement
 =====================================  ============  ========================================
+
+The placement figures are those of the flow at commit e9a1a9e
+(``runs/cts-sram.rst``).
+
+RTL freeze and the frozen outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RTL freeze is declared at commit 9bc308c ("SRAM bypass registers also load
+on functional writes"), the last change to ``rtl/``. The first full pass,
+clock tree, routing and sign-off on that RTL, called for no further RTL
+change. Any later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, and is listed in the README.
+
+The outline that 52% utilization gives at that RTL is frozen:
+
+=========  ====================  ============
+outline    width x height (um)   area (um2)
+=========  ====================  ============
+die        272.16 x 136.08       37,035.5
+core       267.84 x 131.76       35,290.6
+=========  ====================  ============
+
+It never grows. The floorplan check (``scripts/check_floorplan.py``, in CI)
+reports the outline of the placed database against these figures and fails
+when the die or the core is larger.
 
 Rows in flight are 6 banks x 256 rows = 1,536, or 384 tiles of four rows.
 

@@ -7,7 +7,7 @@ CHECK_THREADS ?= 4
 export CHECK_THREADS
 
 .PHONY: own-checks scan-sim xprop-sim targets-check
-.PHONY: own-checks-cases scan-sim-case xprop-sim-case targets-check-case
+.PHONY: own-checks-cases scan-sim-case xprop-sim-case targets-check-case floorplan-check-case
 
 own-checks: scan-sim xprop-sim targets-check
 
@@ -27,7 +27,7 @@ targets-check:
 
 # Each check on its bad input from tests/cases. A case target passes only when
 # the check refuses the input.
-own-checks-cases: scan-sim-case xprop-sim-case targets-check-case
+own-checks-cases: scan-sim-case xprop-sim-case targets-check-case floorplan-check-case
 
 scan-sim-case:
 	@mkdir -p $(CHECKS)/cases
@@ -48,3 +48,9 @@ targets-check-case:
 	@if CHECK_PARTS=size CHECK_SYNTH_REPORT=tests/cases/synth_size_over_ceiling.txt \
 	  openroad -no_splash -exit -threads 1 scripts/check_targets.tcl; then \
 	  echo "targets-check-case: the oversized report passed"; exit 1; else echo "targets-check-case: refused as it must be"; fi
+
+floorplan-check-case:
+	@if openroad -python scripts/check_floorplan.py --db $(AGR_BUILD)/3_1_global.odb \
+	  --frozen-outline 270.00 136.08 265.68 131.76; then \
+	  echo "floorplan-check-case: a die wider than the frozen outline passed"; exit 1; \
+	  else echo "floorplan-check-case: refused as it must be"; fi

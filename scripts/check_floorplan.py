@@ -18,6 +18,10 @@ parser.add_argument("--pin-order", default="doc/pin_order.rst")
 parser.add_argument("--floorplan-report", help="default: reports/floorplan_size.txt beside the database")
 parser.add_argument("--placed", action="store_true", help="legal placement: ECO rooms must be empty")
 parser.add_argument("--utilization-tolerance", type=float, default=0.03)
+# The outline recorded at RTL freeze (specification, "Area and outline"),
+# which never grows: die width and height, then core width and height (um)
+parser.add_argument("--frozen-outline", type=float, nargs=4, default=[272.16, 136.08, 267.84, 131.76],
+                    metavar=("DIE_W", "DIE_H", "CORE_W", "CORE_H"))
 arguments = parser.parse_args([item for item in sys.argv[1:] if item != "--"])
 
 misses = []
@@ -132,6 +136,14 @@ else:
     if abs(planned - target) > arguments.utilization_tolerance:
         miss("planned utilization %.1f%% is not within %.0f points of %.0f%%"
              % (100.0 * planned, 100.0 * arguments.utilization_tolerance, 100.0 * target))
+die_w, die_h, core_w, core_h = arguments.frozen_outline
+print("outline: die %.2f x %.2f um, core %.2f x %.2f um; frozen die %.2f x %.2f um, core %.2f x %.2f um"
+      % (microns(die.dx()), microns(die.dy()), microns(core.dx()), microns(core.dy()), die_w, die_h, core_w, core_h))
+if microns(die.dx()) > die_w + 1e-6 or microns(die.dy()) > die_h + 1e-6:
+    miss("die %.2f x %.2f um exceeds the frozen %.2f x %.2f um" % (microns(die.dx()), microns(die.dy()), die_w, die_h))
+if microns(core.dx()) > core_w + 1e-6 or microns(core.dy()) > core_h + 1e-6:
+    miss("core %.2f x %.2f um exceeds the frozen %.2f x %.2f um"
+         % (microns(core.dx()), microns(core.dy()), core_w, core_h))
 if abs(microns(die.dx()) / microns(die.dy()) - float(settings["outline_aspect"])) > 0.001:
     miss("outline %.2f x %.2f um is not %s:1" % (microns(die.dx()), microns(die.dy()), settings["outline_aspect"]))
 
