@@ -219,10 +219,12 @@ would take at most one arrival in three cycles. It has four.
 Scans
 ~~~~~
 
-Each bank has a scan pointer over its valid rows. A scan read takes only a slot
-that nothing else wants, except that it takes one slot when it has been held
-off for 64 cycles. Scan reads pass through the same forwarding and merge with no
-bit to set, and a row that a scan finds full completes as if by an arrival.
+Each bank has a scan pointer over its valid rows. Every bank's pointer leaves
+reset on the same row and steps one row a cycle over rows it does not scan. A
+scan read takes only a slot that nothing else wants, except that it takes one
+slot when it has been held off for 64 cycles. Scan reads pass through the same
+forwarding and merge with no bit to set, and a row that a scan finds full
+completes as if by an arrival.
 
 When a scan finds a valid row past its deadline, it sends the row's tag, slot
 and missing peers to the timeout scanner. In its write slot it restamps the
@@ -386,9 +388,12 @@ chains hold 439 to 712 flops each.
 ``scan_en`` drives the test enable of all clock gates and holds the macros'
 chip enables low. ``test_mode`` bypasses the reset synchronizers, and each reset
 pin then drives its domain's reset directly. It also puts the SRAM wrappers in
-bypass, where the read data comes from the registered write data. The logic
-behind the macros is then controllable and observable in capture. In shift both
-clock pins run at 100 MHz with ``scan_en`` and ``test_mode`` held high.
+bypass, where the read data comes from the registered write data. The bypass
+register loads on scan capture and on every functional write, and in
+``test_mode`` on every cycle, so a read then returns the write data of the
+cycle before. The logic behind the macros is then controllable and observable
+in capture. In shift both clock pins run at 100 MHz with ``scan_en`` and
+``test_mode`` held high.
 
 Floorplan
 ---------

@@ -296,6 +296,19 @@ module agr_tb;
 
   reread_log_t reread_log [$];
 
+  // Records of a stale gen that keep one bank's read slots busy
+  bit [3:0]  flood_ports = 0;
+  bit [2:0]  flood_bank = 0;
+  int        flood_count = 0;
+
+  // Posts let through before the request port is held
+  longint    post_limit = -1;
+
+  // Test mode entry, timed from the transfer of one record
+  bit         entry_pending = 0;
+  bit [127:0] entry_record = 0;
+  longint     entry_cycle = -1;
+
   function automatic policy_t default_policy();
     policy_t policy;
     policy.respond = 1;
@@ -433,6 +446,11 @@ module agr_tb;
   endfunction
 
   function automatic bit next_record(int port, output bit [127:0] data);
+    if (flood_ports[port]) begin
+      data = make_record(flood_count % 64, {4'hF, flood_bank, 8'(flood_count)}, 8'h00, 256);
+      flood_count++;
+      return 1;
+    end
     if (workload_mode && port_queue[port].size() == 0) begin
       for (int i = 0; i < model.Banks; i++) begin
         int bank;
@@ -475,7 +493,8 @@ module agr_tb;
     end else begin
       eng_high_run++;
     end
-    eng_reset_certain = eng_low_run >= 4 && (!eng_rst_n || eng_high_run <= 2);
+    // In test mode the pin drives the reset directly, so it ends with the pin
+    eng_reset_certain = eng_low_run >= 4 && (!eng_rst_n || (eng_high_run <= 2 && !test_mode));
     eng_active = eng_rst_n && eng_high_run > 4;
 
     // Outputs held in reset
@@ -550,6 +569,10 @@ module agr_tb;
         if (eng_rst_n) begin
           int result;
           result = model.record(arr_data[p]);
+          if (entry_pending && arr_data[p] == entry_record) begin
+            entry_pending = 0;
+            entry_cycle = cycle + 3;
+          end
           if (latency_armed && result == model.RecordTileDone) begin
             latency_start = cycle;
             latency_waiting = 1;
@@ -595,7 +618,13 @@ module agr_tb;
 
     // Drive the sink readies
     rel_ready <= #(DriveDelay) !rel_hold && chance(rel_ready_per_mille);
-    req_ready <= #(DriveDelay) !req_hold && chance(req_ready_per_mille);
+    req_ready <= #(DriveDelay) !req_hold && chance(req_ready_per_mille) &&
+                 (post_limit < 0 || posts_seen < post_limit);
+
+    // Test mode rises in the cycle of the timed record's merge
+    if (cycle == entry_cycle) begin
+      test_mode <= #(DriveDelay) 1'b1;
+    end
   end
 
   // AHB-Lite master
@@ -1501,6 +1530,125 @@ module agr_tb;
     if (latency_worst > 11) begin
       fail($sformatf("release latency %0d cycles, the specification allows 11", latency_worst));
     end
+
+    forced_scan_phase();
+  endtask
+
+  // First scan of a bank, seen as its first re-read. TIMEOUT is 1, so the
+  // scan finds the row expired.
+  task automatic first_reread(int bank, output bit [14:0] tag, output longint at);
+    begin_step($sformatf("first re-read from bank %0d", bank), 1500);
+    forever begin
+      foreach (reread_log[i]) begin
+        if (reread_log[i].tag[10:8] == bank) begin
+          tag = reread_log[i].tag;
+          at = reread_log[i].at;
+          step_deadline = 0;
+          return;
+        end
+      end
+      @(posedge eng_clk);
+    end
+  endtask
+
+  // Row under the scan pointer of a bank that has scanned nothing since
+  // reset, taken from another such bank's first scan. The re-read latency
+  // is left out, so the true pointer is a few rows further on.
+  function automatic int pointer_row(int reference_row, longint reference_at);
+    return int'((longint'(reference_row) + cycle - reference_at + 256 * 64) % 256);
+  endfunction
+
+  task automatic wait_pointer(int row, int reference_row, longint reference_at);
+    begin_step("scan pointer", 600);
+    while (pointer_row(reference_row, reference_at) != row) begin
+      @(posedge eng_clk);
+    end
+    step_deadline = 0;
+  endtask
+
+  task automatic ring_pointer_clear(int slot, bit [31:0] base, int position, bit [3:0] gen, policy_t policy,
+                                    int reference_row, longint reference_at);
+    bit okay;
+    slot_policy[slot] = policy;
+    slot_tags[slot].delete();
+    write_descriptor(slot, base, peer_mask(12, 1), 8'(8'hA0 + slot), position, gen, 1, 256);
+
+    // The pointer has just passed the tile, so the rows are armed long
+    // before it comes round again.
+    wait_pointer((4 * (position / model.Banks) + 16) % 256, reference_row, reference_at);
+    ring(slot, okay);
+    if (!okay) begin
+      fail($sformatf("doorbell for slot %0d refused", slot));
+    end
+    wait_posts(slot, 4);
+  endtask
+
+  // After an engine reset, bank 2 is kept busy by a stream of stale records
+  // from the moment its scan pointer reaches its first armed row. The scan
+  // must then wait out 63 arrival slots and take the 64th. Banks 0 and 1
+  // scan their first row at once, being idle, and give the pointer's phase.
+  task automatic forced_scan_phase();
+    policy_t manual;
+    bit [14:0] tag;
+    bit [14:0] reference_tag;
+    longint at;
+    longint reference_at;
+    int first_row;
+    int offset;
+    int held;
+
+    @(posedge eng_clk);
+    #0.3;
+    eng_rst_n = 0;
+    wait_engine(8);
+    #0.2;
+    eng_rst_n = 1;
+    wait_link();
+    configure(21'd1, 21'h1F_FFFF);
+    manual = manual_policy();
+    manual.respond_reread = 0;
+    reread_log.delete();
+
+    // Rough phase from bank 0, which may meet its own arms
+    start_collective(20, 32'hC000_0000, peer_mask(12, 1), 8'hB4, 6 * 10, 4'd2, 1, 256, manual);
+    wait_posts(20, 4);
+    first_reread(0, reference_tag, reference_at);
+
+    // Exact phase from bank 1, rung while its pointer is clear of the tile
+    reread_log.delete();
+    ring_pointer_clear(21, 32'hC100_0000, 6 * 20 + 1, 4'd3, manual, reference_tag[7:0], reference_at);
+    first_reread(1, tag, at);
+    offset = int'((at - reference_at - (longint'(tag[7:0]) - longint'(reference_tag[7:0])) + 256 * 64) % 256);
+    if (offset != 0 && offset != 1) begin
+      fail($sformatf("scan pointers of banks 0 and 1 differ by %0d rows after reset", offset));
+    end
+    reference_tag = tag;
+    reference_at = at;
+
+    // Bank 2 under the stale records
+    reread_log.delete();
+    flood_bank = 3'd2;
+    flood_ports = 4'b0011;
+    first_row = 4 * 40;
+    ring_pointer_clear(22, 32'hC200_0000, 6 * 40 + 2, 4'd6, manual, reference_tag[7:0], reference_at);
+    first_reread(2, tag, at);
+    flood_ports = 0;
+    if (tag[7:0] != first_row) begin
+      fail($sformatf("first scan of bank 2 found row %0d, expected row %0d", tag[7:0], first_row));
+    end
+
+    // Cycles from the pointer reaching the row to the forced scan
+    held = int'((at - reference_at - (longint'(first_row) - longint'(reference_tag[7:0])) + 256 * 64) % 256);
+    note($sformatf("bank 2 scan held off for %0d cycles after reset", held));
+    if (held != 63) begin
+      fail($sformatf("bank 2 took its first forced scan after %0d cycles held off, expected 63 (the 64th cycle)",
+                     held));
+    end
+
+    respond_all(20);
+    respond_all(21);
+    respond_all(22);
+    drain(10000);
   endtask
 
   // Records that meet at one row
@@ -2456,6 +2604,116 @@ module agr_tb;
     traffic.delay_high = 8;
     start_collective(15, 32'h9100_0000, peer_mask(30, 5), 8'hE2, 2, 4'd3, 4, 256, traffic);
     drain(20000);
+
+    test_mode_phase();
+  endtask
+
+  // Test mode entered in the merge cycle of a record, and tiles completed
+  // in test mode, where every SRAM read returns the write data registered
+  // in the cycle before. A 33-tile collective with one member starts in
+  // bank 2, so tile 31 lies in bank 3 and tile 32, whose sequence has bit 5
+  // set, in bank 4 and the second count SRAM.
+  task automatic test_mode_phase();
+    policy_t manual;
+    bit [14:0] tag;
+    bit [14:0] entry_tag;
+    bit [127:0] stale;
+    longint first_post;
+    longint released;
+    int answered;
+
+    // A short pulse while the engine is idle leaves every bypass register
+    // with its bank's last arm. In bank 3 that row lacks five members.
+    @(posedge eng_clk);
+    #(DriveDelay);
+    test_mode = 1;
+    wait_engine(4);
+    #(DriveDelay);
+    test_mode = 0;
+
+    configure(21'h1F_FFFF, 21'h1F_FFFF);
+    manual = manual_policy();
+    first_post = posts_seen;
+    released = releases_seen;
+
+    // Tiles 0 to 30 answered as posted, and the port held after the first
+    // two rows of tile 31
+    post_limit = first_post + 4 * 31 + 2;
+    start_collective(16, 32'hB000_0000, peer_mask(5, 1), 8'hB3, 6 * 20 + 2, 4'd7, 33, 256, manual);
+    answered = 0;
+    begin_step("tiles 0 to 30", 5000);
+    while (releases_seen < released + 31) begin
+      while (answered < slot_tags[16].size() && answered < 4 * 31) begin
+        send_member(home_port(slot_tags[16][answered]), slot_tags[16][answered], 5, 0);
+        answered++;
+      end
+      @(posedge eng_clk);
+    end
+    step_deadline = 0;
+    if (posts_seen != post_limit) begin
+      fail($sformatf("%0d posts past the held request port", posts_seen - post_limit));
+    end
+
+    // Row 0 of tile 31 last, so the tile unit's write-back register holds
+    // tile 31 and the last row write in bank 3 is a full row
+    tag = slot_tags[16][4 * 31];
+    send_member(home_port(tag), tag, 5, 0);
+    wait_quiet(40, 2000);
+
+    // Row 1 completes in the cycle test_mode rises, on the bypass register
+    // loaded by the last functional write, and not on the row left from the
+    // pulse. The stale record just ahead of it is read from another row, so
+    // the merge does not forward.
+    entry_tag = slot_tags[16][4 * 31 + 1];
+    stale = make_record(5, {4'd8, entry_tag[10:8], entry_tag[7:0] ^ 8'h80}, 8'hB3, 256);
+    entry_record = make_record(5, entry_tag, 8'hB3, 256);
+    entry_pending = 1;
+    queue_record(2, stale, 0);
+    queue_record(2, entry_record, 0);
+    sent_bits[entry_tag][5] = 1;
+    begin_step("test mode entry", 200);
+    while (test_mode !== 1'b1) begin
+      @(posedge eng_clk);
+    end
+    step_deadline = 0;
+
+    // Tile 31 ends on the write-back register, tile 32 reads the count SRAM
+    post_limit = -1;
+    wait_posts(16, 4 * 33);
+    for (int r = 2; r < 4; r++) begin
+      tag = slot_tags[16][4 * 31 + r];
+      send_member(home_port(tag), tag, 5, 0);
+    end
+    begin_step("release of tile 31, whose row 1 merged as test mode rose", 2000);
+    while (releases_seen < released + 32) begin
+      @(posedge eng_clk);
+    end
+    step_deadline = 0;
+    for (int r = 0; r < 4; r++) begin
+      tag = slot_tags[16][4 * 32 + r];
+      send_member(home_port(tag), tag, 5, 0);
+    end
+    wait_releases(released + 33, 2000);
+    drain(5000);
+
+    // Both resets straight from the pins, then one collective
+    @(posedge eng_clk);
+    #0.3;
+    eng_rst_n = 0;
+    hresetn = 0;
+    wait_engine(6);
+    #0.2;
+    eng_rst_n = 1;
+    wait_hclk(2);
+    #0.3;
+    hresetn = 1;
+    wait_link();
+    check_all_registers();
+    configure(21'h1F_FFFF, 21'h1F_FFFF);
+    start_collective(17, 32'hB100_0000, peer_mask(40, 1), 8'hB4, 6 * 9 + 4, 4'd2, 1, 256, manual);
+    wait_posts(17, 4);
+    respond_all(17);
+    drain(5000);
   endtask
 
   // Fabric reset alone in mid-traffic
