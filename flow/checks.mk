@@ -31,7 +31,7 @@ own-checks-cases: scan-sim-case xprop-sim-case targets-check-case floorplan-chec
 
 scan-sim-case:
 	@mkdir -p $(CHECKS)/cases
-	AGR_CASE_IN=$$(ls $(AGR_BUILD)/6_final.odb $(AGR_BUILD)/5_route.odb $(AGR_BUILD)/4_cts.odb \
+	AGR_CASE_IN=$$(ls $(AGR_BUILD)/7_eco.odb $(AGR_BUILD)/6_final.odb $(AGR_BUILD)/5_route.odb $(AGR_BUILD)/4_cts.odb \
 	  $(AGR_BUILD)/3_place.odb 2>/dev/null | head -1) AGR_CASE_CHAINS=$(AGR_BUILD)/scan_chains.txt \
 	  AGR_CASE_OUT=$(CHECKS)/cases/scan_si_swapped.odb \
 	  openroad -no_splash -exit -threads 1 tests/cases/scan_si_swapped.tcl > $(CHECKS)/cases/scan_si_swapped.log 2>&1

@@ -16,8 +16,10 @@ remove_fillers
 
 # Cells and nets before the edit
 set before_insts {}
+set before_places {}
 foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [[$inst getMaster] getName]
+  dict set before_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
 }
 set before_nets {}
 foreach net [$block getNets] {
@@ -31,11 +33,12 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source $::env(AGR_ECO_EDIT)
 
-# Only new and resized cells move
+# Only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]
+      && [dict get $before_places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -47,16 +50,30 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# New wires for every net whose pins changed
+# New wires for every net whose pins changed, or whose cells were resized
+# or moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]
+      || [dict get $before_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+    dict set moved $name 1
+  }
+}
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set pins {}
+  set shifted 0
   foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set inst_name [[$iterm getInst] getName]
+    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
+    if {[dict exists $moved $inst_name]} {
+      set shifted 1
+    }
   }
   set name [$net getName]
-  if {[dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins]} continue
+  if {!$shifted && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins]} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -83,5 +100,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_build/7_eco.spef
 read_spef -corner slow $eco_build/7_eco.spef
 read_spef -corner fast $eco_build/7_eco.spef
-set reports $eco_build
+set reports $eco_build/reports
+file mkdir $reports
 report_stage 7_eco
+report_budget_paths $reports/7_eco_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt

@@ -23,7 +23,7 @@ TIME_LOG = echo "$(1) $$(( $$(date +%s) - start )) s" >> $(AGR_BUILD)/reports/st
 RUN = $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 PICTURE = $(PYTHON_EXE) flow/image.py $(1) $(AGR_BUILD)/reports/$(2).png > $(LOGS)/picture_$(2).log 2>&1
 
-.PHONY: synth floorplan global-place place cts route final eco ci-place flow-check FORCE
+.PHONY: synth floorplan global-place place cts route final eco eco-round ci-place flow-check FORCE
 FORCE:
 
 synth: $(AGR_BUILD)/1_synth.v
@@ -33,6 +33,7 @@ place: $(AGR_BUILD)/3_place.odb
 cts: $(AGR_BUILD)/4_cts.odb
 route: $(AGR_BUILD)/5_route.odb
 final: $(AGR_BUILD)/6_final.gds
+eco: $(AGR_BUILD)/7_eco.gds
 
 # Synthesis
 $(STAMPS)/synth: FORCE
@@ -89,12 +90,24 @@ $(AGR_BUILD)/6_final.odb: $(STAMPS)/final
 	@$(TIMED) $(call RUN,final,6_final) && $(call TIME_LOG,final)
 
 $(AGR_BUILD)/6_final.gds: $(AGR_BUILD)/6_final.odb
-	@$(TIMED) klayout -zz -r flow/gds.py -rd build=$(AGR_BUILD) > $(LOGS)/6_gds.log 2>&1 && $(call TIME_LOG,gds)
+	@$(TIMED) klayout -zz -r flow/gds.py -rd build=$(AGR_BUILD) -rd stage=6_final > $(LOGS)/6_gds.log 2>&1 && $(call TIME_LOG,gds)
 	@$(call PICTURE,$@,6_final)
 
-# ECO round on the final database, with the edit script named in AGR_ECO_EDIT
-eco: $(AGR_BUILD)/6_final.odb
-	@test -n "$(AGR_ECO_EDIT)" || { echo "eco: name the edit script in AGR_ECO_EDIT"; exit 1; }
+# Repair ECO on the routed database: slew and hold on extracted parasitics
+$(STAMPS)/eco: $(AGR_BUILD)/6_final.odb FORCE
+	@sh flow/stamp.sh $@ $< $(AGR_SDC) flow/eco.tcl flow/eco_repair.tcl $(FLOW_COMMON)
+
+$(AGR_BUILD)/7_eco.odb: $(STAMPS)/eco
+	@$(TIMED) AGR_ECO_EDIT=flow/eco_repair.tcl AGR_ECO_BUILD=$(AGR_BUILD) $(call RUN,eco,7_eco) && $(call TIME_LOG,eco)
+
+$(AGR_BUILD)/7_eco.gds: $(AGR_BUILD)/7_eco.odb flow/gds.py
+	@$(TIMED) klayout -zz -r flow/gds.py -rd build=$(AGR_BUILD) -rd stage=7_eco > $(LOGS)/7_gds.log 2>&1 && $(call TIME_LOG,eco-gds)
+	@$(call PICTURE,$@,7_eco)
+
+# Further ECO rounds on the final database, with the edit script named in
+# AGR_ECO_EDIT and the results in AGR_ECO_BUILD
+eco-round: $(AGR_BUILD)/6_final.odb
+	@test -n "$(AGR_ECO_EDIT)" || { echo "eco-round: name the edit script in AGR_ECO_EDIT"; exit 1; }
 	@mkdir -p $(AGR_ECO_BUILD) $(LOGS)
 	@$(call RUN,eco,7_eco)
 

@@ -1,9 +1,10 @@
-"""Streams build/agr/6_final.def to GDS with the kit's cells as instances (klayout -zz -r flow/gds.py -rd build=DIR)."""
+"""Streams a stage's DEF to GDS with the kit's cells as instances (klayout -zz -r flow/gds.py -rd build=DIR -rd stage=6_final)."""
 import os
 
 import pya
 
 build = globals().get("build", "build/agr")
+stage = globals().get("stage", "6_final")
 platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
 flavours = ("L", "R", "SL")
 macros = ["fakeram_256x64", "fakeram7_256x32", "fakeram7_256x34", "fakeram7_64x256", "fakeram7_128x64"]
@@ -19,7 +20,7 @@ lefdef.lef_files = ([os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefdef.read_lef_with_def = False
 
 layout = pya.Layout()
-layout.read(os.path.join(build, "6_final.def"), options)
+layout.read(os.path.join(build, stage + ".def"), options)
 top = layout.cell("agr")
 
 # Cell views from the kit's GDS replace the LEF abstracts
@@ -44,5 +45,5 @@ for cell in result.each_cell():
         errors += 1
 if errors:
     raise SystemExit(1)
-result.write(os.path.join(build, "6_final.gds"))
-print("wrote %s" % os.path.join(build, "6_final.gds"))
+result.write(os.path.join(build, stage + ".gds"))
+print("wrote %s" % os.path.join(build, stage + ".gds"))

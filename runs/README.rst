@@ -23,9 +23,15 @@ bypass fix (cts-9bc)          clock tree      stopped  —         -23.8     —
 bypass fix (cts-9bc), 40%     clock tree      +22.2    0         -24.4     —         —          9,633.4
 early SRAM clocks (cts-sram)  placement       +157.5   0         -9.8      —         —          8,125.8
 early SRAM clocks (cts-sram)  clock tree      +53.7    0         +4.1      —         —          8,965.8
+early SRAM clocks (f-signoff) global route    +23.5    0         -15.4     0         —          8,965.8
+early SRAM clocks (f-signoff) detailed route  —        —         —         —         0          —
+early SRAM clocks (f-signoff) final           +89.8    0         -3.7      —         0          8,990.1
+early SRAM clocks (f-signoff) sign-off        +92.6    0         -3.65     —         0          8,812.7
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
-tree. The detailed-route row is the router's own count at its end (20,720 after
-its first pass). The final row is the flow's own report on extracted
-parasitics, not sign-off.
+tree. The detailed-route rows are the router's own count at its end (20,720
+and 18,958 after its first pass). The final rows are the flow's own report on
+extracted parasitics. The sign-off rows are the sign-off command's, whose cell
+area leaves out fillers, decaps and taps; ``f-signoff`` stands for
+``first-signoff.rst``.

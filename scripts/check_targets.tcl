@@ -143,7 +143,8 @@ if {"utilization" in $parts} {
 # SLVT share of the cells with a function, on the final database
 if {"vt" in $parts} {
   puts "== Vt mix"
-  set path [latest {6_final}]
+  set path [latest {7_eco 6_final}]
+  set final [expr {$path ne ""}]
   if {$path eq ""} {
     miss "no final database, so the Vt mix is not judged"
     set path [latest {5_route 4_cts 3_place}]
@@ -169,7 +170,7 @@ if {"vt" in $parts} {
     }
     set share [expr {double([dict get $counts SL]) / max($total, 1)}]
     puts [format "SLVT share %.1f%% of %d cells, limit %.0f%%" [expr {100 * $share}] $total [expr {100 * $slvt_limit}]]
-    if {$share > $slvt_limit && [file tail $path] eq "6_final.odb"} {
+    if {$share > $slvt_limit && $final} {
       miss [format "SLVT share %.1f%% over %.0f%%" [expr {100 * $share}] [expr {100 * $slvt_limit}]]
     }
   }
@@ -180,7 +181,7 @@ if {"clocks" in $parts} {
   puts "== clock arrival at SS, propagated"
   puts "limits: port flops within the larger of [expr {100 * $port_skew_share}]% of the period and $port_skew_floor_ps ps\
         of the mean over all flops of their clock, macro clock pins from $macro_early_ps ps before to $macro_late_ps ps after that mean"
-  set path [latest {6_final 5_route 4_cts}]
+  set path [latest {7_eco 6_final 5_route 4_cts}]
   if {$path eq ""} {
     miss "no post-CTS or final database"
   } else {

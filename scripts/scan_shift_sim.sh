@@ -11,7 +11,7 @@ threads=${CHECK_THREADS:-4}
 
 database=${1:-}
 if [ -z "$database" ]; then
-  for stage in 6_final 5_route 4_cts 3_place; do
+  for stage in 7_eco 6_final 5_route 4_cts 3_place; do
     if [ -f "$build/$stage.odb" ]; then
       database=$build/$stage.odb
       break
