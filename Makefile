@@ -5,7 +5,7 @@ CONFIG  := signoff/agr.toml
 
 .PHONY: all bench model ci ci-signoff ci-early signoff own-checks clean
 
-all: eco
+all: final
 
 include flow/flow.mk
 include flow/checks.mk
@@ -32,7 +32,7 @@ ci-early: ci-place
 # other fails, and the target fails when either does.
 SIGNOFF_CORES ?= 8
 
-signoff: eco
+signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \

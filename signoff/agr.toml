@@ -3,11 +3,10 @@ include = "signoff/agr.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off layout is the repair ECO's, made from the routed database
 [files]
 synth = "build/agr/1_synth.v"
-odb = "build/agr/7_eco.odb"
-gds = "build/agr/7_eco.gds"
+odb = "build/agr/6_final.odb"
+gds = "build/agr/6_final.gds"
 
 # Macro models are the project's own, since the kit ships stubs for some
 [[macro]]

@@ -9,41 +9,63 @@ rows of a tile are complete the block sends a 32-bit release to the compute sync
 unit, and a timeout scanner asks a silent peer to resend its chunk. The block is
 built flat in ASAP7 at 800 MHz with 16 SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed database of the run in `runs/placement-9bc.rst`
-(commit 9bc308c): macros in grey, each bank's logic in its own colour with its
-crossbar queues, the arrival ingress along the south edge, the control column
-in the east. The white boxes in the bank channels and beside the register block
-are the room kept for the failed-peer mask ECO.
+The picture is the routed database of `runs/first-signoff.rst` (cells only,
+wires left out): macros in grey, each bank's logic in its own colour with its crossbar queues,
+the arrival ingress along the south edge, the control column in the east. The
+white boxes in the bank channels and beside the register block are the room
+kept for the failed-peer mask ECO.
 
 ## Targets
 
+Figures from the whole sign-off run on the routed database of commit e9a1a9e
+(`runs/first-signoff.rst`, both modes, SS, TT and FF) unless the run column
+says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +177.1 ps placed; +24.9 ps routed (earlier netlist, flow's own report) | `runs/placement-9bc.rst`; `runs/first-route.rst` |
-| hold at FF | >= 0 | -24.4 ps after the clock tree; +7.2 ps routed (earlier netlist, flow's own report) | `runs/cts-9bc.rst`; `runs/first-route.rst` |
-| release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, `make bench` at 339decc |
-| records per cycle, 64-member groups | >= 3.8 (locked, for eight banks) | 2.94 at six banks; pending | bench `workload`, `make bench` at 339decc |
-| synthesized cells | about 48,000, locked ceiling 96,000 | 49,031 (102.1%) | `make synth` at 9bc308c |
-| utilization | 52% starting | 51.3% planned at the floorplan, 48.3% placed | `make place` at 9bc308c |
-| SLVT share | <= 35% of cells | 10.0% placed | `make place` at 9bc308c |
-| merge path slack at placement | >= 125 ps, room for the ECO | +660.7 ps | `make place` at 9bc308c |
+| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +92.6 ps (func), +886.6 ps (shift at 100 MHz) | `runs/first-signoff.rst` |
+| hold at FF | >= 0 | -3.65 ps on 3 endpoints; pending | `runs/first-signoff.rst` |
+| clock slew at TT | <= 60 ps | 74.6 ps on 25 pins of bank 2; pending | `runs/first-signoff.rst` |
+| signal slew | <= 320 ps | 339.7 ps, 22 pins on 5 nets; pending | `runs/first-signoff.rst` |
+| release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, sign-off run |
+| records per cycle, 64-member groups | >= 3.8 (locked, for eight banks) | 2.94 at six banks; pending | bench `workload`, sign-off run |
+| synthesized cells | about 48,000, locked ceiling 96,000 | 49,031 (102.1%) without buffers and ties | `make synth` at 9bc308c |
+| utilization | 52% starting | 50.7% planned, 48.5% placed, 50.9% routed | `make targets-check`, sign-off run |
+| SLVT share | <= 35% of cells | 9.5% of 61,065 cells | `make targets-check` on the routed database |
+| merge path slack | >= 125 ps, room for the ECO | +668.5 ps routed (flow's own report) | `runs/first-signoff.rst` |
 | signal layers | M2 to M7, M8 and M9 for power | M2 to M7; grid on M1, M2, M5 to M9 | flow settings, floorplan check |
-| static IR drop | <= 3% per rail | not run | |
-| mutants, coverage | sign-off bars | 28 of 30, 20 of 20; lines 98.2%, branches 97.9% | `make ci` at 339decc |
+| static IR drop | <= 3% per rail | 1.84% (12.9 mV) at 76.0 mW, bump feed points | `runs/first-signoff.rst` |
+| DRC, LVS | kit deck clean; pins on their nets | DRC 0 (79 of 392 windows), LVS pass | `runs/first-signoff.rst` |
+| mutants, coverage | sign-off bars | 30 of 30, 20 of 20; lines 98.2%, branches 97.9% | sign-off run |
 
 ## Status
 
-Not signed off. No whole sign-off run has been made yet.
+Not signed off. Only a SIGNOFF PASS of the installed `signoff` command is a
+sign-off. The first whole sign-off run, on the routed database and its GDS in
+both modes at SS, TT and FF, passed 24 checks and failed three: hold at FF
+(-3.65 ps on 3 endpoints), clock slew at TT (74.6 ps against 60 ps on 25
+pins) and signal slew at SS (22 pins on 5 nets up to 339.7 ps). The three
+stand in `signoff/pending` with their figures and causes, beside the
+throughput goal, so the run ends SIGNOFF OPEN (`runs/first-signoff.rst`).
+A repair ECO on the routed database, which moves the two clock leaf buffers
+and repairs slew and hold, stopped in its detailed route with DRT-1231
+(`runs/eco-attempt.rst`).
+
+RTL freeze is declared at commit 9bc308c, the last change to `rtl/`. The
+outline that 52% utilization gives there is frozen: a die of 272.16 x
+136.08 um (37,035.5 um2) and a core of 267.84 x 131.76 um (35,290.6 um2). It
+never grows, and the floorplan check in CI fails a larger one. No RTL change
+has been made since the freeze.
 
 Closed: the specification and interface description, the protocol models
 (`make model`), the RTL at six banks, the reference model and the
-self-checking bench (twelve runs, passing under the sign-off command with its
-coverage and mutant bars), constraints for the functional and shift modes, the
-flow through placement on the designed floorplan with placed setup slack
-positive at SS, the project's own scan shift simulation, four-state simulation
-and target checks, and CI (`make -k ci`, about 20 minutes).
+self-checking bench (twelve runs), constraints for the functional and shift
+modes, the flow from synthesis to GDS with scan, clock tree and routing, the
+project's own scan shift simulation, four-state simulation and target checks
+(all three pass on the routed database), and CI (`make -k ci`, about 20
+minutes).
 
 Open:
 
@@ -54,22 +76,23 @@ Open:
   cycles) and the bench measures 2.94, above the 2.85 that the goal restates
   to. The locked figure stays in `signoff/pending` until the limits are
   restated.
-- Clock tree and routing. The clock tree spreads over about 200 to 570 ps
-  across 274 clock gates, and the chains run across gated and free branches,
-  so hold repair after the tree needs 16,291 buffers for 8,118 endpoints and
-  still leaves -24.4 ps at FF on SRAM data inputs, whose clocks arrive late
-  (`runs/cts-9bc.rst`; setup after the tree +22.2 ps at SS). The fixes still to
-  make are an early SRAM clock and chains that keep each clock-gate branch
-  together. An earlier netlist, from before the SRAM bypass fix, went through
-  global routing without overflow and a detailed route with no router
-  violation, then a GDS; the flow's own final report gave +24.9 ps setup at SS
-  and +7.2 ps hold at FF, with 218 max-slew misses on the test-pin nets
-  (`runs/first-route.rst`). A partial sign-off on it passed placement, grid,
-  macros, routing and functional-mode setup and hold at SS, TT and FF, and
-  failed on slew (test-pin nets), 42 unbuffered ports and shift-mode hold. No
-  whole sign-off run has been made.
-- The SRAM macros have only a typical Liberty view, so every timing figure
-  that involves them is an estimate.
+- Hold, clock slew and signal slew (the three pending rows above). The
+  repair ECO stage exists (`make eco`) but its detailed route has not
+  finished; the next attempt also reroutes the nets beside each new cell.
+- The SRAM macros have only a typical Liberty view, so every timing, power
+  and IR figure that involves them is an estimate.
+- Sign-off's DRC ran on 79 of the die's 392 windows, the command's own
+  sample; the other windows were not checked.
+- Reading the RTL suggests that under continuous demand a bank's forced scan
+  comes every 65 cycles rather than 64, because the scan's own merge blocks
+  the next request for a cycle. No simulation checks this, and the
+  specification's throughput figure assumes 64.
+- The clock tree's leaf buffers can land far from their registers behind the
+  bank channels (bank 2's arm registers, 35 um); the tree step does not yet
+  prevent it.
+- The flow settings still allow hold repair after the tree 40% of the
+  instances, set when it needed 16,291 buffers; with early SRAM clocks it
+  needs 6,157 (`runs/cts-sram.rst`).
 
 ## Building and testing
 
@@ -85,9 +108,9 @@ placed database, and the floorplan and scan check.
 |---|---|
 | `make bench` | the bench on the RTL under `signoff` |
 | `make model` | the two Murphi models (needs `rumur`; outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow stages, each saving its database under `build/agr/` |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | the flow stages, each saving its database under `build/agr/`; `eco` is the repair on the routed database, and its GDS is the one signed off |
 | `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure |
-| `make signoff` | every stage to GDS and the whole sign-off |
+| `make signoff` | every stage to the ECO's GDS, then the own checks and the whole sign-off; fails when either fails |
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys,
 OpenROAD, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 kit and
