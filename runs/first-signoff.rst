@@ -60,3 +60,22 @@ All three are left to a repair ECO on the routed database (``make eco``):
 leaf buffers whose registers see more than 50 ps at the slow corner move to
 their registers' centre, then slew repair and hold repair run on the
 extracted parasitics, and only the touched nets are routed again.
+
+Second whole run, with the misses pending
+-----------------------------------------
+
+The first attempt at the repair ECO stopped (``eco-attempt.rst``), so the
+three misses went into ``signoff/pending`` with their figures and causes, and
+the same command ran again on the same database (six cores, 1,522 s). Every
+figure came out as in the first run, and the verdict is:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+   OPEN  slack        34 of 36 items passed
+   OPEN  clocks       14 of 16 items passed
+   OPEN  goals        1 of 2 items passed
+   SIGNOFF OPEN agr (not signed off): 24 passed; open: slack, clocks, electrical, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its main figures are recorded in ``runs/signoff.csv`` (``--record``).
