@@ -79,3 +79,16 @@ figure came out as in the first run, and the verdict is:
    not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Its main figures are recorded in ``runs/signoff.csv`` (``--record``).
+
+``make signoff`` from a clean checkout of commit d38cf1d, with ``build/``
+linked to the same build folder, found every stage's content stamp unchanged
+and ran only the own checks and the sign-off command (28 minutes):
+
+.. code-block:: text
+
+   scan_shift_sim: PASS, 16 chains, 1440 shift cycles
+   xprop_sim: PASS
+   check_targets: PASS
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN agr (not signed off): 25 passed; open: slack, clocks, electrical, goals;
+   not applicable: frozen, antenna, rebuilt, levels, faults

@@ -53,6 +53,14 @@ A repair ECO on the routed database, which moves the two clock leaf buffers
 and repairs slew and hold, stopped in its detailed route with DRT-1231
 (`runs/eco-attempt.rst`).
 
+`make signoff` from a clean checkout at commit d38cf1d, with `build/` linked
+to the build folder of those runs, found every stage's content stamp
+unchanged, so it rebuilt nothing, ran the own checks (all pass) and the whole
+sign-off, and ended SIGNOFF OPEN with 25 checks passed, the record check
+among them, in 28 minutes. A rebuild from an empty build folder takes about
+2.5 hours at eight threads, most of it detailed routing, and was not run in
+one piece.
+
 RTL freeze is declared at commit 9bc308c, the last change to `rtl/`. The
 outline that 52% utilization gives there is frozen: a die of 272.16 x
 136.08 um (37,035.5 um2) and a core of 267.84 x 131.76 um (35,290.6 um2). It
