@@ -58,8 +58,8 @@ to the build folder of those runs, found every stage's content stamp
 unchanged, so it rebuilt nothing, ran the own checks (all pass) and the whole
 sign-off, and ended SIGNOFF OPEN with 25 checks passed, the record check
 among them, in 28 minutes. A rebuild from an empty build folder takes about
-2.5 hours at eight threads, most of it detailed routing, and was not run in
-one piece.
+2.5 hours at eight threads by the stage times of these runs, most of it
+detailed routing, and was not run in one piece.
 
 RTL freeze is declared at commit 9bc308c, the last change to `rtl/`. The
 outline that 52% utilization gives there is frozen: a die of 272.16 x
