@@ -86,12 +86,18 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Sustained workload, arrivals spread over eight banks: peak is 4 per cycle
+# Sustained workload, arrivals spread over the six banks that trial
+# synthesis set: peak is one record per bank every two cycles, 3 per cycle
 [[goal]]
 figure = "bench_arrivals_per_cycle"
-min = 3.8
+min = 2.85
 
 # Arrival record to tile release without contention, worst run
 [[goal]]
 figure = "bench_max_release_latency_cycles"
 max = 11
+
+# Outline fixed at RTL freeze: die 272.16 x 136.08 um, never to grow
+[[goal]]
+figure = "die_area_um2"
+max = 37035.54
