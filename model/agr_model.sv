@@ -82,6 +82,7 @@ module agr_model;
   localparam int Banks = 6;
   localparam int Positions = 64 * Banks;
   localparam real ArrivalGoal = 2.85;
+  localparam int ForcedScanPeriod = 64;
   localparam bit [20:0] TimeoutReset = 21'h1000;
   localparam bit [20:0] RetryReset = 21'h1000;
   localparam int DoorbellQueueDepth = 8;

@@ -257,9 +257,12 @@ module agr_bank #(
         scan_pointer_q <= scan_pointer_q + 8'd1;
       end
 
+      // The count also runs while the scan waits on its own merge or on the
+      // timeout scanner. Otherwise those cycles would stretch the forced
+      // scan's period past 64 cycles under full load.
       if (scan_slot) begin
         holdoff_q <= 6'd0;
-      end else if (scan_want & (holdoff_q != 6'd63)) begin
+      end else if (scan_candidate & event_room & (holdoff_q != 6'd63)) begin
         holdoff_q <= holdoff_q + 6'd1;
       end
 

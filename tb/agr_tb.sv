@@ -1532,6 +1532,7 @@ module agr_tb;
     end
 
     forced_scan_phase();
+    forced_scan_period_phase();
   endtask
 
   // First scan of a bank, seen as its first re-read. TIMEOUT is 1, so the
@@ -1649,6 +1650,72 @@ module agr_tb;
     respond_all(21);
     respond_all(22);
     drain(10000);
+  endtask
+
+  // Forced-scan period of each bank. Stale records on two ports want every
+  // slot of the bank, so its scan gets only its forced slots. A silent tile
+  // in that bank, armed with TIMEOUT at 1, is then found row by row by those
+  // forced scans, one re-read each. The re-read path is the same for every
+  // row, so two neighbouring rows' re-reads at the request port are spaced
+  // as their scans. The pointer may pass the first row before it expires,
+  // and that row then comes a sweep later and is left out of the pairs.
+  task automatic forced_scan_period_phase();
+    policy_t manual;
+    longint seen [4];
+    longint spacing;
+    int position;
+    int slot;
+    int pairs;
+
+    manual = manual_policy();
+    manual.respond_reread = 0;
+    configure(21'd1, 21'h1F_FFFF);
+    for (int b = 0; b < model.Banks; b++) begin
+      slot = 24 + b;
+      position = model.Banks * 50 + b;
+      reread_log.delete();
+      flood_bank = 3'(b);
+      flood_ports = 4'b0011;
+      start_collective(slot, 32'hC400_0000 + 32'(b) * 32'h0001_0000, peer_mask(12, 1), 8'(8'hB8 + b), position,
+                       4'd7, 1, 256, manual);
+      wait_posts(slot, 4);
+
+      begin_step($sformatf("forced scans of bank %0d", b), 3000);
+      while (reread_log.size() < 4) begin
+        @(posedge eng_clk);
+      end
+      step_deadline = 0;
+      flood_ports = 0;
+
+      for (int r = 0; r < 4; r++) begin
+        seen[r] = -1;
+        foreach (reread_log[i]) begin
+          if (reread_log[i].tag == make_tag(4'd7, position, r) && reread_log[i].peer == 12) begin
+            seen[r] = reread_log[i].at;
+          end
+        end
+      end
+      pairs = 0;
+      for (int r = 1; r < 4; r++) begin
+        if (seen[r - 1] >= 0 && seen[r] > seen[r - 1]) begin
+          spacing = seen[r] - seen[r - 1];
+          pairs++;
+          note($sformatf("bank %0d forced scans of rows %0d and %0d came %0d cycles apart", b, 200 + r - 1,
+                         200 + r, spacing));
+          if (spacing != model.ForcedScanPeriod) begin
+            fail($sformatf("forced scan period: bank %0d scanned rows %0d and %0d %0d cycles apart under continuous demand, expected %0d",
+                           b, 200 + r - 1, 200 + r, spacing, model.ForcedScanPeriod));
+          end
+        end
+      end
+      if (pairs < 2) begin
+        fail($sformatf("forced scan period: only %0d pairs of neighbouring rows of bank %0d re-read in one sweep",
+                       pairs, b));
+      end
+
+      respond_all(slot);
+      drain(10000);
+    end
   endtask
 
   // Records that meet at one row
