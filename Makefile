@@ -5,7 +5,7 @@ CONFIG  := signoff/agr.toml
 
 .PHONY: all bench model ci ci-signoff ci-early signoff own-checks clean
 
-all: final
+all: eco
 
 include flow/flow.mk
 include flow/checks.mk
@@ -27,15 +27,17 @@ ci-signoff:
 ci-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early build/agr/3_1_global.odb --out build/signoff-early
 
-# Whole sign-off from a clean checkout: every stage to GDS, then the
-# project's own checks and the sign-off command. Both run even when the
-# other fails, and the target fails when either does.
+# Whole sign-off from a clean checkout: every stage to the repair ECO's
+# GDS, then the project's own checks and the sign-off command. Both run even
+# when the other fails, and the target fails when either does.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?=
 
-signoff: final
+signoff: eco
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (own checks or sign-off)"; fi; \
 	exit $$status
 

@@ -7,7 +7,7 @@ CHECK_THREADS ?= 4
 export CHECK_THREADS
 
 .PHONY: own-checks scan-sim xprop-sim targets-check
-.PHONY: own-checks-cases scan-sim-case xprop-sim-case targets-check-case floorplan-check-case
+.PHONY: own-checks-cases scan-sim-case xprop-sim-case targets-check-case clock-leaf-case floorplan-check-case
 
 own-checks: scan-sim xprop-sim targets-check
 
@@ -44,10 +44,21 @@ xprop-sim-case:
 	  rtl/agr_egress.v=tests/cases/xprop_req_valid_no_reset.v; then \
 	  echo "xprop-sim-case: the missing reset passed"; exit 1; else echo "xprop-sim-case: refused as it must be"; fi
 
-targets-check-case:
+targets-check-case: clock-leaf-case
 	@if CHECK_PARTS=size CHECK_SYNTH_REPORT=tests/cases/synth_size_over_ceiling.txt \
 	  openroad -no_splash -exit -threads 1 scripts/check_targets.tcl; then \
 	  echo "targets-check-case: the oversized report passed"; exit 1; else echo "targets-check-case: refused as it must be"; fi
+
+# A clock leaf buffer 50 um from its registers
+clock-leaf-case: $(AGR_BUILD)/4_cts.odb
+	@mkdir -p $(CHECKS)/cases
+	@AGR_CASE_IN=$(AGR_BUILD)/4_cts.odb AGR_CASE_OUT=$(CHECKS)/cases/clock_leaf_far_4_cts.odb \
+	  openroad -no_splash -exit -threads 1 tests/cases/clock_leaf_far.tcl > $(CHECKS)/cases/clock_leaf_far.log 2>&1
+	@grep "^moved" $(CHECKS)/cases/clock_leaf_far.log
+	@if CHECK_PARTS=clocks CHECK_DB=$(CHECKS)/cases/clock_leaf_far_4_cts.odb \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/check_targets.tcl > $(CHECKS)/cases/clock_leaf_far_check.log 2>&1; then \
+	  echo "clock-leaf-case: the far leaf buffer passed"; exit 1; \
+	  else grep "^MISS" $(CHECKS)/cases/clock_leaf_far_check.log; echo "clock-leaf-case: refused as it must be"; fi
 
 floorplan-check-case:
 	@if openroad -python scripts/check_floorplan.py --db $(AGR_BUILD)/3_1_global.odb \

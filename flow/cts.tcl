@@ -21,6 +21,212 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer_list -root_buf [lindex $clock_buffer_list 0] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# Clock buffers beside their loads
+# The tree builder puts buffers at the branch points of its H-tree, which
+# for a small gated branch can fall on a macro, and legalization then takes
+# the buffer across it: bank 2's arm registers got their clock over 35 um of
+# wire and read 75 ps of clock slew at TT against 60. Each buffer whose loads
+# lie more than clock_buffer_offset from it moves to their centre, leaves
+# first and then the buffers above them. Where the centre falls on a macro
+# or a blockage, the buffer goes to the load nearest the centre instead.
+set clock_buffer_offset 8.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend keepouts [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  lappend keepouts [$blockage getBBox]
+}
+
+proc in_keepout {x y} {
+  foreach box $::keepouts {
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_loads {inst} {
+  set loads {}
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return $loads
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc buffer_height {inst} {
+  if {[dict exists $::heights $inst]} {
+    return [dict get $::heights $inst]
+  }
+  set height 0
+  foreach load [clock_loads $inst] {
+    if {[string match clkbuf* [$load getName]]} {
+      set height [expr {max($height, [buffer_height $load] + 1)}]
+    }
+  }
+  dict set ::heights $inst $height
+  return $height
+}
+
+set heights {}
+set clock_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    lappend clock_buffers [list [buffer_height $inst] $inst]
+  }
+}
+set moved_buffers 0
+foreach entry [lsort -integer -index 0 $clock_buffers] {
+  set inst [lindex $entry 1]
+  set loads [clock_loads $inst]
+  if {[llength $loads] == 0} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $loads])}]
+  set centre_y [expr {round($sum_y / [llength $loads])}]
+  lassign [$inst getLocation] x y
+  if {abs($centre_x - $x) + abs($centre_y - $y) <= $clock_buffer_offset * $dbu} continue
+  if {[in_keepout $centre_x $centre_y]} {
+    set nearest ""
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      set distance [expr {abs($load_x - $centre_x) + abs($load_y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set centre_x $load_x
+        set centre_y $load_y
+      }
+    }
+  }
+  $inst setLocation $centre_x $centre_y
+  incr moved_buffers
+}
+puts "cts: $moved_buffers of [llength $clock_buffers] clock buffers moved beside their loads"
+
+# Leaf nets split where their registers spread
+# The tree builder clusters a small gated branch into few leaves however far
+# its registers lie apart: seven expired-record registers of bank 4 hung on
+# one leaf 70 um across and read 59 ps of slew before routing. A leaf whose
+# registers lie farther than leaf_split_reach from its buffer is cut in two
+# along its longer side, and the second half gets a copy of the buffer on
+# the same input net.
+set leaf_split_reach 30.0
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc place_at_centre {inst iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {round($sum_x / [llength $iterms])}]
+  set centre_y [expr {round($sum_y / [llength $iterms])}]
+  if {[in_keepout $centre_x $centre_y]} {
+    set nearest ""
+    foreach iterm $iterms {
+      lassign [pin_centre $iterm] x y
+      set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set best [list $x $y]
+      }
+    }
+    lassign $best centre_x centre_y
+  }
+  $inst setLocation $centre_x $centre_y
+}
+
+set split_count 0
+set pending {}
+foreach entry $clock_buffers {
+  if {[lindex $entry 0] == 0} {
+    lappend pending [lindex $entry 1]
+  }
+}
+# The tree's delay buffers stay where the builder put them, but one that
+# drives registers is a leaf like any other.
+foreach inst [$block getInsts] {
+  if {![string match delaybuf* [$inst getName]]} continue
+  set leaf 1
+  foreach load [clock_loads $inst] {
+    if {[string match clkbuf* [$load getName]] || [string match delaybuf* [$load getName]]} {
+      set leaf 0
+    }
+  }
+  if {$leaf} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending inst]
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  lassign [pin_centre $output] driver_x driver_y
+  set reach 0
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [pin_centre $iterm] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    lappend xs $x
+    lappend ys $y
+  }
+  if {$reach <= $leaf_split_reach * $dbu} continue
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set ordered {}
+  foreach iterm $sinks {
+    lappend ordered [list [lindex [pin_centre $iterm] $axis] $iterm]
+  }
+  set ordered [lsort -integer -index 0 $ordered]
+  set half [expr {[llength $ordered] / 2}]
+  set first [lmap item [lrange $ordered 0 [expr {$half - 1}]] {lindex $item 1}]
+  set second [lmap item [lrange $ordered $half end] {lindex $item 1}]
+
+  set copy [odb::dbInst_create $block [$inst getMaster] "clkbuf_split_$split_count"]
+  set copy_net [odb::dbNet_create $block "clknet_split_$split_count"]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setPlacementStatus PLACED
+  place_at_centre $inst $first
+  place_at_centre $copy $second
+  incr split_count
+  lappend pending $inst $copy
+}
+puts "cts: $split_count leaf nets split"
+
 # SRAM clock pins back on the register tree
 # Each SRAM takes its clock from the ungated branch of the nearest register
 # cluster, so it sees the clock of the registers around it. A branch behind
@@ -233,7 +439,7 @@ estimate_parasitics -placement
 report_stage 4_1_tree
 
 repair_timing -setup -setup_margin $setup_margin_place -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin_cts
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

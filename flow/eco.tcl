@@ -50,38 +50,107 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# New wires for every net whose pins changed, or whose cells were resized
-# or moved
-set moved {}
+# New wires for every net whose pins changed, for every net of a new,
+# resized or moved cell, and for every net that has a pin or a short wire
+# beside one. The router once stopped with DRT-1231 (no access point) on
+# untouched pins next to new cells, whose old wires held the only access,
+# and its repair passes crawled over old M1 and M2 wires that ran across
+# the new cells. Old places count as well as new ones, and a short net
+# counts by the box of its pins.
+set eco_reroute_reach 1.0
+set eco_short_net 40.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set reach [expr {round($eco_reroute_reach * $dbu)}]
+set changed {}
+set areas {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_insts $name] || [dict get $before_insts $name] ne [[$inst getMaster] getName]
-      || [dict get $before_places $name] ne [list [$inst getLocation] [$inst getOrient]]} {
-    dict set moved $name 1
+  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]
+      && [dict get $before_places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+  dict set changed $name 1
+  set box [$inst getBBox]
+  lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  if {[dict exists $before_places $name]} {
+    lassign [lindex [dict get $before_places $name] 0] old_x old_y
+    lappend areas [list [expr {$old_x - $reach}] [expr {$old_y - $reach}] \
+      [expr {$old_x + [$box getDX] + $reach}] [expr {$old_y + [$box getDY] + $reach}]]
   }
 }
+
+# Areas in bins of 10 um, for the lookups below
+set bin [expr {10 * $dbu}]
+set area_bins {}
+foreach area $areas {
+  lassign $area x0 y0 x1 y1
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      dict lappend area_bins "$bx,$by" $area
+    }
+  }
+}
+proc near_change {x0 y0 x1 y1} {
+  global area_bins bin
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $area_bins "$bx,$by"]} continue
+      foreach area [dict get $area_bins "$bx,$by"] {
+        lassign $area ax0 ay0 ax1 ay1
+        if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 set touched 0
+set beside 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set pins {}
-  set shifted 0
+  set reroute 0
   foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    lappend pins "$inst_name/[[$iterm getMTerm] getName]"
-    if {[dict exists $moved $inst_name]} {
-      set shifted 1
+    set inst [$iterm getInst]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[dict exists $changed [$inst getName]]} {
+      set reroute 1
     }
   }
   set name [$net getName]
-  if {!$shifted && [dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins]} continue
+  if {!$reroute && !([dict exists $before_nets $name] && [dict get $before_nets $name] eq [lsort $pins])} {
+    set reroute 1
+  }
+  if {!$reroute && [llength $areas] > 0} {
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      if {[near_change [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set reroute 1
+        incr beside
+        break
+      }
+    }
+    if {!$reroute && [$net getWire] ne "NULL"} {
+      set box [$net getTermBBox]
+      if {[$box dx] + [$box dy] < $eco_short_net * $dbu
+          && [near_change [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
+        set reroute 1
+        incr beside
+      }
+    }
+  }
+  if {!$reroute} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
   incr touched
 }
-puts "eco: $touched nets rerouted"
+puts "eco: [dict size $changed] cells new, resized or moved; $touched nets rerouted, $beside of them beside a change"
 global_route -end_incremental -congestion_report_file $eco_build/congestion.rpt
-detailed_route -output_drc $eco_build/route_drc.rpt -verbose 1
+if {$touched > 0} {
+  detailed_route -output_drc $eco_build/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Fill and results
 set fillers {}

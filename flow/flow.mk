@@ -23,7 +23,7 @@ TIME_LOG = echo "$(1) $$(( $$(date +%s) - start )) s" >> $(AGR_BUILD)/reports/st
 RUN = $(OPENROAD) flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 || { tail -20 $(LOGS)/$(2).log; exit 1; }
 PICTURE = $(PYTHON_EXE) flow/image.py $(1) $(AGR_BUILD)/reports/$(2).png > $(LOGS)/picture_$(2).log 2>&1
 
-.PHONY: synth floorplan global-place place cts route final eco eco-round ci-place flow-check FORCE
+.PHONY: synth floorplan global-place place cts global-route route final eco eco-round ci-place flow-check FORCE
 FORCE:
 
 synth: $(AGR_BUILD)/1_synth.v
@@ -31,6 +31,7 @@ floorplan: $(AGR_BUILD)/2_floorplan.odb
 global-place: $(AGR_BUILD)/3_1_global.odb
 place: $(AGR_BUILD)/3_place.odb
 cts: $(AGR_BUILD)/4_cts.odb
+global-route: $(AGR_BUILD)/5_1_global_route.odb
 route: $(AGR_BUILD)/5_route.odb
 final: $(AGR_BUILD)/6_final.gds
 eco: $(AGR_BUILD)/7_eco.gds
@@ -74,9 +75,17 @@ $(AGR_BUILD)/4_cts.odb: $(STAMPS)/cts
 	@$(TIMED) $(call RUN,cts,4_cts) && $(call TIME_LOG,cts)
 	@$(call PICTURE,$(AGR_BUILD)/4_cts.def,4_cts)
 
-# Routing
-$(STAMPS)/route: $(AGR_BUILD)/4_cts.odb FORCE
-	@sh flow/stamp.sh $@ $< $(AGR_SDC) flow/route.tcl $(FLOW_COMMON)
+# Global route and its repair
+$(STAMPS)/global-route: $(AGR_BUILD)/4_cts.odb FORCE
+	@sh flow/stamp.sh $@ $< $(AGR_SDC) flow/global_route.tcl $(FLOW_COMMON)
+
+$(AGR_BUILD)/5_1_global_route.odb: $(STAMPS)/global-route
+	@$(TIMED) $(call RUN,global_route,5_1_global_route) && $(call TIME_LOG,global-route)
+	@cat $(AGR_BUILD)/reports/5_2_global_route_repair_summary.txt
+
+# Detailed route
+$(STAMPS)/route: $(AGR_BUILD)/5_1_global_route.odb FORCE
+	@sh flow/stamp.sh $@ $< $(AGR_BUILD)/5_1_global_route.guide flow/route.tcl $(FLOW_COMMON)
 
 $(AGR_BUILD)/5_route.odb: $(STAMPS)/route
 	@$(TIMED) $(call RUN,route,5_route) && $(call TIME_LOG,route)

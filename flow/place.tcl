@@ -14,7 +14,7 @@ unset_case_analysis [get_ports test_mode]
 # Every port but the clocks gets a buffer of its own at the pin, so that no
 # port meets logic directly and its wire is driven from the edge.
 buffer_ports -inputs -outputs
-repair_design
+repair_design -slew_margin $slew_margin_place
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $setup_margin_place -skip_last_gasp
 

@@ -39,6 +39,21 @@ proc clock_source {iterm} {
   return ""
 }
 
+# Clock gate or clock port that drives a clock pin directly. Before the
+# tree is built, flops of one gated branch share the gate's output net.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      return [[$candidate getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -72,7 +87,7 @@ dict for {name inst} $flops {
     error "scan: no clock port reaches $name"
   }
   lassign [$inst getLocation] x y
-  dict lappend units $domain [list $x $y $members]
+  dict lappend units $domain [list $x $y $members [clock_branch [$inst findITerm CLK]]]
   dict incr domain_size $domain [llength $members]
 }
 
@@ -191,9 +206,27 @@ foreach entry $ordered input $inputs output $outputs {
     set previous [odb::dbNet_create $block $input_name]
     $input_term connect $previous
   }
+  # Flops of one clock branch stay together, branches west to east by
+  # their mean position. A shift path between a gated and a free branch
+  # meets their skew, and once cost about 3,600 of the 6,200 hold buffers
+  # when the chain went strictly west to east.
+  set branches {}
+  foreach unit $band {
+    dict lappend branches [lindex $unit 3] $unit
+  }
+  set branch_order {}
+  dict for {branch members} $branches {
+    set total 0.0
+    foreach unit $members {
+      set total [expr {$total + [lindex $unit 0]}]
+    }
+    lappend branch_order [list [expr {$total / [llength $members]}] $members]
+  }
   set order {}
-  foreach unit [lsort -real -index 0 $band] {
-    lappend order {*}[lindex $unit 2]
+  foreach entry [lsort -real -index 0 $branch_order] {
+    foreach unit [lsort -real -index 0 [lindex $entry 1]] {
+      lappend order {*}[lindex $unit 2]
+    }
   }
   foreach inst $order {
     set scan_input [$inst findITerm SI]

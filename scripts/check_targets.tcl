@@ -18,6 +18,13 @@ set port_skew_floor_ps 30.0
 set macro_late_ps 25.0
 set macro_early_ps 100.0
 
+# Clock leaves from the tree stage on. Sign-off allows 60 ps of slew at a
+# clock pin at the typical corner, and the slow corner reads about 8% more,
+# so 60 ps here at the slow corner leaves that much for routing. A leaf
+# driver stands within leaf_reach_um of each of its sinks.
+set clock_sink_slew_ps 60.0
+set leaf_reach_um 40.0
+
 set build [expr {[info exists ::env(AGR_BUILD)] ? $::env(AGR_BUILD) : "build/agr"}]
 set parts [expr {[info exists ::env(CHECK_PARTS)] ? $::env(CHECK_PARTS) : "size utilization vt clocks"}]
 set synth_report [expr {[info exists ::env(CHECK_SYNTH_REPORT)] ? $::env(CHECK_SYNTH_REPORT) : "$build/reports/synth_size.txt"}]
@@ -181,8 +188,8 @@ if {"clocks" in $parts} {
   puts "== clock arrival at SS, propagated"
   puts "limits: port flops within the larger of [expr {100 * $port_skew_share}]% of the period and $port_skew_floor_ps ps\
         of the mean over all flops of their clock, macro clock pins from $macro_early_ps ps before to $macro_late_ps ps after that mean"
-  set path [latest {7_eco 6_final 5_route 4_cts}]
-  if {$path eq ""} {
+  set path [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : [latest {7_eco 6_final 5_route 4_cts}]}]
+  if {$path eq "" || ![file exists $path]} {
     miss "no post-CTS or final database"
   } else {
     read_db $path
@@ -204,7 +211,7 @@ if {"clocks" in $parts} {
     }
     set_propagated_clock [all_clocks]
     set spef [file rootname $path].spef
-    if {[file tail $path] eq "4_cts.odb"} {
+    if {[string match *4_cts* [file tail $path]]} {
       set parasitics "estimated from placement"
       estimate_parasitics -placement
     } elseif {[file exists $spef]} {
@@ -322,6 +329,76 @@ if {"clocks" in $parts} {
         }
       }
     }
+  }
+}
+
+# Clock leaves: slew at every register and macro clock pin, and the reach
+# from each leaf driver to its sinks
+if {"clocks" in $parts && [info exists mean]} {
+  puts "== clock leaves"
+  puts "limits: clock pin slew at most $clock_sink_slew_ps ps at SS, leaf driver within $leaf_reach_um um of each sink"
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set worst_slew 0.0
+  set worst_slew_pin ""
+  set slow_pins 0
+  set worst_reach 0.0
+  set worst_reach_net ""
+  set far_leaves 0
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend sinks $iterm
+      }
+    }
+    if {$driver eq "" || [llength $sinks] == 0} continue
+    incr leaves
+    set box [$driver getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set reach 0.0
+    foreach iterm $sinks {
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $clock_sink_slew_ps} {
+        incr slow_pins
+      }
+      if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $name
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set reach [expr {max($reach, (abs($x - $driver_x) + abs($y - $driver_y)) / double($dbu))}]
+    }
+    if {$reach > $leaf_reach_um} {
+      incr far_leaves
+    }
+    if {$reach > $worst_reach} {
+      set worst_reach $reach
+      set worst_reach_net [$net getName]
+    }
+  }
+  puts [format "%d leaf nets, worst clock pin slew %.1f ps (%s), worst reach %.1f um (%s)" $leaves \
+          $worst_slew $worst_slew_pin $worst_reach $worst_reach_net]
+  if {$leaves == 0} {
+    miss "no clock leaf net found"
+  }
+  if {$slow_pins > 0} {
+    miss [format "%d clock pins over %.0f ps of slew, worst %.1f ps at %s" $slow_pins $clock_sink_slew_ps \
+            $worst_slew $worst_slew_pin]
+  }
+  if {$far_leaves > 0} {
+    miss [format "%d leaf drivers farther than %.0f um from a sink, worst %.1f um on %s" $far_leaves \
+            $leaf_reach_um $worst_reach $worst_reach_net]
   }
 }
 

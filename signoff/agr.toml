@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/agr/1_synth.v"
-odb = "build/agr/6_final.odb"
-gds = "build/agr/6_final.gds"
+odb = "build/agr/7_eco.odb"
+gds = "build/agr/7_eco.gds"
 
 # Macro models are the project's own, since the kit ships stubs for some
 [[macro]]

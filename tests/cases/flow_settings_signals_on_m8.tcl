@@ -48,17 +48,25 @@ set scan_chain_count 16
 # Placement
 set place_density 0.62
 set setup_margin_place 0.0
-set hold_margin 8.0
 
-# Hold buffers, as a share of the instances, that one repair may add. The
-# arrival and AHB inputs (minimum input delay 0 at the mean clock arrival),
-# the SRAM data inputs (50 ps of hold, SRAM clocks late) and the scan paths
-# took 16,291 buffers for 8,118 endpoints, past the resizer's default of 20%.
-set hold_buffer_percent 40
+# Slew margin of the electrical repair at placement (percent). After
+# routing, pins that the placement estimate put at 250 to 307 ps read
+# 7 to 29% more, and 5 nets ended over the 320 ps limit. A fanout limit
+# would mend the estimate of large nets but split the merge path's nets
+# into chains of small buffers, which took the path to 8 ps of slack.
+set slew_margin_place 30
 
 # Clock tree
 set clock_buffer_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_wire_layer M5
+set hold_margin_cts 8.0
+
+# Global route
+# On endpoints that the repair had left alone, the routed extraction read
+# hold up to 15.4 ps below the global-route estimate (11.4 ps at the worst
+# thousandth), and the slew of pins over 250 ps a median 13% above it.
+set hold_margin_route 15.0
+set slew_margin_route 20
 
 # Routing
 set signal_layers {M2 M8}
