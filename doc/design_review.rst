@@ -13,6 +13,19 @@ Row B1 is of another kind. It records the change of bank count that the first
 synthesis called for, which R11 and R12 had provided for, and its failing case
 is a measured one.
 
+Row E1 was found while the failed-peer mask ECO was specified, by reading the
+bank RTL against the specification. It is a fault of the base specification's
+claim for the ECO, not of the base design's function.
+
+Rows M1 to M9 come from a review of the failed-peer mask's plan, made in the
+same way from the requirements and the plan alone. It priced the mask's paths
+with the kit's SS Liberty tables and the platform's wire RC, and worked the
+other cases by reading. The ECO's testbench and sign-off runs that cover these
+rows are planned and do not exist yet.
+
+Row T1 was found after RTL freeze by a testbench check of the forced scan's
+period, and its failing case is a measured one.
+
 Testbench runs are named by their ``+test`` name, the Murphi models are run by
 ``make model``, and sign-off checks are named as the sign-off tool names them.
 The last column gives what the covering run has shown so far. Every testbench
@@ -146,7 +159,7 @@ testbench does not exist yet.
      - The goal is restated for the bank count if trial synthesis sets fewer
        than eight.
      - workload at six banks
-     - passes at 2.95 per cycle. Limits not yet restated
+     - passes at 2.95 per cycle against the restated 2.85
    * - R13
      - The failed-peer mask acts only at arrivals. A row whose only missing
        peer is masked gets no more arrivals and does not complete.
@@ -230,10 +243,189 @@ testbench does not exist yet.
      - ``NUM_BANKS`` is set to six, the count nearest the plan (49,362 cells,
        102.8%). Rows in flight fall to 1,536, the SRAM macros to 16 and the
        throughput to 2.93 per cycle. The goal of 3.8 is restated for six banks
-       as 2.85, as R12 provided, and stays pending until the limits are
-       restated. A tile position becomes a bank of 0 to 5 and a tile within
+       as 2.85, as R12 provided. A tile position becomes a bank of 0 to 5 and a tile within
        it, and a commit that names bank 6 or 7 or more than 384 tiles is
        dropped with ``COMMIT_ERROR``.
      - synthesis size report, workload, doorbell (commits of a bad position
        or tile count), smoke (positions that wrap)
-     - 49,362 cells and the runs pass. Limits not yet restated
+     - 49,362 cells and the runs pass. The limits now hold 2.85
+   * - E1
+     - The request port is held (``req_ready`` at 0) with rows past their
+       deadline. The reissue queue fills, and each bank's expired register
+       stays full. A scan starts only while that register is free, so scans
+       stop. Software then masks the last missing peer of a row, and the row
+       does not complete within the 16,384 cycles that the specification
+       promised for a row whose last missing peers are masked (section
+       Throughput), nor at all while the port is held.
+     - minor
+     - Not changed in the bank. A scan waits for the expired register so that
+       an expired row is never passed over, and changing that would change the
+       frozen bank's scan rule for a case where the request port already holds
+       the block. The specification now gives the scan-visit bound with its
+       condition (the row-full queue has room and the expired register is
+       free), and the ECO's section states that completions by scan wait for a
+       held request port as timeouts do.
+     - merge and timeout, in the ECO's testbench (mask set with the request
+       port held, then released)
+     - planned with the ECO
+   * - M1
+     - The mask bit of bank 3 passes a clock gate, the flop, the driver, the
+       first 106 um leg and two repeaters before its OR. Priced with the SS
+       tables it reaches the full detect about 655 to 705 ps after the edge
+       with skew and OCV, some 300 ps after the row bit, so the single-cycle
+       path keeps about 70 ps, or 15 ps with 25% more wire capacitance. The
+       plan claimed over 300 ps and priced bank 0 only.
+     - major
+     - The mask is timed as a two-cycle path. The register block holds a mask
+       write two more cycles and broadcasts a one-cycle hold, which each bank
+       registers and uses to start no read in the cycle before the load, so
+       no merge ends on the edge after it. That is the exception's written
+       reason. The clock gates hang on their own clock buffer, and its delay
+       and theirs are counted. Re-priced, the mask path keeps about 1,262 ps
+       (1,200 ps with more wire capacitance), the hold wire 667 ps and the
+       slot arbiter about 290 ps. A copy of the mask in each bank was not
+       taken, because it needs 108% of a bank room. A word now loads on the
+       sixth or seventh edge after its write.
+     - ECO testbench assertion that no bank merges in the cycle after a mask
+       load, with a run that ties off the bank hold and must fail it; ECO
+       sign-off ``slack`` with the mask, hold-wire and arbiter paths named,
+       each at 100 ps or more
+     - planned with the ECO
+   * - M2
+     - Peer 7 is masked while collective A (``gen`` 3) waits for it at one tile
+       position. A completes, the position is used 16 more times, and its
+       ``gen`` is 3 again. Peer 7 returns and its bit is cleared. Its record
+       for A, or its answer to one of the up to 141 re-reads still sent to
+       it, merges as an arrival of the new use, and the tile can be released
+       without its data.
+     - major
+     - A rule for software in both documents. A tile position must not be
+       armed with a ``gen`` that it used while a peer was masked, until that
+       peer has been reset or holds no requests for the block and the record
+       lifetime has passed. The interface states that the re-reads sent to a
+       masked peer can be answered after it returns.
+     - ECO bench case mask_late_record (mask, positions reused under the
+       rule, unmask, late record and re-read answer dropped and counted in
+       ``CNT_TAG``)
+     - planned with the ECO
+   * - M3
+     - A fabric reset returns the ``hclk`` write pointer from Gray(2) to 0 at
+       once, while the engine learns of the reset 2 to 3 edges later. The
+       engine can see one entry or six, and pop a stale ``FAIL_MASK`` write
+       that masks again a peer that software has just unmasked.
+     - major
+     - No change to the RTL, which already fixes the assert order. Each side
+       first holds, which stops its pointer without clearing it, and clears
+       only while the other side is known to hold (request, acknowledge, then
+       the fabric side's clear). The plan did not say so. The specification
+       now gives the order, and the interface states that a write inside the
+       crossing at a reset is carried out once or lost, never twice or out of
+       order.
+     - fab_reset (words in both crossings at the reset); ECO bench case
+       mask_fabric_reset (fabric reset in mid-traffic with a non-zero write
+       pointer and mask writes in flight, no engine register changed except
+       by an accepted write)
+     - fab_reset passes. ECO case planned
+   * - M4
+     - The 64 new scan enables and four clock-gate test enables, about 82 fF
+       with wire, have no buffer in the plan. On an existing ``BUFx2`` leaf
+       (92 fF at most) that buffer goes from about 100 to 290 ps at SS,
+       against 118.4 ps of slack on ``scan_en``. The four clock-gate clock
+       pins add 8.2 fF, as much as 18 flop clock pins, to one leaf.
+     - minor
+     - One ``BUFx8`` fed from the ``scan_en`` trunk drives the 83 fF in 117 ps
+       with a 161 ps slew. The clock gates' test enables are tied to
+       ``scan_en``. Their clock pins hang on one new ``BUFx4`` clock buffer, so
+       the leaf gets one 0.51 fF load, and hold on that leaf is timed again.
+       Each bank's hold flop adds 1.0 fF of scan enable and 0.45 fF of clock
+       in its bank, and the specification lists these loads.
+     - ECO sign-off ``slack`` (functional with ``scan_en`` free, and shift) and
+       ``electrical``; scan shift simulation through the chains that hold the
+       new flops
+     - planned with the ECO
+   * - M5
+     - ``STAGE0`` to ``STAGE7``, ``COMMIT`` and ``FAIL_MASK_LO`` are written back
+       to back. If the commit waited for the descriptor SRAM's port behind a
+       post or egress read, the mask write would load later than the stated
+       fourth or fifth edge.
+     - minor
+     - No change. A commit goes first at the descriptor port, and the register
+       block takes one crossing entry in every cycle, so nothing waits behind
+       a commit. The specification now says so. The bound is restated for the
+       two-cycle timing, as the sixth or seventh edge after the write, or
+       three edges after the previous mask write loaded.
+     - ECO bench case mask_after_commit (the sequence with posts and re-reads
+       in progress, load edge checked)
+     - planned with the ECO
+   * - M6
+     - The wire count leaves out the row-bit detour (about 23,000 um, so about
+       52,000 um in all, and 128 more M6 wires, 8.2 um of tracks, over each
+       deadline SRAM). The forwarding gate's new load (about 5 fF, 15 to 20 ps)
+       is said to leave the write-back path alone. The forwarding copies load
+       the select and its inverse with 22 and 24 fF, which is not timed.
+     - minor
+     - All three are counted. The ECO adds about 52,400 um of wire (11% of the
+       base), 12.3 um of M6 tracks over each deadline SRAM where more than
+       35 um are free, and about 20 ps on the write-back path, which keeps
+       about 648 ps. Each select net gets four ``BUFx4``, and the select
+       reaches the copies about 197 ps after the edge, ahead of the SRAM data.
+     - ECO sign-off ``slack``, routing and DRC on the edited database
+     - planned with the ECO
+   * - M7
+     - The bound of 141 re-reads to a masked peer counts 132 in the reissue
+       queue, while the queue is described elsewhere as a 128-entry FIFO with
+       an output register, which gives 138.
+     - minor
+     - The queue has a four-entry output FIFO, and an SRAM read in flight
+       counts against it, so it holds 132. The reissue queue's description
+       now says so, and the interface lists the places that make up 141.
+     - ECO bench case mask_reread_bound (request port held with every place
+       full of re-reads for one peer, peer masked, port released, 141 sent)
+     - planned with the ECO
+   * - M8
+     - The flood has only a lower bound on its drain time, and the interface
+       gives none. A release port held more than 2^21 cycles past a row's
+       deadline makes the row read as not expired, and its re-reads can come
+       up to 2^21 cycles late.
+     - minor
+     - The drain is bounded by 2,048 + 256 + 564 = 2,868 cycles, which the
+       interface states as 2,900 cycles (3.6 us) after ``rel_ready`` rises,
+       with ``req_ready`` high. Both documents state the 2^21-cycle limit on a
+       re-read following its deadline by one sweep. The wrap is the base
+       design's and is not changed.
+     - ECO bench case mask_flood (1,536 rows waiting on one peer, release port
+       held, then released, last release within 2,900 cycles); bench case
+       deadline_wrap (request port held 2^21 cycles past a deadline), outside
+       CI for its length
+     - planned with the ECO
+   * - M9
+     - A one-tile collective whose members are all masked, with ``req_ready``
+       low. All four rows complete at their first scans, the release is sent
+       and ``IRQ_STATUS.DONE`` is set while row 3's post still waits in the
+       egress. Software that frees the source buffer on ``DONE`` changes the
+       data that the post reads.
+     - minor
+     - The slot's busy flag and ``DONE`` wait until the collective's last post
+       has transferred. At most one collective can be released before its
+       last post, so the register block keeps one flag with its slot (7 flops,
+       3.35 um2 with their gates in the register room).
+     - ECO bench case mask_all_members (request port held, busy flag and
+       ``DONE`` checked until the last post transfers)
+     - planned with the ECO
+   * - T1
+     - A bank's slots are all wanted by arrivals, so its scan gets only its
+       forced slots. The held-off count stops in the cycle of the scan's own
+       merge and while the expired register waits for the timeout scanner, so
+       forced scans come 65 cycles apart, and 67 or 68 apart for expired rows,
+       against one slot in 64 cycles in the plan and the throughput
+       derivation.
+     - minor
+     - The count also runs in those cycles (bank RTL, changed after RTL
+       freeze). A forced scan now comes 64 cycles after the last scan unless
+       that cycle is a write. With arrivals that write back, that cycle is
+       always an arrival's write after a scan with nothing to write, and the
+       scan comes after 65 or 66 cycles. Reaching 64 there would mean holding
+       back an arrival read, which lowers the arrival rate, so it is not done.
+     - latency (forced-scan period of every bank under stale records),
+       workload
+     - passes, 64 cycles in every bank. Failed at 67 cycles before the change

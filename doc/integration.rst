@@ -69,8 +69,7 @@ The block has six scoreboard banks. With records spread over them and
 64-member groups it takes 2.93 arrival records per cycle by design, and the
 sustained workload measured 2.95. The four arrival ports together can offer 4
 per cycle, so at full offered load ``arrP_ready`` holds the ports back. The
-specification's goal of 3.8 per cycle was written for eight banks. Restated
-for six it is 2.85, and the goal stays pending until the limits are restated.
+specification's goal for the six banks is at least 2.85 per cycle.
 
 Without contention ``rel_valid`` rises at most 11 ``eng_clk`` cycles after the
 record that completes a tile transferred at its arrival port. The design's

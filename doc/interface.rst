@@ -34,8 +34,9 @@ crossings. The crossings stay held until both domains are out of reset and each
 has seen the other's release, which takes at most 16 ``hclk`` cycles after the
 later of the two internal releases. While the crossings are held, the front end
 answers ERROR to every access except a read of ``STATUS``, and a read or
-doorbell that was waiting for the engine ends with ERROR. Posted writes that
-were still inside the request crossing are lost.
+doorbell that was waiting for the engine ends with ERROR. A posted write that
+is still inside the request crossing when either reset asserts is either
+carried out or lost. No write is carried out twice or out of order.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``arr*_ready``, ``req_valid`` and ``rel_valid`` are 0 while the engine is in
@@ -156,32 +157,37 @@ Registers
 
 All registers are 32 bits. Bits not listed read 0 and ignore writes.
 
-======  ===============  ======  ==========  ===================================
-offset  name             access  reset       contents
-======  ===============  ======  ==========  ===================================
-0x000   ``ID``           RO      0x41475201  block identifier
-0x004   ``CTRL``         RW      0           [0] ``ENABLE``: accept records and doorbells
-0x008   ``STATUS``       RO      —           [0] ``LINK``: crossings released; [1] ``ENGINE_RESET``: the engine is in reset, as seen from ``hclk``
-0x00C   ``TIMEOUT``      RW      0x1000      [20:0] cycles from arming to a row's first deadline
-0x010   ``RETRY``        RW      0x1000      [20:0] cycles between re-reads of one row
-0x014   ``DOORBELL``     WO      —           [5:0] slot to start (not posted)
-0x018   ``COMMIT``       WO      —           [5:0] slot to write from the staging words
-0x01C   ``IRQ_STATUS``   RW1C    0           [0] ``DONE``: a collective completed; [1] ``COMMIT_ERROR``: a commit was dropped               
-0x020   ``IRQ_ENABLE``   RW      0           [1:0] enables for ``IRQ_STATUS``
-0x024   ``BUSY_LO``      RO      0           busy flags of slots 31 to 0
-0x028   ``BUSY_HI``      RO      0           busy flags of slots 63 to 32
-0x02C   ``CNT_CHECK``    RO      0           [15:0] records dropped by the ingress checks
-0x030   ``CNT_TAG``      RO      0           [15:0] records dropped at a bank (not armed, stale)
-0x034   ``CNT_DUP``      RO      0           [15:0] duplicate records
-0x038   ``CNT_REREAD``   RO      0           [15:0] re-read requests sent
-0x03C   ``CNT_RELEASE``  RO      0           [15:0] releases sent
-0x040   ``NOW``          RO      0           [21:0] engine time in cycles
-0x100   ``STAGE0``       RW      0           staging word 0, to 0x11C for word 7
-======  ===============  ======  ==========  ===================================
+======  ================  ======  ==========  ===================================
+offset  name              access  reset       contents
+======  ================  ======  ==========  ===================================
+0x000   ``ID``            RO      0x41475201  block identifier
+0x004   ``CTRL``          RW      0           [0] ``ENABLE``: accept records and doorbells
+0x008   ``STATUS``        RO      —           [0] ``LINK``: crossings released; [1] ``ENGINE_RESET``: the engine is in reset, as seen from ``hclk``
+0x00C   ``TIMEOUT``       RW      0x1000      [20:0] cycles from arming to a row's first deadline
+0x010   ``RETRY``         RW      0x1000      [20:0] cycles between re-reads of one row
+0x014   ``DOORBELL``      WO      —           [5:0] slot to start (not posted)
+0x018   ``COMMIT``        WO      —           [5:0] slot to write from the staging words
+0x01C   ``IRQ_STATUS``    RW1C    0           [0] ``DONE``: a collective completed; [1] ``COMMIT_ERROR``: a commit was dropped               
+0x020   ``IRQ_ENABLE``    RW      0           [1:0] enables for ``IRQ_STATUS``
+0x024   ``BUSY_LO``       RO      0           busy flags of slots 31 to 0
+0x028   ``BUSY_HI``       RO      0           busy flags of slots 63 to 32
+0x02C   ``CNT_CHECK``     RO      0           [15:0] records dropped by the ingress checks
+0x030   ``CNT_TAG``       RO      0           [15:0] records dropped at a bank (not armed, stale)
+0x034   ``CNT_DUP``       RO      0           [15:0] duplicate records
+0x038   ``CNT_REREAD``    RO      0           [15:0] re-read requests sent
+0x03C   ``CNT_RELEASE``   RO      0           [15:0] releases sent
+0x040   ``NOW``           RO      0           [21:0] engine time in cycles
+0x044   ``FAIL_MASK_LO``  RW      0           failed peers 31 to 0, bit ``i`` for peer ``i`` (ECO)
+0x048   ``FAIL_MASK_HI``  RW      0           failed peers 63 to 32, bit ``i`` for peer ``32 + i`` (ECO)
+0x100   ``STAGE0``        RW      0           staging word 0, to 0x11C for word 7
+======  ================  ======  ==========  ===================================
 
 ``STATUS`` is answered by the front end itself and works while the crossings
 are held. Every other register lives in the engine. The counters wrap at
 16 bits. ``NOW`` counts engine cycles from reset and wraps at 22 bits.
+
+``FAIL_MASK_LO`` and ``FAIL_MASK_HI`` exist only in the failed-peer mask ECO
+(see `Failed-peer mask`_). In the base design their offsets are unmapped.
 
 Descriptors
 -----------
@@ -246,15 +252,98 @@ cycles. A scan that finds a row past its deadline queues one re-read for every
 missing peer and moves the deadline to ``NOW + RETRY``, so each missing peer is
 asked at most once per retry interval. Because a bank reaches each row again
 only as its scan pointer comes round, a re-read follows the deadline by up to
-one scan sweep: at most 256 cycles in an idle bank and at most 16,384 cycles
-under full arrival load. A re-read is dropped at the request egress, and not counted, when its slot is no
+one scan sweep: at most 256 cycles in an idle bank and at most 16,896 cycles
+under full arrival load. This bound holds while the row is scanned within
+2^21 cycles (about 2.6 ms) of its deadline. A row kept from its scan for longer
+by a held port reads as not expired until ``NOW`` has wrapped past its
+deadline again, and its re-reads can come up to 2^21 cycles late. A re-read is
+dropped at the request egress, and not counted, when its slot is no
 longer busy (the collective completed), when the slot's descriptor now has
 another ``gen``, or when the row lies outside the descriptor's tiles. A re-read
 already offered on the request port (``req_valid`` at 1) is sent, since the
 port's holding rule forbids taking it back. Re-reads are queued in the reissue queue
-(128 entries) and sent on the request port, sharing it with posts. When the
+(132 entries, 128 in its SRAM and four in its output FIFO) and sent on the
+request port, sharing it with posts. When the
 reissue queue is full, expired rows wait and nothing is lost. A scan that finds
 a row complete completes it as an arrival would.
+
+Failed-peer mask
+----------------
+
+This section holds for the failed-peer mask ECO only. Software sets a peer's
+bit in ``FAIL_MASK_LO`` or ``FAIL_MASK_HI`` while the peer is out of service.
+Every bank then counts the peer as arrived when it decides whether a row is
+full, on arrivals and on scans, so the rows and tiles that wait only for masked
+peers complete and are released as usual. The mask is never stored in a row.
+A row holds only the peers whose records were merged, and it waits for a peer
+again once the peer's bit is cleared.
+
+Both words reset to 0 on an engine reset and read back the value in force.
+Writes are posted like any register write, and each word takes effect on its
+own. A written word loads on the sixth or seventh rising edge of ``eng_clk``
+after the ``hclk`` edge that ends the write's data phase, or three edges after
+the previous mask write loaded, whichever is later. A row merged up to the
+load edge sees the old word and a row merged after it the new one. No other
+write delays a mask write, a commit included. For each mask write every bank
+starts no read in one cycle. A read that follows a write returns the written
+value, and the value is in force when that read completes.
+
+A scan that finds a row past its deadline queues re-reads for its unmasked
+missing peers only. A row whose missing peers are all masked is complete, not
+expired. Re-reads for a peer that were queued before its bit was set are still
+sent, unless dropped by the rules in `Timeouts and re-reads`_. At most 141
+such re-reads are sent per masked peer (one in each bank's expired register,
+one in the timeout scanner, 132 in the reissue queue and two in the request
+egress), and the peer may answer any of them after it returns.
+
+A scan completes a waiting row as an arrival would. It reaches each armed row
+within 256 cycles in an idle bank and within 16,896 cycles under full arrival
+load, while the row-full queue and the reissue queue move. So a held release
+port or a held request port also holds completions by scan.
+
+A release can be sent before the collective's posts have left the request
+port, when the mask completes rows whose posts are still waiting. The slot's
+busy flag and ``IRQ_STATUS.DONE`` then wait until the collective's last post
+has transferred, so ``DONE`` always means that the posts have been sent and
+the rows released.
+
+Software must keep one rule that the block cannot check. A tile position must
+not be armed with a ``gen`` that it used while a peer was masked, until that
+peer has been reset or is known to hold no requests for this block, and the
+fabric's longest record lifetime has passed since. A masked peer's records and
+its answers to re-reads can stay in the fabric for its whole outage, and once
+the ``gen`` has wrapped such a record merges into the new use.
+
+==========================================================  ==============================================================
+case                                                        outcome
+==========================================================  ==============================================================
+a mask write and a merge of any row in the same cycle       either word may be used, the order is free
+a bit set while rows wait only for that peer                each completes at its next scan, or at its next record if one comes
+a bit set while a row also waits for unmasked peers         the row waits for them, and only they are re-read
+a bit cleared while rows are complete only by the mask      rows already complete stay complete, the others wait for the peer again
+a masked peer's record for a row not yet complete           its bit is set, as for any peer
+a masked peer's late record for a completed row             dropped and counted in ``CNT_TAG``, not in ``CNT_DUP``
+a duplicate for a row whose last missing peer is masked     the row completes, and the record counts in ``CNT_DUP``
+a re-read queued for a peer before its bit is set           sent, unless dropped by the egress rules
+a row armed while all its members are masked                completes at its first scan, possibly before its post is sent
+a collective released before its last post has left         busy flag and ``DONE`` wait until the last post has transferred
+a masked peer's record or re-read answer after it returns   merged if its row and ``gen`` are armed, else dropped and counted in ``CNT_TAG``
+a mask write right behind a commit                          not delayed, the commit goes first at the descriptor port
+two mask writes in consecutive ``hclk`` cycles              the second loads three edges after the first at the earliest
+a mask bit for a peer that is not a member                  no effect, since non-members read as arrived
+engine reset alone with the mask set                        mask cleared to 0, rows dropped
+fabric reset alone with the mask set                        mask kept and in force, a write still in the crossing is carried out or lost
+the first access to the mask after either reset             ERROR while the crossings are held, and a write so answered is not carried out
+==========================================================  ==============================================================
+
+When all 1,536 rows wait only for one peer and software masks it, the banks
+can complete rows faster than the tile unit takes their events. A bank starts a
+read that can complete a row only when its row-full queue has room, so with
+``rel_ready`` held at 0 the banks stop and the arrival ports are held. No
+completion is lost and every tile is released exactly once after ``rel_ready``
+returns to 1, in an order that is free. With ``req_ready`` at 1 and no other
+traffic, the last release is sent within 2,900 ``eng_clk`` cycles (3.6 us)
+after ``rel_ready`` returns to 1.
 
 Requests that meet
 ------------------

@@ -226,6 +226,20 @@ slot when it has been held off for 64 cycles. Scan reads pass through the same
 forwarding and merge with no bit to set, and a row that a scan finds full
 completes as if by an arrival.
 
+The held-off count runs in every cycle in which the pointer stands on a valid
+row and the row-full queue has room, including the cycle of the scan's own
+merge and the cycles in which the expired register waits for the timeout
+scanner. Under continuous demand a forced scan therefore comes 64 cycles after
+the last scan, unless that cycle is taken by a write. With arrivals that write
+back, the 64th cycle after a scan with nothing to write is always an arrival's
+write, because the 63 slots in between cannot all go to read and write pairs,
+and such a forced scan comes 65 or 66 cycles after the last.
+
+The count used to stop in the merge cycle and while the expired register was
+full, and the latency run's forced-scan period check failed with "bank 0
+scanned rows 200 and 201 67 cycles apart under continuous demand, expected 64".
+We changed the bank's count after RTL freeze for that reason.
+
 When a scan finds a valid row past its deadline, it sends the row's tag, slot
 and missing peers to the timeout scanner. In its write slot it restamps the
 deadline word with ``NOW + RETRY``, so each missing peer is asked at most once
@@ -256,11 +270,18 @@ The timeout scanner collects expired rows from the banks in round-robin order
 and enumerates each row's missing peers, one per cycle, into the reissue queue.
 When the reissue queue is full the scanner stops, the banks' expired rows wait,
 and nothing is lost. The reissue queue is a 128-entry FIFO in the 128x64 SRAM
-with an output register.
+behind a four-entry output FIFO. An SRAM read on its way to the output FIFO
+counts against its four entries, so the queue holds 132 re-reads at most.
 
 A bank reaches a row again only when its scan pointer comes round, so a re-read
 follows the deadline by up to one scan sweep. That is 256 cycles in an idle bank
-and 16,384 cycles under full arrival load (see `Throughput`_).
+and 16,896 cycles under full arrival load (see `Throughput`_).
+
+The bound needs the scan to reach the row within 2^21 cycles (2.6 ms) of its
+deadline. A held release or request port can stop the scans for longer. The
+row then reads as not expired, because ``(NOW - deadline) mod 2^22`` has
+passed ``2^21``, until ``NOW`` wraps past the deadline again, so its re-reads
+can come up to 2^21 cycles late.
 
 The request egress shares the request port between posts and re-reads, and the
 two take turns when both wait. For a re-read it reads the descriptor slot named
@@ -299,7 +320,8 @@ whose first tile position names bank 6 or 7, or whose tile count is over 384.
 
 A commit writes the whole 256-bit staging register, because the descriptor SRAM
 has no write mask. Commit writes, post reads and egress reads share its one
-port.
+port, and a commit goes first. The register block takes one entry from the
+request crossing in every cycle, so no register write waits behind a commit.
 
 Rules for software
 ~~~~~~~~~~~~~~~~~~
@@ -315,6 +337,9 @@ them.
   cannot tell a late record of an earlier use from one of the current use.
 * A collective's source data must be kept until every member of the group has
   completed, because a late re-read from any member reads it.
+
+The failed-peer mask adds a third rule, on ``gen`` reuse while a peer is
+masked (see `Rules for software with the mask`_).
 
 Clocks
 ------
@@ -355,12 +380,27 @@ a row can carry the same ``gen`` as an old one. Software must therefore wait
 until the fabric has drained before it sets ``ENABLE``.
 
 A reset of the fabric side alone clears the AHB front end, and the engine keeps
-working. Posted writes still inside the request crossing are lost.
+working. A posted write still inside the request crossing when the reset
+asserts is either carried out in order or lost, as described below.
 
 Either reset holds both sides of both crossings in reset. They stay held until
 both domains are out of reset and each has seen the other's release through a
 synchronizer, which takes at most 16 ``hclk`` cycles after the later of the two
-internal releases. No FIFO pointer can then move on one side alone. While the
+internal releases. No FIFO pointer can then move on one side alone.
+
+The assert order is fixed as well. A side that enters reset first holds, which
+stops its pointer without clearing it, and a side clears its pointers only
+while the other side is known to hold. The fabric side holds and raises a
+request, the engine side holds, clears and acknowledges, and only then does
+the fabric side clear. Take a fabric reset when the request FIFO's write
+pointer stands at 2 and both entries have been popped. Until the engine sees the request, 2 to 3
+``eng_clk`` edges later, it keeps reading a write pointer that no longer
+moves, so it cannot see a pointer jump or pop a stale entry. It can only pop
+entries written before the reset, which are carried out as usual, and the rest
+are cleared with the FIFO. A write is therefore carried out once or not at
+all, and always in order.
+
+While the
 crossings are held the front end answers ERROR to all accesses except a read of
 ``STATUS``, and a read or doorbell that was waiting for the engine ends with
 ERROR.
@@ -471,7 +511,7 @@ ECO room
 ~~~~~~~~
 
 The base layout reserves room for the failed-peer mask (see
-`Failed-peer mask ECO`_). Each bank channel keeps a 5 um wide strip of 30 um2
+`Failed-peer mask`_). Each bank channel keeps a 5 um wide strip of 30 um2
 of free placement sites for 64 OR gates and their buffers. Global placement
 keeps 120 um2 free beside the register block for a 64-bit register, and M6 and
 M7 keep room for a 64-bit broadcast from the register block to each bank
@@ -608,12 +648,16 @@ in this workload, and a forced scan has nothing to write. If it wrote back
 anyway, the bank would keep 62 slots and the figure would be
 62 / 2.016 / 64 x 6 = 2.88 per cycle.
 
-The specification's goal of at least 3.8 arrivals per cycle is written for
-eight banks, where the same rule gives 3.91. Restated for six banks it is
-3.8 x 6 / 8 = 2.85. The workload run measured 2.95 per cycle over its
-steady-state window (11,606 records in 3,934 cycles, in the run at commit
-b978907 named above). The locked goal of 3.8 is not met and stays listed as
-pending until the limits are restated for six banks.
+The count of 64 is a lower bound on the period. Between arrivals that write
+back, a forced scan with nothing to write waits for the next free slot and
+comes 65 or 66 cycles after the last one (see `Scans`_), so a bank takes
+about 32 arrivals in 65 cycles, or 2.95 per cycle over six banks.
+
+The specification's goal is at least 2.85 arrivals per cycle for the six banks
+(one record per bank every two cycles at most, 3 per cycle at the peak). The
+workload run measured 2.95 per cycle over its steady-state window (11,606
+records in 3,934 cycles, in the run at commit b978907 named above), and the
+sign-off bench reads 2.94.
 
 The tile unit's rate sets the smallest group that runs at this rate. Each count
 SRAM spends 2 slots on each row-full event and 1 on each tile arm, which is 9
@@ -626,9 +670,9 @@ banks, 1.8 in all. That is close to the 2 per cycle that two peers posting one
 chunk a cycle each can send at most.
 
 A bank saturated by arrivals scans only in its forced slots. A valid row is
-then visited at least once in 256 x 64 = 16,384 cycles (20.5 us). A deadline can
-be seen that late, and a row whose last missing peers are masked by the ECO
-completes within that time.
+then visited at least once in 256 x 66 = 16,896 cycles (21.1 us). A deadline can
+be seen that late. The bound holds only while the bank's row-full queue has
+room and its expired register is free, because a scan starts only then.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -688,27 +732,6 @@ about 1.3%. We plan for under 2% against the specification's 3% per rail. This
 is an estimate until the sign-off ``ir`` check reads the routed block at the
 workload's power.
 
-Failed-peer mask ECO
---------------------
-
-After the base design closes, a failed-peer mask is added as an ECO on the
-frozen database. It is a 64-bit register, written over AHB-Lite as two 32-bit
-words at the first free offsets after ``NOW`` (0x044 and 0x048). Each of the six
-banks ORs it into the row ahead of the full detect, and a tile then completes
-while a peer is out of service. The missing peers sent to the timeout scanner
-are taken after the OR, and a masked peer is not asked to resend. Because scan
-reads pass through the merge, a row whose only missing peers are masked
-completes at its next scan.
-
-The ECO adds cells into the reserved room and moves none. The register goes
-beside the register block, each bank channel gets 64 OR gates and their
-buffers, and the 64-bit broadcast is routed on M6 and M7. The OR gate on the
-merge path uses the 125 ps kept for it. The mask's own path from its register
-to the OR gates is a full cycle. Outline, pins and macro placement stay as they
-are, and the ECO meets the same limits as the base design. The RTL and
-testbench changes are a patch in ``eco/`` that make applies to a copy. The
-frozen design still rebuilds as it was.
-
 Protocol models
 ---------------
 
@@ -717,3 +740,458 @@ with two Murphi models, run by ``make model`` outside CI. What they contain,
 what they leave out, what they found and the rules their writer had to fix are
 recorded in *Protocol models*. The rules that bind the design are stated in
 the sections above.
+
+Failed-peer mask
+----------------
+
+The failed-peer mask is an ECO on the frozen base layout. Software sets a
+peer's bit while that peer is out of service, and every bank then treats the
+peer as arrived in every row, so tiles complete without it. Outline, pins and
+macro placement stay as they are, and the ECO meets the same limits as the
+base design. The register, its read-back and the outcomes at the ports are
+given in the interface specification (section Failed-peer mask). This section
+explains how the design produces them.
+
+The register
+~~~~~~~~~~~~
+
+The mask is two 32-bit words at the first free offsets after ``NOW``:
+``FAIL_MASK_LO`` at 0x044 for peers 0 to 31 and ``FAIL_MASK_HI`` at 0x048 for
+peers 32 to 63. Both reset to 0 and read back exactly the bits that the banks
+use.
+
+The register lives in the register block on ``eng_clk``, beside ``TIMEOUT``
+and ``RETRY``. The front end pushes the write into the request crossing in its
+data phase, as for any register. No new crossing or synchronizer is needed.
+The mask reaches the far banks in two cycles, not one (see `Timing of the
+mask`_), so the register block holds the write in its command register for two
+more cycles and first tells every bank to start no read in one cycle. Let H be
+the ``hclk`` edge that ends the write's data phase:
+
+=============================  ========================================================
+``eng_clk`` edge after H       step
+=============================  ========================================================
+1                              Gray write pointer in the first synchronizer stage
+2                              second stage, the entry is visible to the register block
+3                              entry popped into the command register
+4                              the register block's hold flop is set for one cycle
+5                              each bank's hold flop is set, and no bank starts a read
+                               in the cycle that follows
+6                              mask word loads, and the command register takes the
+                               next entry
+7                              no merge ends on this edge
+8                              the first merges that use the new word end
+=============================  ========================================================
+
+When H falls in the first stage's setup window, each step moves one edge
+later, so the word loads on the sixth or seventh ``eng_clk`` edge after H. A
+merge that ends on or before the load edge uses the old word, and every merge
+that ends later uses the new one. A mask write takes three cycles in the
+command register and any other write one, and the register block takes an
+entry from the crossing in every cycle that its command register is free. A
+commit never holds it up, because a commit goes first at the descriptor
+SRAM's port. So a mask write loads on the sixth or seventh edge after its own
+H, or three edges after the previous mask write loaded, whichever is later.
+For example, ``FAIL_MASK_LO`` and ``FAIL_MASK_HI`` written in consecutive
+``hclk`` cycles load on edges 6 and 9 (or 7 and 10) after the first H.
+
+A read of the mask passes the same crossing behind the write. It is popped on
+the load edge at the earliest and its answer needs at least two ``hclk``
+edges to cross back, so by the time it completes on AHB-Lite the banks have
+used the new value for at least one cycle. Software that must know the mask is
+in force writes it and reads it back.
+
+Each word takes effect on its own, and the two writes are not paired. Every
+bit acts alone, so any mix of old and new words is a mask that software could
+have written. Pairing them would need 32 more flops for a holding word.
+
+Use in the banks
+~~~~~~~~~~~~~~~~
+
+Each of the six banks ORs the mask into the row after forwarding and ahead of
+the full detect, on arrival merges and scan merges alike. The bitmap that goes
+to the write-back register and the row SRAM is left as it was, so the row keeps
+only the peers that really arrived. A row is full when every bit of
+``bitmap | peer bit | mask`` is set. The missing peers that a scan hands to the
+timeout scanner are taken after the same OR, so a masked peer is not asked to
+resend, and a row whose only missing peers are masked is full and completes
+instead of expiring.
+
+The OR is not restricted to the group's members. Arming sets every
+non-member's bit, and nothing clears it while the row is armed, so
+``bitmap | mask`` and ``bitmap | (mask & members)`` are full in exactly the same
+cases. The restriction would also need the member mask in every bank, and a
+bank keeps none.
+
+The OR is not put where the member mask is applied, at arming, although that
+would take one set of 64 gates in place of six. The mask would then be written
+into the row. Rows armed before the bit was set would never see it, and rows
+armed while it was set would not wait for the peer again once it is cleared.
+
+Timing of the mask
+~~~~~~~~~~~~~~~~~~
+
+Priced with the kit's SS tables, the broadcast to the far banks does not fit
+in the single-cycle merge. The mask bit of bank 3 passes the clock gate, the
+flop, the driver at the register, the first 106 um leg, the repeaters in
+banks 5 and 4 and the OR in bank 3. Bank 0 is the same on the south chain.
+Stage delays below come from the RVT SS Liberty (0.63 V, 100 C) at the stated
+loads, and the wire from the platform's M6 figures (11.9 ohm/um,
+0.176 fF/um), with the Elmore delay of each leg added to its driver.
+
+====================================================  =========  ==============
+stage                                                 load (fF)  SS delay (ps)
+====================================================  =========  ==============
+``BUFx4`` clock buffer into four clock gates          9.1        63.0
+``ICGx2`` clock to gated clock, 16 flops              8.9        55.3
+``SDFHx1`` clock to QN                                1.9        104.4
+``BUFx4`` into 99 + 106 um of M6                      37.1       106.6 + 12.4
+``BUFx2`` in bank 5, 63.6 um leg                      12.5       95.7 + 4.6
+``BUFx2`` in bank 4, 63.6 um leg                      12.5       87.1 + 4.6
+``OR2x2`` in bank 3, 30 um back to the full detect    6.4        73.5 + 3.7
+mask at the full-detect input, after the leaf                    610.8
+====================================================  =========  ==============
+
+With 5% OCV and the 75 ps of skew measured at sign-off, the mask reaches the
+full detect of bank 3 about 716 ps after the clock edge, and about 778 ps with
+25% more wire capacitance than the platform table. The row bit reaches it at
+about 330 ps, and that endpoint keeps 398.3 ps of slack in the base design, so
+in one cycle the mask would keep about 12 ps, or miss by 50 ps. A plain
+multicycle exception is not enough either, because a merge in the cycle after
+a load would capture a changing mask in the row-full queue and the valid
+flops.
+
+We therefore time the mask as a two-cycle path and keep every bank from
+merging in the cycle after a load. The register block raises a hold flop for
+one cycle two edges before the load. The hold is broadcast on one more wire
+beside the mask bits, and each bank registers it in a hold flop of its own.
+That flop forces the bank's row-full room signal low for one cycle, which the
+slot arbiter already handles as a full row-full queue, so no arrival read or
+scan read starts and no merge ends on the edge after the load. Each bank loses
+one slot per mask write. The multicycle exception is
+
+::
+
+    set_multicycle_path -setup 2 -from <mask flops> -through <mask input of each bank OR>
+    set_multicycle_path -hold 1  -from <mask flops> -through <mask input of each bank OR>
+
+and its written reason is this one. Every endpoint after the OR loads only
+under the merge's valid bit (the row-full queue push, the valid clear, the
+restamp and the expired register), or through a clock gate whose enable is
+that bit (the write-back register). With no merge in the cycle after the load,
+no value captured on that edge depends on the mask. The read-back path of the
+mask flops stays a single-cycle path. The ECO's testbench asserts that every
+bank's merge-valid flop is 0 in the cycle that ends on the edge after each
+mask load, and a run with the bank hold tied off must fail that assertion.
+
+A copy of the mask in each bank, which would make the broadcast a
+flop-to-flop path, does not fit. Its 64 flops and 64 OR gates take 28.9 um2
+of a bank room's 31.05 um2 (93%), and with the repeaters that banks 1, 2, 4
+and 5 need for the next leg 33.6 um2 (108%), before any clock gate or hold
+buffer.
+
+Changes of the mask
+~~~~~~~~~~~~~~~~~~~
+
+Because the mask is never stored in a row, every merge uses the mask of its
+own cycle, and nothing else depends on when the mask changed. A mask write and
+a merge of any row therefore need no ordering rule. Software cannot place its
+write on a given ``eng_clk`` cycle, so for merges between H and the load
+either word is a correct outcome.
+
+When a bit is set, a row that waits only for that peer completes at its next
+merge. That is normally its next scan, since all other members have arrived,
+but a duplicate or a late record of another peer completes it as well (and is
+counted in ``CNT_DUP`` as before). A scan visits a valid row within 256 cycles
+in an idle bank and 16,896 cycles under full arrival load (see `Throughput`_),
+as long as the bank's row-full queue has room and its expired register is free.
+The expired register stays full while the reissue queue is full, so completions
+by scan wait for a held request port just as timeouts do.
+
+When a bit is cleared, rows that completed stay completed, because their valid
+flop is clear and their row-full event is queued. A row that has not completed
+holds only real arrivals, so it waits for the peer again, and the peer is asked
+to resend at the row's next expiry.
+
+A masked peer's records are merged as anyone's. A record for a row that is not
+yet complete sets its bit. A late record for a row that the mask completed
+finds the valid flop clear and is dropped and counted in ``CNT_TAG``, as for
+any row that is no longer armed. It is not counted as a duplicate, because the
+bank compares no bits for a row that is not valid. This holds only while the
+row has not been armed again with the same ``gen`` (see `Rules for software
+with the mask`_).
+
+Re-reads already queued for a masked peer are sent, unless the egress drops
+them by its existing rules (slot no longer busy, other ``gen``, row outside the
+descriptor). Dropping them would need the mask at the egress, a 64-way select
+on the entry's peer in the control column where no room is kept. Their number
+is bounded by the places they can wait in once the mask is in force: one in
+each bank's expired register (6), the timeout scanner's work register (1), the
+reissue queue (132, see `Timeouts and re-reads`_), and the egress entry and
+request register (2), so at most 141. Each is sent once, and the peer may
+answer any of them after it returns.
+
+A row armed while all its members are masked is full at once and completes at
+its first scan, which may come before its chunk's post has left the request
+port. So may a row whose post waits behind a held request port when software
+sets the last missing bit. The release is sent as usual, but the slot's busy
+flag and ``IRQ_STATUS.DONE`` wait until the collective's last post has also
+transferred. Posts leave in doorbell order, and the post unit arms a row only
+after the egress has taken the previous row's post, so at most one collective
+can have its last release before its last post. The register block keeps that
+one case in a flag with its slot (7 flops) and clears the busy flag and sets
+``DONE`` when the post unit reports the slot's last post transferred.
+
+Rules for software with the mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base rules (see `Rules for software`_) count a record as in flight for the
+fabric's longest record lifetime. A masked peer breaks that count, because its
+original records and its answers to the re-reads sent to it can stay in the
+fabric for the whole outage. Take peer 7 masked while collective A (``gen`` 3)
+waits for it at position (0, 0). A completes by the mask, the position is used
+16 more times, and its ``gen`` is 3 again. Peer 7 returns, its bit is cleared,
+and its record for A now merges as an arrival for the new use.
+
+So a tile position must not be armed with a ``gen`` that it used while a peer
+was masked, until that peer has been reset or is known to hold no requests for
+this block, and the fabric's longest record lifetime has passed since. The
+block cannot check this, because it keeps no history of the mask.
+
+Resets
+~~~~~~
+
+The mask is engine state. A reset of the engine alone clears it to 0, together
+with every other engine register and all rows. Software writes it again before
+it sets ``CTRL.ENABLE``. A reset of the fabric side alone leaves it, and the
+banks go on using it. A mask write still inside the request crossing when the
+fabric reset asserts is either carried out in order or lost, never carried out
+twice or out of order, because of the crossings' assert order (section
+Resets above). The mask therefore always holds a value that software wrote. Software reads the mask back once ``STATUS.LINK`` is 1.
+
+The first access after either reset follows the existing rule. An access that
+comes while the crossings are held, including one in the first cycle after the
+reset ends, is held and then answered ERROR, and a write answered ERROR is not
+carried out. No write can reach the mask while the engine is in reset, because
+the crossings are held until both domains are out of reset.
+
+Flood of completions
+~~~~~~~~~~~~~~~~~~~~
+
+The worst case is all 1,536 rows waiting only for one peer when software masks
+it. A scan that completes a row writes nothing back, so each bank can complete a
+row by scan every two cycles (a scan waits for the previous scan's merge), which
+is three rows per cycle over six banks. The tile unit takes at most one
+row-full event per cycle, and each count SRAM one event in two cycles.
+
+The existing rule bounds this (review row S3). A read that can complete a row
+starts only when the row-full queue has a free entry for it and for the read
+still being merged, and the tile unit starts an event read only when the
+release queue has room for it and for the event being merged. With
+``rel_ready`` held low the release queue fills, the tile unit stops taking
+events, the four-entry row-full queues fill, and the banks stop starting scans
+and arrival reads. Arrivals back up into the arrival ports. No row is merged
+without a queue entry, so no event is lost.
+
+Once ``rel_ready`` rises, with ``req_ready`` high and no other traffic, the
+releases leave at the rate of the count SRAMs. Banks 0 to 3 share one count
+SRAM, so their 1,024 rows take 2,048 cycles. A bank's last rows can wait for
+one more sweep of 256 cycles. If the rows were already past their deadline,
+the scans first wait for the re-reads queued before the mask (at most 141 for
+the peer, four cycles each at the egress, 564 cycles) to leave the expired
+registers. All 384 tiles are therefore released within 2,048 + 256 + 564 =
+2,868 cycles, which the interface states as 2,900 cycles (3.6 us). Each row
+completes once, because its valid flop clears in the merge cycle (review row
+R14). Each tile gets four events and sends one release. The order of the
+releases is free.
+
+If ``rel_ready`` is held low for more than 2^21 cycles (2.6 ms) past a row's
+deadline, the row reads as not expired until ``NOW`` has wrapped past the
+deadline again (see `Timeouts and re-reads`_). Rows that also wait for
+unmasked peers then get their re-reads up to 2^21 cycles late. This is the
+base design's behaviour, and the ECO does not change it.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The ECO leaves the frozen RTL and scripts as they are. The RTL change is a
+patch in ``eco/`` that make applies to a copy. It adds the register, its
+read-back, the hold sequence and the ``DONE`` hold in the register block, the
+last-post report in the post unit, and a mask input, a hold input and the OR
+in each bank. The testbench and reference model of the ECO run on that copy,
+and equivalence compares it with the edited netlist. The edit script adds
+cells to the routed database, only in the reserved room, and moves no
+existing cell. The ECO has its own sign-off configuration with the same
+limits.
+
+The mask flops are 64 scan flops in the register room, loaded through four
+clock gates of 16 flops each, which are enabled by the load of their word or
+by reset. The four gates' clock pins (8.2 fF, as much as 18 flop clock pins)
+hang on one new ``BUFx4`` clock buffer, so the existing leaf gets one 0.51 fF
+load. The mask flops' clock then arrives about 118 ps after the leaf, which
+the two-cycle budget above counts. Their data capture is checked for hold with
+that late clock and repaired from the hold-buffer allowance, and hold on the
+leaf is timed again after the edit. The kit's scan flop has only an inverting
+output, so each flop stores the inverse and drives the true mask.
+
+The new flops are stitched into the ``eng_clk`` chains that pass nearest
+their rooms, so no chain crosses a clock domain. The 64 mask flops form one
+segment of even length. The nine other flops in the register room make a
+segment of odd length, and so does each bank's hold flop, so each of these
+segments is followed on the chain by an inverter and every chain keeps its
+inversion. ``scan_en`` reaches the 65 new scan enables and the four clock
+gates' test enables in the register room (83 fF) through one new ``BUFx8``
+fed from the ``scan_en`` trunk, not from an existing leaf buffer. At 83 fF it
+takes 117 ps with a 161 ps slew at SS, where a ``BUFx4`` would take 186 ps
+with a 305 ps slew. A bank's hold flop adds 1.0 fF to the bank's own
+``scan_en`` net and 0.45 fF to its clock leaf.
+
+Each bit is broadcast on M6 and M7, where the macros have no obstruction. One
+driver per bit at the register feeds two chains of bank rooms, banks 2, 1, 0
+in the south row and banks 5, 4, 3 in the north row. A repeater in each room
+but the last drives the next room and the local OR gate. The first legs are
+about 99 um (to bank 2) and 106 um (to bank 5), the others 63.6 um, which is
+459 um per bit and about 29,400 um in all. The hold wire follows the same
+route. The two-cycle budget keeps the plan's ``BUFx2`` repeaters, and a
+separate driver per chain is not needed.
+
+In each bank the OR goes on the net that carries the row bit after forwarding.
+In the routed netlist of bank 0 that net (bit 13) feeds the first gate of the
+full detect, the inverter into the expired register and two write-back gates.
+The OR takes the first two loads, so one gate per bit covers the full detect
+and the missing set. The edit script finds that net for each bit by tracing
+from the row SRAM's read pin. Where synthesis has merged the forwarding
+multiplexer into a gate shared with the write-back path, the script adds a copy
+of the multiplexer for that bit. The copies' select and its inverse then get
+up to 64 more loads each (22 fF and 24 fF), so each is buffered with four
+``BUFx4`` of 16 loads. The select comes from a flop and reaches the copies
+about 197 ps after the edge, ahead of the SRAM's 240 ps, so it stays off the
+critical path.
+
+Placement left the merge gates outside the channel. In bank 0 the forwarding
+gates of bit 13 stand at x = 54 um and the full detect at x = 57 to 62 um, while
+the room is at x = 22 to 27 um. The detour to the OR and back is up to about
+60 um per bit, 64 x 6 x 60 = 23,000 um in all, so the ECO adds about 52,400 um
+of wire (11% of the base's 470,117 um). Its 128 wires per bank cross the
+deadline SRAM on M6 and take 8.2 um of tracks there, besides the 4.1 um of
+the broadcast leg, where the straps leave more than 85% of the 42 um free.
+
+The rooms were measured on the base design's routed database (the output of
+``make final``). Each bank room is 5.00 x 6.21 um (31.05 um2) and the register
+room 10.00 x 12.15 um (121.5 um2), and all seven are empty. Areas are for the
+R-flavour cells from the kit's LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 14
+
+   * - cells
+     - room
+     - count
+     - area (um2)
+   * - mask flops, ``SDFHx1``
+     - register
+     - 64
+     - 23.33
+   * - reset gate per bit, two inputs
+     - register
+     - 64
+     - 5.60
+   * - clock gates, ``ICGx2``, and their clock buffer, ``BUFx4``
+     - register
+     - 5
+     - 1.21
+   * - word decode and gate enables
+     - register
+     - about 10
+     - 1.00
+   * - read-back, ``AO22x1`` and ``OR2x2`` per read-data bit
+     - register
+     - 64
+     - 7.00
+   * - read-error gate
+     - register
+     - 1
+     - 0.09
+   * - broadcast drivers, ``BUFx4``, mask and hold
+     - register
+     - 65
+     - 6.63
+   * - hold sequence, two ``SDFHx1`` and about four gates
+     - register
+     - 6
+     - 1.13
+   * - ``DONE`` hold, seven ``SDFHx1`` and about eight gates
+     - register
+     - 15
+     - 3.35
+   * - ``scan_en`` buffer ``BUFx8`` and scan inverter ``INVx1``
+     - register
+     - 2
+     - 0.22
+   * - hold buffers, allowance, ``HB1xp67``
+     - register
+     - up to 64
+     - 3.73
+   * - total in the register room
+     - register
+     - 360
+     - 53.3 (44% of 121.5)
+   * - OR gates, ``OR2x2``
+     - each bank
+     - 64
+     - 5.60
+   * - repeaters, ``BUFx2``, banks 1, 2, 4 and 5, mask and hold
+     - each bank
+     - 65
+     - 4.74
+   * - hold flop ``SDFHx1``, ``AND2x2`` on the row-full room signal, scan
+       inverter ``INVx1``
+     - each bank
+     - 3
+     - 0.50
+   * - total in a bank room
+     - each bank
+     - 132 or 67
+     - 10.8 (35% of 31.05), 6.1 at banks 0 and 3
+   * - forwarding copies if needed, ``AO22x1``, and select buffers, ``BUFx4``
+     - each bank
+     - up to 72
+     - 9.21, so 20.1 (65%) at most
+   * - ECO in all, without copies
+     -
+     - 1,022
+     - 108.8
+
+Everything fits in the kept room. The ECO adds 1.2% to the cell area of the
+routed database (8,812.7 um2) and 0.31 points of utilization. The mask is
+static, so the new cells hardly switch. They add no measurable power and leave
+the IR drop as it was.
+
+The paths that the ECO touches are below, at SS. The base figures were
+measured with OpenSTA on the routed database with its extracted parasitics and
+propagated clocks. The ECO's additions are priced from the SS tables as above,
+so the last column is an estimate until the edited database is timed. The
+ECO's timing report names each of these paths, and each must keep at least
+100 ps of slack before the edit is accepted.
+
+=====================================================  ======  ==========  ==============================  ====================
+path                                                   cycles  base slack  ECO adds                        slack left (estimate)
+=====================================================  ======  ==========  ==============================  ====================
+row SRAM, forwarding, full detect (worst bank 3)       1       398.3 ps    OR 30, detour 90                278 ps
+row SRAM, forwarding, expired register (worst bank 5)  1       672.5 ps    OR 30, detour 90                552 ps
+row SRAM to write-back register (bank 2)               1       668.5 ps    20, forwarding gate's new load  648 ps
+mask register to banks 3 and 0, full detect            2       new         arrival 716 ps, 778 ps with     1,262 ps, 1,200 ps
+                                                                           25% more wire capacitance
+hold flop to bank 3's hold flop                        1       new         arrival 424 ps with OCV,        667 ps, 612 ps
+                                                                           44 ps setup
+row-full count through the slot arbiter to the row     1       360.2 ps    ``AND2x2`` (SLVT) about 43,     about 290 ps
+SRAM's address (worst bank 0)                                              detour about 30
+=====================================================  ======  ==========  ==============================  ====================
+
+The base figure of the arbiter path was read from the routed database of
+``make final`` with ``scan_en`` free, as the repair stages time it. In the
+same reading the worst path from ``scan_en`` keeps 77.4 ps at the descriptor
+SRAM's bypass clock gate, and the new ``BUFx8`` branch is taken off the trunk
+ahead of the leaf buffers, where the trunk reaches about 795 ps. The branch's
+slack is read from the edited database.
