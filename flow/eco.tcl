@@ -51,14 +51,13 @@ foreach inst $locked {
 }
 
 # New wires for every net whose pins changed, for every net of a new,
-# resized or moved cell, and for every net that has a pin or a short wire
-# beside one. The router once stopped with DRT-1231 (no access point) on
-# untouched pins next to new cells, whose old wires held the only access,
-# and its repair passes crawled over old M1 and M2 wires that ran across
-# the new cells. Old places count as well as new ones, and a short net
-# counts by the box of its pins.
-set eco_reroute_reach 1.0
-set eco_short_net 40.0
+# resized or moved cell, and for every net with a pin on a cell beside one.
+# The router once stopped with DRT-1231 (no access point) on untouched pins
+# next to new cells, whose old wires held the only access. Old places count
+# as well as new ones. A reach of 1 um, with short nets over the change
+# counted too, gave 2,542 nets for 40 changed cells and 6,791 violations
+# after the first pass, so the reach is a few sites only.
+set eco_reroute_reach 0.3
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set reach [expr {round($eco_reroute_reach * $dbu)}]
 set changed {}
@@ -131,14 +130,6 @@ foreach net [$block getNets] {
         break
       }
     }
-    if {!$reroute && [$net getWire] ne "NULL"} {
-      set box [$net getTermBBox]
-      if {[$box dx] + [$box dy] < $eco_short_net * $dbu
-          && [near_change [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        set reroute 1
-        incr beside
-      }
-    }
   }
   if {!$reroute} continue
   if {[$net getWire] ne "NULL"} {
@@ -148,8 +139,31 @@ foreach net [$block getNets] {
 }
 puts "eco: [dict size $changed] cells new, resized or moved; $touched nets rerouted, $beside of them beside a change"
 global_route -end_incremental -congestion_report_file $eco_build/congestion.rpt
-if {$touched > 0} {
-  detailed_route -output_drc $eco_build/route_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin that still finds no access point stops the router: its net loses
+# its wires too, and the route runs once more.
+proc route_changes {log} {
+  global eco_build
+  return [catch {tee -file $log [list detailed_route -output_drc $eco_build/route_drc.rpt -droute_end_iter 64 -verbose 1]}]
+}
+if {$touched > 0 && [route_changes $eco_build/route_1.log]} {
+  set handle [open $eco_build/route_1.log r]
+  set blocked [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {[llength $blocked] == 0} {
+    error "eco: detailed route stopped, see $eco_build/route_1.log"
+  }
+  foreach {line pin} $blocked {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    puts "eco: no access point at $pin, net [$net getName] rerouted"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[route_changes $eco_build/route_2.log]} {
+    error "eco: detailed route stopped twice, see $eco_build/route_2.log"
+  }
 }
 
 # Fill and results
