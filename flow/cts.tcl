@@ -21,14 +21,16 @@ repair_clock_inverters
 clock_tree_synthesis -buf_list $clock_buffer_list -root_buf [lindex $clock_buffer_list 0] \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# Clock buffers beside their loads
+# Leaf buffers beside their registers
 # The tree builder puts buffers at the branch points of its H-tree, which
 # for a small gated branch can fall on a macro, and legalization then takes
 # the buffer across it: bank 2's arm registers got their clock over 35 um of
-# wire and read 75 ps of clock slew at TT against 60. Each buffer whose loads
-# lie more than clock_buffer_offset from it moves to their centre, leaves
-# first and then the buffers above them. Where the centre falls on a macro
-# or a blockage, the buffer goes to the load nearest the centre instead.
+# wire and read 75 ps of clock slew at TT against 60. Each leaf buffer whose
+# registers lie more than clock_buffer_offset from it moves to their centre.
+# Where the centre falls on a macro or a blockage, the buffer goes to the
+# register nearest the centre instead. Buffers above the leaves stay: moving
+# them too spread the registers' clock arrivals from 418-493 ps to
+# 396-539 ps at SS.
 set clock_buffer_offset 8.0
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set keepouts {}
@@ -86,7 +88,8 @@ foreach inst [$block getInsts] {
   }
 }
 set moved_buffers 0
-foreach entry [lsort -integer -index 0 $clock_buffers] {
+foreach entry $clock_buffers {
+  if {[lindex $entry 0] > 0} continue
   set inst [lindex $entry 1]
   set loads [clock_loads $inst]
   if {[llength $loads] == 0} continue
@@ -116,7 +119,7 @@ foreach entry [lsort -integer -index 0 $clock_buffers] {
   $inst setLocation $centre_x $centre_y
   incr moved_buffers
 }
-puts "cts: $moved_buffers of [llength $clock_buffers] clock buffers moved beside their loads"
+puts "cts: $moved_buffers of [llength $clock_buffers] clock buffers, all leaves, moved beside their registers"
 
 # Leaf nets split where their registers spread
 # The tree builder clusters a small gated branch into few leaves however far
