@@ -9,6 +9,7 @@ all: eco
 
 include flow/flow.mk
 include flow/checks.mk
+include eco/eco.mk
 
 # RTL bench, coverage and mutants under the sign-off command
 bench:

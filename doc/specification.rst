@@ -936,11 +936,23 @@ its first scan, which may come before its chunk's post has left the request
 port. So may a row whose post waits behind a held request port when software
 sets the last missing bit. The release is sent as usual, but the slot's busy
 flag and ``IRQ_STATUS.DONE`` wait until the collective's last post has also
-transferred. Posts leave in doorbell order, and the post unit arms a row only
-after the egress has taken the previous row's post, so at most one collective
-can have its last release before its last post. The register block keeps that
-one case in a flag with its slot (7 flops) and clears the busy flag and sets
-``DONE`` when the post unit reports the slot's last post transferred.
+transferred. The post unit reports this with the slot it is working on and a
+flag that is set while it is in a collective or a post waits at the request
+port. For the slot to be right, the post unit reads the next descriptor only
+once no post waits at the port. This was added in the RTL patch, because the
+post unit otherwise moves on to the next doorbell while the last post of the
+previous one still waits, and naming that post's slot would take 7 more flops
+in the control column, where no room is kept. The wait and the report take
+two gates beside the post unit. The wait costs nothing while
+``req_ready`` is high, since the last post then leaves in the cycle in which
+the post unit goes idle, and with the port held the next collective would
+stop after two rows anyway. Posts leave in doorbell order, and the post queue
+and the request register hold three posts, fewer than a tile's four rows, so
+a collective's last row is armed only after the previous collective's last
+post has left. At most one collective can therefore have its last release
+before its last post. The register block keeps that one case in a flag with
+its slot (7 flops) and clears the busy flag and sets ``DONE`` when the post
+unit no longer reports the slot.
 
 Rules for software with the mask
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,36 @@
+Failed-peer mask ECO
+====================
+
+The frozen sources stay as they are. ``make eco-sources`` copies ``rtl/``,
+``model/``, ``tb/``, ``formal/`` and ``design.json`` to ``build/eco/src`` and
+applies the patches below there. A patch that needs an offset or fuzz stops
+the target. The copy is redone when the content of a patch or a base file
+changes.
+
+==========================  ============================================================
+file                        contents
+==========================  ============================================================
+``rtl.patch``               ``FAIL_MASK_LO`` and ``FAIL_MASK_HI`` with their decode and
+                            read-back, the three-cycle mask write with its hold pulse and
+                            the ``DONE`` hold in the register block, the descriptor wait
+                            and the open-posts report in the post unit, each bank's hold
+                            flop and the mask OR ahead of the full detect and the missing
+                            set, and the wiring through the scoreboard and the top
+``model.patch``             the mask in the reference model: register, read-back, rows
+                            completed by the mask, ``DONE`` after the last post, and a
+                            margin on ``CNT_TAG`` where a masked peer's record races the
+                            completing record on another port
+``formal.patch``            the bank pipeline model with the mask and the bank's hold,
+                            run by ``make eco-model``
+``design.json``             the patched design for the sign-off command
+``agr_eco_func.sdc``        the two-cycle path of the mask, read after the functional SDC
+``eco.mk``                  ``eco-sources``, ``eco-model`` and ``eco-synth``
+==========================  ============================================================
+
+The ECO's sign-off configuration is ``signoff/agr_eco.toml``.
+
+The pipeline model with the mask is cut to stay within five minutes. It has
+three gens instead of four, the mask can name only one of the two peers, so
+every member masked at once is not checked, and the register block's two
+cycles ahead of a load are left out, so the bank's hold can come in any cycle.
+Four gens took 285 s and a mask on both peers did not finish in 300 s.
