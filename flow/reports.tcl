@@ -71,6 +71,8 @@ proc report_budget_paths {paths} {
   report_named_path $paths "merge, row SRAM read data to the write-back register" \
     -through [get_pins u_scoreboard.g_bank*.u_bank.u_row_ram.*u_macro/rd_out*] \
     -to [registers_matching {g_bank\[\d\]\.u_bank\.wb_bitmap_q}]
+  report_named_path $paths "merge, row SRAM read data to any endpoint, the full detect among them" \
+    -through [get_pins u_scoreboard.g_bank*.u_bank.u_row_ram.*u_macro/rd_out*]
   set bank_count [llength [get_cells u_scoreboard.g_bank*.u_bank.u_row_ram.*u_macro]]
   set far_banks {}
   for {set bank [expr {($bank_count + 1) / 2}]} {$bank < $bank_count} {incr bank} {
