@@ -22,6 +22,7 @@ file                        contents
                             completing record on another port
 ``formal.patch``            the bank pipeline model with the mask and the bank's hold,
                             run by ``make eco-model``
+``tb.patch``                the testbench cases of the mask, folded into the existing runs
 ``design.json``             the patched design for the sign-off command
 ``agr_eco_func.sdc``        the two-cycle path of the mask, read after the functional SDC
 ``eco.mk``                  ``eco-sources``, ``eco-model`` and ``eco-synth``

@@ -4,7 +4,7 @@
 
 ECO_SRC := build/eco/src
 ECO_STAMPS := build/eco/stamps
-ECO_PATCHES := eco/rtl.patch eco/model.patch eco/formal.patch
+ECO_PATCHES := eco/rtl.patch eco/model.patch eco/formal.patch eco/tb.patch
 ECO_BASE = $(shell find rtl model tb formal -type f | LC_ALL=C sort) design.json
 ECO_MODEL_CPUS ?= 0-3
 

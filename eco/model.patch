@@ -28,7 +28,17 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
    longint      count_history [8][$];
  
    // Descriptor store. The interface leaves its contents after an engine
-@@ -182,6 +188,10 @@
+@@ -161,6 +167,9 @@
+   int release_expected [bit [31:0]];
+   int releases_owed = 0;
+ 
++  // Tiles released before all their rows were posted
++  bit early_tile [int];
++
+   // Errors
+   function automatic void fail(string message);
+     if (!failed) begin
+@@ -182,6 +191,10 @@
      for (int i = 0; i < 8; i++) begin
        stage[i] = 0;
      end
@@ -39,7 +49,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
      busy = 0;
      for (int i = 0; i < 64; i++) begin
        busy_clear_cycle[i] = -1000000;
-@@ -190,6 +200,8 @@
+@@ -190,6 +203,8 @@
      end
      for (int i = 0; i < 5; i++) begin
        count_total[i] = 0;
@@ -48,7 +58,15 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
        count_history[i].delete();
      end
      collectives.delete();
-@@ -318,6 +330,8 @@
+@@ -210,6 +225,7 @@
+     end
+     release_expected.delete();
+     releases_owed = 0;
++    early_tile.delete();
+     update_irq();
+     irq_change_cycle = cycle;
+   endfunction
+@@ -318,6 +334,8 @@
          update_irq();
        end
        AddrCommit: commit(data[5:0]);
@@ -57,7 +75,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
        default: begin
          if (address >= AddrStage && address <= AddrStage + 12'h01C && address[1:0] == 0) begin
            stage[(address - AddrStage) >> 2] = data;
-@@ -337,12 +351,35 @@
+@@ -337,12 +355,35 @@
      descriptor_written[slot] = 1;
    endfunction
  
@@ -94,7 +112,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
        return 1;
      end
      return address >= AddrStage && address <= AddrStage + 12'h01C;
-@@ -385,12 +422,14 @@
+@@ -385,12 +426,14 @@
          end
        end
        AddrNow: expected.now = 1;
@@ -111,7 +129,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
            expected.care = 32'h0000_FFFF;
            expected.value = {16'b0, expected.high};
          end else begin
-@@ -533,17 +572,31 @@
+@@ -533,17 +576,31 @@
      tag = data[30:16];
      peer = data[13:8];
      row = tag[10:0];
@@ -144,7 +162,18 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
        return complete_row(row) ? RecordTileDone : RecordRowDone;
      end
      return RecordSet;
-@@ -610,6 +663,9 @@
+@@ -562,6 +619,10 @@
+       return 0;
+     end
+     tile_state[tile] = TileDone;
++    if (early_tile.exists(tile)) begin
++      early_tile.delete(tile);
++      return 0;
++    end
+     release_expected[tile_word[tile]]++;
+     releases_owed++;
+     return 1;
+@@ -610,6 +671,9 @@
            break;
          end
        end
@@ -154,7 +183,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
      end
      row = entry.data[22:12];
      tile = tile_of_row(row);
-@@ -641,7 +697,7 @@
+@@ -641,7 +705,7 @@
      for (int i = 0; i < 64; i++) begin
        bit_set_cycle[row][i] = cycle;
      end
@@ -163,7 +192,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
        void'(complete_row(row));
      end
    endfunction
-@@ -669,7 +725,7 @@
+@@ -669,7 +733,7 @@
        end
        owner = previous_owner[row];
        collective = collectives[owner];
@@ -172,7 +201,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
          fail($sformatf("re-read for tag %h offered after slot %0d completed", tag, collective.slot));
        end
        if (data[63:32] != chunk_address(collective, previous_chunk[row]) || data[11:4] != collective.coll) begin
-@@ -682,7 +738,7 @@
+@@ -682,7 +746,7 @@
      end
      owner = row_owner[row];
      collective = collectives[owner];
@@ -181,7 +210,7 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
        fail($sformatf("re-read for tag %h offered at cycle %0d, after slot %0d completed at cycle %0d", tag,
                       offered_cycle, collective.slot, collective.done_cycle));
      end
-@@ -703,6 +759,10 @@
+@@ -703,6 +767,10 @@
        fail($sformatf("re-read of tag %h asks peer %0d, which arrived at cycle %0d", tag, peer,
                       bit_set_cycle[row][peer]));
      end
@@ -192,7 +221,53 @@ diff -ruN a/model/agr_model.sv b/model/agr_model.sv
      if (cycle < collective.accept_cycle + longint'(row_timeout[row])) begin
        fail($sformatf("re-read of tag %h before its deadline (doorbell at cycle %0d, timeout %0d)", tag,
                       collective.accept_cycle, row_timeout[row]));
-@@ -731,15 +791,28 @@
+@@ -711,9 +779,11 @@
+ 
+   // Releases at the pin
+   function automatic void release_sent(bit [31:0] word);
+-    int slot;
+-    int id;
+     count(CountRelease);
++    if ((!release_expected.exists(word) || release_expected[word] == 0) && early_release(word)) begin
++      release_counted(word);
++      return;
++    end
+     if (!release_expected.exists(word) || release_expected[word] == 0) begin
+       fail($sformatf("unexpected release %h (sequence %0d last %0d slot %0d coll %h gen %0d)", word, word[8:0],
+                      word[9], word[15:10], word[23:16], word[27:24]));
+@@ -724,6 +794,31 @@
+       release_expected.delete(word);
+     end
+     releases_owed--;
++    release_counted(word);
++  endfunction
++
++  // The mask completes the armed rows of a tile whose members are all
++  // masked while its other rows still wait to be posted, so the release can
++  // come before those posts. They then arm rows that complete at once.
++  function automatic bit early_release(bit [31:0] word);
++    int id;
++    int tile;
++    id = slot_owner[word[15:10]];
++    if (id < 0 || !collectives.exists(id) || (collectives[id].mask & ~fail_mask) != 0) begin
++      return 0;
++    end
++    for (tile = 0; tile < 512; tile++) begin
++      if (tile_state[tile] == TileArmed && tile_word[tile] == word && !early_tile.exists(tile)) begin
++        early_tile[tile] = 1;
++        return 1;
++      end
++    end
++    return 0;
++  endfunction
++
++  function automatic void release_counted(bit [31:0] word);
++    int slot;
++    int id;
+     slot = word[15:10];
+     id = slot_owner[slot];
+     if (id < 0 || !collectives.exists(id)) begin
+@@ -731,15 +826,28 @@
        return;
      end
      collectives[id].releases_left--;
