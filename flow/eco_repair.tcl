@@ -44,10 +44,11 @@ foreach inst [$block getInsts] {
 # Slew and hold
 # test_mode is freed for the slew repair alone, as at placement, so that its
 # nets get buffers without opening the reset-bypass paths to timing repair.
-# The margins are smaller than at global route, since the parasitics of
-# every unchanged net come from the routed extraction.
-set slew_margin_eco 5
-set hold_margin_eco 5.0
+# Only what misses on the routed extraction is repaired. The stages before
+# keep their margins, and any change here costs detailed-route passes over
+# the whole die of 25 to 30 minutes each.
+set slew_margin_eco 0
+set hold_margin_eco 0.0
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin_eco
 set_case_analysis 0 [get_ports test_mode]
