@@ -38,3 +38,33 @@ eco-model: eco-sources
 # Synthesis of the patched RTL into build/eco/agr
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth AGR_BUILD=build/eco/agr AGR_RTL="$$(ls $(ECO_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')"
+
+# Physical ECO on the routed base database
+# AGR_BUILD names the base build, AGR_ECO_BUILD the ECO's own. The base is
+# the signed-off 7_eco; eco-implement-dev runs on the older 6_final, whose
+# bank hold-off counter predates the current RTL and is kept as built.
+ECO_PHYSICAL_BUILD ?= build/eco/physical
+ECO_BASE_STAGE ?= 7_eco
+ECO_THREADS ?= 4
+ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
+
+.PHONY: eco-implement eco-implement-dev eco-route
+
+eco-implement:
+	@test -f build/eco/agr/1_synth.v || $(MAKE) --no-print-directory eco-synth AGR_THREADS=$(ECO_THREADS)
+	@mkdir -p $(ECO_PHYSICAL_BUILD)/logs
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_PHYSICAL_BUILD) AGR_ECO_BASE=$(ECO_BASE_STAGE) \
+	  AGR_ECO_KEEP='$(AGR_ECO_KEEP)' \
+	  $(ECO_OPENROAD) eco/implement.tcl > $(ECO_PHYSICAL_BUILD)/logs/5_eco_groute.log 2>&1 \
+	  || { tail -20 $(ECO_PHYSICAL_BUILD)/logs/5_eco_groute.log; exit 1; }
+	@cat $(ECO_PHYSICAL_BUILD)/reports/eco_groute.txt
+
+eco-implement-dev:
+	@$(MAKE) --no-print-directory eco-implement ECO_PHYSICAL_BUILD=build/eco/dev ECO_BASE_STAGE=6_final \
+	  AGR_ECO_KEEP='g_bank\[\d+\]\.u_bank\.holdoff_q'
+
+# Detailed route, fill, extraction and final reports of the ECO
+eco-route:
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_PHYSICAL_BUILD) \
+	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_PHYSICAL_BUILD)/logs/7_eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_PHYSICAL_BUILD)/logs/7_eco_route.log; exit 1; }
