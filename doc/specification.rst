@@ -582,10 +582,10 @@ RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 RTL freeze is declared at commit 9bc308c ("SRAM bypass registers also load
-on functional writes"), the last change to ``rtl/``. The first full pass,
-clock tree, routing and sign-off on that RTL, called for no further RTL
-change. Any later change to ``rtl/`` needs a reason from a report, a review
-or a failing test, and is listed in the README.
+on functional writes"). Any later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and is listed in the README. One has
+followed: the forced scan's hold-off count (see `Scans`_), after the
+testbench's period check failed.
 
 The outline that 52% utilization gives at that RTL is frozen:
 

@@ -27,6 +27,15 @@ early SRAM clocks (f-signoff) global route    +23.5    0         -15.4     0    
 early SRAM clocks (f-signoff) detailed route  —        —         —         —         0          —
 early SRAM clocks (f-signoff) final           +89.8    0         -3.7      —         0          8,990.1
 early SRAM clocks (f-signoff) sign-off        +92.6    0         -3.65     —         0          8,812.7
+fanout limit (signal-slew)    clock tree      +7.9     0         +1.7      —         —          8,863.2
+all buffers moved (clock-l.)  clock tree      +4.4     0         +6.4      —         —          8,854.5
+closure (closure-signoff)     placement       +153.0   0         -10.1     —         —          8,193.7
+closure (closure-signoff)     clock tree      +8.7     0         +6.5      —         —          8,793.2
+closure (closure-signoff)     global route    +2.1     0         +14.5     0         —          8,927.2
+closure (closure-signoff)     detailed route  —        —         —         —         0          —
+closure (closure-signoff)     final           +13.2    0         +1.8      —         0          8,927.2
+closure (closure-signoff)     repair ECO      +13.2    0         +1.8      —         0          8,927.2
+closure (closure-signoff)     sign-off        +13.2    0         +1.79     —         0          8,749.9
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -34,4 +43,8 @@ tree. The detailed-route rows are the router's own count at its end (20,720
 and 18,958 after its first pass). The final rows are the flow's own report on
 extracted parasitics. The sign-off rows are the sign-off command's, whose cell
 area leaves out fillers, decaps and taps; ``f-signoff`` stands for
-``first-signoff.rst``.
+``first-signoff.rst``. Rows before the final stage read their slack
+with ``scan_en`` free, as the repair stages do, so their worst paths can be
+shift paths that sign-off does not time in the functional mode; the global-route row of the closure run is
+after its repair. ``clock-l.`` stands for ``clock-leaves.rst``, and the
+hold record is ``hold-margin.rst``.

@@ -35,7 +35,48 @@ few sites of a new or moved cell, not only of the nets whose pins changed,
 and then route again; the M1 and M2 spacing markers of the first pass point
 the same way.
 
-So no repaired database exists, and the three misses of the first whole run
-stand in ``signoff/pending``. The stage stays in the flow (``make eco``), and
-``make signoff`` signs off the routed database of ``make final`` until it
-works.
+After this first attempt no repaired database existed, and the three
+misses of the first whole run went into ``signoff/pending``.
+
+Second attempt: the nets beside each change
+-------------------------------------------
+
+``flow/eco.tcl`` at commit 4836c8a rerouted, besides the nets of new, resized
+and moved cells, every net with a pin on a cell within 1 um of a change (old
+and new places), and every net under 40 um whose pins' box met a change. On
+the same routed database (six threads) the edit changed 40 cells (the two
+leaf buffers, 13 slew buffers in 9 nets and 25 hold buffers) and rerouted
+2,542 nets, 2,468 of them only because they lay beside a change. Pin access
+passed without DRT-1231, but the first pass went on to 6,791 violations at
+90% of the die after 28 minutes, and the run was stopped there:
+
+.. code-block:: text
+
+   eco: 40 cells new, resized or moved; 2542 nets rerouted, 2468 of them beside a change
+       Completing 90% with 6791 violations.
+       elapsed time = 00:27:36, memory = 25907.38 (MB).
+
+Each pass of the router walks the whole die, so its time does not fall with
+the size of the change, and rerouting many nets only adds violations to it.
+The stage now reroutes the nets with a pin on a cell within 0.3 um of a
+change, a few sites and the rows above and below (792 nets for the same 40
+cells, counted without routing), and when the router still stops with
+DRT-1231 it takes the wires of the named pins' nets and routes once more.
+
+Third form: margins removed
+---------------------------
+
+The repair stage now aims at zero for slew and hold, so that it changes only
+what misses on the routed extraction, since any change costs passes of the
+router over the whole die. On the rebuilt routed database it found nothing
+to change, wrote the database through fill, extraction and GDS in 151 s, and
+that database is the one signed off (``closure-signoff.rst``):
+
+.. code-block:: text
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0033] No hold violations found.
+   eco: 0 cells new, resized or moved; 0 nets rerouted, 0 of them beside a change
+
+The rerouting of the nets beside a change and the retry after DRT-1231 have
+therefore not yet run on a real change.

@@ -11,96 +11,95 @@ built flat in ASAP7 at 800 MHz with 16 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the routed database of `runs/first-signoff.rst` (cells only,
-wires left out): macros in grey, each bank's logic in its own colour with its crossbar queues,
-the arrival ingress along the south edge, the control column in the east. The
-white boxes in the bank channels and beside the register block are the room
-kept for the failed-peer mask ECO.
+The picture is the signed-off database of `runs/closure-signoff.rst` (cells
+only, wires left out): macros in grey, each bank's logic in its own colour with
+its crossbar queues, the arrival ingress along the south edge, the control
+column in the east. The white boxes in the bank channels and beside the
+register block are the room kept for the failed-peer mask ECO.
 
 ## Targets
 
-Figures from the whole sign-off run on the routed database of commit e9a1a9e
-(`runs/first-signoff.rst`, both modes, SS, TT and FF) unless the run column
-says otherwise.
+Figures from the whole sign-off run on the database rebuilt from an empty
+build folder (`runs/closure-signoff.rst`, commit 32e99bd, both modes, SS, TT
+and FF) unless the run column says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +92.6 ps (func), +886.6 ps (shift at 100 MHz) | `runs/first-signoff.rst` |
-| hold at FF | >= 0 | -3.65 ps on 3 endpoints; pending | `runs/first-signoff.rst` |
-| clock slew at TT | <= 60 ps | 74.6 ps on 25 pins of bank 2; pending | `runs/first-signoff.rst` |
-| signal slew | <= 320 ps | 339.7 ps, 22 pins on 5 nets; pending | `runs/first-signoff.rst` |
+| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +13.2 ps (func), +867.7 ps (shift at 100 MHz) | `runs/closure-signoff.rst` |
+| hold at FF | >= 0 | +1.8 ps (func and shift) | `runs/closure-signoff.rst` |
+| clock slew at TT | <= 60 ps | 33.9 ps | `runs/closure-signoff.rst` |
+| signal slew | <= 320 ps | 286.8 ps at SS | `runs/closure-signoff.rst` |
+| port-register skew, eng_clk | <= 62.5 ps | 43 ps at SS | `runs/closure-signoff.rst` |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, sign-off run |
-| records per cycle, 64-member groups | >= 3.8 (locked, for eight banks) | 2.94 at six banks; pending | bench `workload`, sign-off run |
-| synthesized cells | about 48,000, locked ceiling 96,000 | 49,031 (102.1%) without buffers and ties | `make synth` at 9bc308c |
-| utilization | 52% starting | 50.7% planned, 48.5% placed, 50.9% routed | `make targets-check`, sign-off run |
-| SLVT share | <= 35% of cells | 9.5% of 61,065 cells | `make targets-check` on the routed database |
-| merge path slack | >= 125 ps, room for the ECO | +668.5 ps routed (flow's own report) | `runs/first-signoff.rst` |
+| records per cycle, 64-member groups | >= 2.85 (six banks) | 2.94 | bench `workload`, sign-off run |
+| die area, frozen outline | <= 37,035.54 um2 | 37,035.53 um2 (272.16 x 136.08 um) | sign-off run |
+| synthesized cells | about 48,000, locked ceiling 96,000 | 49,131 (102.4%) without buffers and ties | `make synth` in the closure run |
+| utilization | 52% starting | 48.7% placed, 50.8% routed | `make targets-check`, sign-off run |
+| SLVT share | <= 35% of cells | 10.3% | flow's final report |
+| merge path slack | >= 125 ps, room for the ECO | +302.2 ps to the full detect, +714.7 ps to the write-back register (flow's final report) | `runs/closure-signoff.rst` |
 | signal layers | M2 to M7, M8 and M9 for power | M2 to M7; grid on M1, M2, M5 to M9 | flow settings, floorplan check |
-| static IR drop | <= 3% per rail | 1.84% (12.9 mV) at 76.0 mW, bump feed points | `runs/first-signoff.rst` |
-| DRC, LVS | kit deck clean; pins on their nets | DRC 0 (79 of 392 windows), LVS pass | `runs/first-signoff.rst` |
-| mutants, coverage | sign-off bars | 30 of 30, 20 of 20; lines 98.2%, branches 97.9% | sign-off run |
+| static IR drop | <= 3% per rail | 1.85% (12.9 mV) at 76.2 mW, bump feed points | `runs/closure-signoff.rst` |
+| DRC, LVS | kit deck clean; pins on their nets | DRC 0 (79 of 392 windows), LVS pass | `runs/closure-signoff.rst` |
+| mutants, coverage | sign-off bars | 100% and 100% of control; lines 98.2%, branches 97.9% | sign-off run |
+
+Timing, power and IR figures that involve the SRAMs rest on their
+typical-only views and are estimates.
 
 ## Status
 
-Not signed off. Only a SIGNOFF PASS of the installed `signoff` command is a
-sign-off. The first whole sign-off run, on the routed database and its GDS in
-both modes at SS, TT and FF, passed 24 checks and failed three: hold at FF
-(-3.65 ps on 3 endpoints), clock slew at TT (74.6 ps against 60 ps on 25
-pins) and signal slew at SS (22 pins on 5 nets up to 339.7 ps). The three
-stand in `signoff/pending` with their figures and causes, beside the
-throughput goal, so the run ends SIGNOFF OPEN (`runs/first-signoff.rst`).
-A repair ECO on the routed database, which moves the two clock leaf buffers
-and repairs slew and hold, stopped in its detailed route with DRT-1231
-(`runs/eco-attempt.rst`).
+Signed off: `make signoff` rebuilt every stage from an empty build folder
+in a fresh clone, from synthesis to the repair ECO's GDS (2 hours 18 minutes
+at eight threads), and the own checks passed. That run's sign-off passed every
+item of every check but failed slack, clocks and electrical on their stale
+pending rows, since nothing failed under them any more. With the pending list
+emptied (commit 32e99bd), `make signoff` in the same clone rebuilt nothing,
+the own checks passed again, and the installed `signoff` command gave
+SIGNOFF PASS for `agr`, 28 checks passed (`runs/closure-signoff.rst`).
 
-`make signoff` from a clean checkout at commit d38cf1d, with `build/` linked
-to the build folder of those runs, found every stage's content stamp
-unchanged, so it rebuilt nothing, ran the own checks (all pass) and the whole
-sign-off, and ended SIGNOFF OPEN with 25 checks passed, the record check
-among them, in 28 minutes. A rebuild from an empty build folder takes about
-2.5 hours at eight threads by the stage times of these runs, most of it
-detailed routing, and was not run in one piece.
+The three misses of the first whole run were fixed where they arose, each in
+a run record: clock leaves beside their registers in the tree stage
+(`runs/clock-leaves.rst`), hold chains kept within clock branches and a hold
+margin at global route set from the measured gap (`runs/hold-margin.rst`),
+and slew margins at placement and global route from the measured gap between
+estimate and routing (`runs/signal-slew.rst`). The repair ECO on the routed
+database (`make eco`) runs in every build; on this database it found nothing
+to repair (`runs/eco-attempt.rst`).
 
-RTL freeze is declared at commit 9bc308c, the last change to `rtl/`. The
-outline that 52% utilization gives there is frozen: a die of 272.16 x
-136.08 um (37,035.5 um2) and a core of 267.84 x 131.76 um (35,290.6 um2). It
-never grows, and the floorplan check in CI fails a larger one. No RTL change
-has been made since the freeze.
+RTL freeze is declared at commit 9bc308c. One RTL change followed, with its
+reason: a bench check of the forced scan's period under continuous demand
+failed ("bank 0 scanned rows 200 and 201 67 cycles apart under continuous
+demand, expected 64"), and the bank's hold-off count now runs through the
+scan's own merge (commit 4a9814b). The outline frozen there stays: a die of
+272.16 x 136.08 um (37,035.5 um2) and a core of 267.84 x 131.76 um
+(35,290.6 um2). The floorplan check in CI fails a larger one, and sign-off
+holds the die area as a goal.
 
-Closed: the specification and interface description, the protocol models
-(`make model`), the RTL at six banks, the reference model and the
-self-checking bench (twelve runs), constraints for the functional and shift
-modes, the flow from synthesis to GDS with scan, clock tree and routing, the
-project's own scan shift simulation, four-state simulation and target checks
-(all three pass on the routed database), and CI (`make -k ci`, about 20
-minutes).
+Sign-off reports these checks as not applicable, with its own reasons:
+`frozen` (the configuration freezes nothing), `antenna` (the kit has no
+antenna rules), `rebuilt` (no [[rebuilt]] view is listed), `levels` (no macro
+is a hardened block with a gds and no netlist), `faults` (no [[fault]] is
+listed for this run) and `record` in a run that writes `runs/signoff.csv`.
+Its DRC ran on its own sample of 79 of the die's 392 windows; the other
+windows were not checked.
 
 Open:
 
-- The locked throughput goal of 3.8 records per cycle is written for eight
-  banks. The first synthesis gave 60,817 cells at eight banks against the
-  planned 48,000, so the bank count was set to six, the count nearest the
-  plan. Six banks give 2.93 records per cycle by design (31.3 per bank in 64
-  cycles) and the bench measures 2.94, above the 2.85 that the goal restates
-  to. The locked figure stays in `signoff/pending` until the limits are
-  restated.
-- Hold, clock slew and signal slew (the three pending rows above). The
-  repair ECO stage exists (`make eco`) but its detailed route has not
-  finished; the next attempt also reroutes the nets beside each new cell.
-- The SRAM macros have only a typical Liberty view, so every timing, power
-  and IR figure that involves them is an estimate.
-- Sign-off's DRC ran on 79 of the die's 392 windows, the command's own
-  sample; the other windows were not checked.
-- Reading the RTL suggests that under continuous demand a bank's forced scan
-  comes every 65 cycles rather than 64, because the scan's own merge blocks
-  the next request for a cycle. No simulation checks this, and the
-  specification's throughput figure assumes 64.
-- The clock tree's leaf buffers can land far from their registers behind the
-  bank channels (bank 2's arm registers, 35 um); the tree step does not yet
-  prevent it.
-- The flow settings still allow hold repair after the tree 40% of the
-  instances, set when it needed 16,291 buffers; with early SRAM clocks it
-  needs 6,157 (`runs/cts-sram.rst`).
+- The failed-peer mask ECO. Its specification, review (rows M1 to M9), RTL,
+  reference model, bank pipeline model and bench exist as patches in `eco/`
+  (`make eco-sources`, `make eco-model`), and lock, design, bench, coverage
+  and mutants pass on the patched RTL under `signoff/agr_eco.toml`. The
+  physical script (`eco/implement.tcl`) is in development: its first run on
+  an older routed database added 3,789 cells against the plan's 1,022 and
+  stopped in repair with RSZ-0074, and no ECO database exists. CI does not
+  yet cover the ECO level, and the hand-off views are not built.
+- The rerouting of the nets beside a change and the retry after DRT-1231 in
+  the repair ECO have not run on a real change.
+- A bank's forced scan with nothing to write comes 65 or 66 cycles after the
+  last one between arrivals that write back (specification, section Scans);
+  the bench asserts the 64-cycle period only under a flood of stale records.
+- Setup at SS has 13.2 ps of slack, on a bank's scan pointer to its row
+  SRAM's address, and hold at FF 1.8 ps.
+- The SRAM macros have only a typical Liberty view.
 
 ## Building and testing
 
@@ -116,9 +115,11 @@ placed database, and the floorplan and scan check.
 |---|---|
 | `make bench` | the bench on the RTL under `signoff` |
 | `make model` | the two Murphi models (needs `rumur`; outside CI) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco` | the flow stages, each saving its database under `build/agr/`; `eco` is the repair on the routed database, and its GDS is the one signed off |
-| `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure |
-| `make signoff` | every stage to the ECO's GDS, then the own checks and the whole sign-off; fails when either fails |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `eco` | the flow stages, each saving its database under `build/agr/`; `eco` is the repair on the routed database, and its GDS is the one signed off |
+| `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure, clock leaves among them |
+| `make own-checks-cases` | each own check on its bad input from `tests/cases/`, which it must refuse |
+| `make signoff` | every stage to the repair ECO's GDS, then the own checks and the whole sign-off; fails when either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make eco-sources`, `eco-model`, `eco-synth` | the failed-peer mask ECO's patched copy of the sources, its bank pipeline model and its synthesis, under `build/eco/` |
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys,
 OpenROAD, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 kit and
@@ -135,6 +136,7 @@ the OpenROAD flow scripts' platform files read where they are installed.
 | `constraints/` | SDC for the functional and shift modes |
 | `flow/` | the Tcl flow, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and pending items |
+| `signoff/` | sign-off configurations of the block and of the ECO, locked limits and pending items |
+| `eco/` | the failed-peer mask ECO: patches, its SDC and scripts |
 | `doc/` | specification, interface, pin order, protocol models, review table, integration notes |
 | `runs/` | run table and records |
