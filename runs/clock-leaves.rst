@@ -49,7 +49,17 @@ sign-off judges, and every leaf driver to within 40 um of each of its sinks,
 from the tree stage on. It failed on the first sign-off database (25 pins
 over, worst 80.3 ps; 28 leaf drivers beyond 40 um, worst 81.0 um), and
 ``make clock-leaf-case`` shows it refusing a copy of the tree database with
-one leaf buffer moved 50 um from its registers.
+one leaf buffer moved 50 um from its registers. On the closure run's tree
+database:
+
+.. code-block:: text
+
+   moved clkbuf_2_3__f_u_scoreboard.g_bank\[4\].u_bank.u_deadline_ram.bypass_clk to 155.192 99.09 um
+   MISS 1 leaf drivers farther than 40 um from a sink, worst 57.8 um on clknet_2_3__leaf_...bypass_clk
+   clock-leaf-case: refused as it must be
+
+In that case only the reach bound fails, since the moved leaf drives few
+registers; the slew bound was seen failing on the first sign-off database.
 
 The first form of the fix moved every tree buffer, the buffers above the
 leaves too, towards its loads. On the rebuilt placement that spread the
