@@ -3,7 +3,7 @@
 SIGNOFF ?= signoff
 CONFIG  := signoff/agr.toml
 
-.PHONY: all bench model ci ci-signoff ci-early signoff own-checks clean
+.PHONY: all bench model ci ci-signoff ci-early ci-eco signoff own-checks clean
 
 all: eco
 
@@ -19,14 +19,21 @@ bench:
 model:
 	bash formal/run.sh build/model
 
-# What CI runs on every landing
-ci: ci-signoff ci-place ci-early
+# What CI runs on every landing, the failed-peer mask ECO's level included
+ci: ci-signoff ci-place ci-early ci-eco
 
 ci-signoff:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
 
 ci-early: ci-place
 	$(SIGNOFF) run $(CONFIG) --early build/agr/3_1_global.odb --out build/signoff-early
+
+ECO_CONFIG := signoff/agr_eco.toml
+
+ci-eco: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,mutants --out build/signoff-eco-ci
+	$(MAKE) --no-print-directory eco-synth
+	$(SIGNOFF) run $(ECO_CONFIG) --early build/eco/agr/1_synth.v --out build/signoff-eco-early
 
 # Whole sign-off from a clean checkout: every stage to the repair ECO's
 # GDS, then the project's own checks and the sign-off command. Both run even

@@ -90,8 +90,9 @@ Open:
   and mutants pass on the patched RTL under `signoff/agr_eco.toml`. The
   physical script (`eco/implement.tcl`) is in development: its first run on
   an older routed database added 3,789 cells against the plan's 1,022 and
-  stopped in repair with RSZ-0074, and no ECO database exists. CI does not
-  yet cover the ECO level, and the hand-off views are not built.
+  stopped in repair with RSZ-0074, and no ECO database exists. CI covers the
+  ECO level up to the early sign-off of its synthesized netlist. The
+  hand-off views are not built.
 - The rerouting of the nets beside a change and the retry after DRT-1231 in
   the repair ECO have not run on a real change.
 - A bank's forced scan with nothing to write comes 65 or 66 cycles after the
@@ -105,11 +106,14 @@ Open:
 
 The test command, which CI runs from `.ci/run`, is
 
-    make -k ci
+    make -k -j3 ci
 
-It runs the sign-off command on the lock, the design description, the bench
-and the mutants, the flow through global placement, the early sign-off on the
-placed database, and the floorplan and scan check.
+It runs the sign-off command on the lock, the design description, the bench,
+coverage and the mutants, the flow through global placement, the early
+sign-off on the placed database, and the floorplan and scan check; and for
+the failed-peer mask ECO the lock, design, bench and mutants on the patched
+sources and the early sign-off on its synthesized netlist. The three parts
+run side by side.
 
 | command | what it does |
 |---|---|
