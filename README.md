@@ -80,7 +80,12 @@ antenna rules), `rebuilt` (no [[rebuilt]] view is listed), `levels` (no macro
 is a hardened block with a gds and no netlist), `faults` (no [[fault]] is
 listed for this run) and `record` in a run that writes `runs/signoff.csv`.
 Its DRC ran on its own sample of 79 of the die's 392 windows; the other
-windows were not checked.
+windows were not checked. Since that run, each of the project's own checks
+(scan shift, four-state simulation, targets, floorplan check) is planted with
+its bad input from `tests/cases/` as a `[[fault]]` of `signoff/agr.toml`:
+`signoff run signoff/agr.toml --only faults` on the closure run's build found
+each passing on a clean copy and failing on its fault (4 of 4). A whole run
+with them has not been made.
 
 Open:
 
