@@ -49,7 +49,9 @@ typical-only views and are estimates.
 
 Signed off: `make signoff` rebuilt every stage from an empty build folder
 in a fresh clone, from synthesis to the repair ECO's GDS (2 hours 18 minutes
-at eight threads), and the own checks passed. That run's sign-off passed every
+at eight threads), and the own checks passed. During its detailed route the
+checkout moved forward to commit 684fb4b, which changes no input of any stage
+before the repair ECO and set that stage's margins to zero. That run's sign-off passed every
 item of every check but failed slack, clocks and electrical on their stale
 pending rows, since nothing failed under them any more. With the pending list
 emptied (commit 32e99bd), `make signoff` in the same clone rebuilt nothing,
