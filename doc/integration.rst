@@ -1,34 +1,94 @@
 boracite-agr integration notes
 ==============================
 
-boracite-agr is delivered as a flat hard block in ASAP7, 272.16 x 136.08 um,
-with 16 SRAM macros inside. The outline follows from the synthesized area and
-is fixed at RTL freeze. The chip carries two copies, one per scale-up endpoint.
-This note gives what the chip needs to place, connect, time, power and test
-them. The formats seen at the ports are in the interface specification
-(*boracite-agr interface*).
+boracite-agr is delivered as a flat hard block ``agr`` in ASAP7, 272.16 x
+136.08 um, with 16 SRAM macros inside. The outline was fixed at RTL freeze.
+The chip carries two copies, one per scale-up endpoint, and each copy's long
+south edge abuts its endpoint's transaction layer. The formats seen at the
+ports and the registers are in the interface specification (*boracite-agr
+interface*), and the design itself is explained in the specification
+(*boracite-agr specification*).
+
+The chip gets the views of the failed-peer mask ECO. The ECO keeps the outline,
+the pins, the pin order and the macro placement of the base design, which its
+sign-off holds frozen. Everything said here about placement holds for both.
+The ECO's figures do not exist yet. Where one is needed we give the base
+design's figure from the closure run, which is the sign-off of the base design
+rebuilt from an empty build folder (run record *Closure run*, SIGNOFF PASS at
+commit 32e99bd).
 
 Placement
 ---------
 
-The block's long south edge abuts the endpoint's transaction layer. Every wide
-interface is on that edge, in the transaction layer's bundle order, and the
-bundles cross the abutment straight. From west to east the edge carries
-``arr0``, ``arr1``, ``arr2``, ``arr3`` and ``req``, each as valid, ready, then
-data bit 0 upward, followed by ``eng_clk`` and ``eng_rst_n``. The pin order
-document (*Pin order of agr*) gives all pins in order, and the LEF gives their
-layers and positions.
+Both copies are placed unmirrored (R0). Each abuts its own endpoint's
+transaction layer, and the second copy differs from the first only by its
+offset. M8 and M9 over the block carry its power mesh, and its signals use M2
+to M7. The abstract obstructs every routing layer over the block, and chip
+wires must go around it.
 
-The release port, the AHB-Lite slave with its clock and reset, and ``irq`` are
-on the north edge, toward the compute sync unit and the SoC fabric. The scan
-inputs are on the west edge and the scan outputs on the east edge.
+==========  =====  =====  ====================================================  ==================
+edge        layer  pins   contents                                              centres (um)
+==========  =====  =====  ====================================================  ==================
+south       M5     780    ``arr0`` to ``arr3``, ``req``, ``eng_clk``,           x 2.316 to 269.820
+                          ``eng_rst_n``
+north       M5     123    AHB-Lite, ``hclk``, ``hresetn``, ``irq``, ``rel``     x 178.716 to 269.628
+west        M4     18     ``scan_in[15:0]``, ``scan_en``, ``test_mode``         y 3.324 to 88.764
+east        M4     16     ``scan_out[15:0]``                                    y 52.764 to 132.108
+==========  =====  =====  ====================================================  ==================
 
-The second copy is placed unmirrored (R0), like the first, so that the south
-edge order holds for both endpoints. Mirroring a copy would reverse its bundle
-order against its transaction layer.
+The pin centres were read from the closure run's database. The south edge follows
+the transaction layer's bundle order. From west to east it carries ``arr0``,
+``arr1``, ``arr2``, ``arr3`` and ``req``, each as valid, ready, then data bit 0
+upward, followed by ``eng_clk`` and ``eng_rst_n``. The bundles therefore
+cross the abutment straight. The pin order document (*Pin order of agr*) gives
+every pin in order, and the LEF gives their positions. The north pins sit over
+the control column at the east, toward the compute sync unit and the SoC
+fabric.
 
-M8 and M9 over the block carry its power mesh, and signals inside it use M2 to
-M7. Chip signals must not be routed across the block.
+Tracks and offsets
+~~~~~~~~~~~~~~~~~~
+
+The pin script puts every pin centre on a track of the block's own grid, which
+the platform's track file starts at the die corner. M5 tracks run every
+0.048 um from x = 0.012 um, and M4 tracks every 0.048 um from y = 0.012 um.
+All 937 pins of the closure run's database are on them.
+
+A copy placed R0 with its lower-left corner at (X, Y) has its M5 pins at
+X + 0.012 + 0.048k, which are on the chip's tracks when X is a multiple of
+0.048 um. Mirrored about its vertical axis (MY), a pin at x moves to
+X + 272.16 - x. The width is exactly 5,670 M5 pitches, so the pins land at
+X + 0.036 + 0.048m and are on track only when X is 0.024 um plus a multiple of
+0.048 um. An MY copy on the R0 copy's grid therefore has all 903 north and
+south pins half a pitch off the tracks. The M4 pins keep their y in either
+orientation and need Y to be a multiple of 0.048 um. The width is also exactly
+5,040 sites of 0.054 um, and a copy whose left edge is on the chip's site grid
+has its right edge there too. Where the chip's site grid, like its tracks,
+starts at x = 0, this gives the positions below.
+
+===========  =================================================  ===============================
+orientation  x of the lower-left corner                         y of the lower-left corner
+===========  =================================================  ===============================
+R0           a multiple of 0.432 um (0.048 um for the pins      a multiple of 2.16 um (0.048 um
+             alone)                                             for the pins alone)
+MY           0.216 um plus a multiple of 0.432 um (0.024 um     as for R0
+             plus a multiple of 0.048 um for the pins alone)
+===========  =================================================  ===============================
+
+OpenROAD's ``place_macro`` without ``-exact`` moves a copy by less than one M5
+pitch onto the tracks, in either orientation, but it does not align the copy
+to sites. We checked this with the closure database's abstract in an empty
+test floorplan. An MY copy asked for at x = 21.6 um went to 21.624 um with all
+pins on track, and with ``-exact`` at 21.6 um 903 of its 937 pins were off
+track.
+
+Mirroring does not keep the south-edge order. An MY copy reads from west to
+east ``eng_rst_n``, ``eng_clk``, ``req_data[255]`` down to ``req_data[0]``,
+``req_ready``, ``req_valid``, and then ``arr3`` to ``arr0`` reversed in the same
+way. Its bundles therefore cross the abutment straight only to a transaction
+layer that is mirrored too. MY also reverses the north edge and swaps the scan
+edges. An MY copy is possible where the chip mirrors the whole endpoint, at
+the x positions above, and its bump positions mirror with it (see `Power and
+IR drop`_).
 
 Ports
 -----
@@ -45,107 +105,253 @@ AHB-Lite slave     ``hsel``, ``haddr[11:0]``, ``htrans[1:0]``,           north  
                    ``hresp``, ``irq``
 engine clock       ``eng_clk``, ``eng_rst_n``                            south               reset asynchronous
 fabric clock       ``hclk``, ``hresetn``                                 north               reset asynchronous
-test               ``scan_en``, ``test_mode``, ``scan_in[15:0]``         west   both         25% of the period
-test               ``scan_out[15:0]``                                    east   both         25% of the period
+test               ``scan_en``, ``test_mode``, ``scan_in[15:0]``         west   see `Scan`_  25% of the period
+test               ``scan_out[15:0]``                                    east   see `Scan`_  25% of the period
 =================  ====================================================  =====  ===========  ==================
 
-Each budget is the share of the cycle that lies outside the block, and it holds
-for both directions of that interface's handshake. For an input it is the
-latest arrival at the pin after the clock edge. For an output it is the time
-the receiver needs before the next edge. For example, ``rel_data`` reaches the
-pin at least 680 ps before the edge that takes it. The minimum delay outside is taken as
-0 for hold. Budgets are measured from the mean arrival of the clock at the
-block's port registers. Inputs are assumed to be driven by a
+Each budget is the share of the cycle that lies outside the block, and it
+holds for both directions of that interface's handshake. For an input it is
+the latest arrival at the pin after the clock edge. For an output it is the
+time the receiver needs before the next edge. For example, ``rel_data``
+reaches the pin at least 680 ps before the edge that takes it. The minimum
+delay outside is taken as 0 for hold. Budgets count from the mean arrival of
+the clock at the block's port registers. Inputs are assumed to be driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs to see a 4 fF load.
 
-The arrival and request ports are valid/ready streams. ``arrP_ready`` does not
-depend on ``arrP_valid`` within the cycle, and the block holds ``req_valid``
-and ``rel_valid`` with their data unchanged until the transfer.
-
-Throughput and latency
-----------------------
-
-The block has six scoreboard banks. With records spread over them and
-64-member groups it takes 2.93 arrival records per cycle by design, and the
-sustained workload measured 2.95. The four arrival ports together can offer 4
-per cycle, so at full offered load ``arrP_ready`` holds the ports back. The
-specification's goal for the six banks is at least 2.85 per cycle.
-
-Without contention ``rel_valid`` rises at most 11 ``eng_clk`` cycles after the
-record that completes a tile transferred at its arrival port. The design's
-worst case is 10 cycles, and the testbench measured 7. A held release port
-holds back the arrival ports and loses nothing.
+The arrival, request and release ports are valid/ready streams.
+``arrP_ready`` does not depend on ``arrP_valid`` within the cycle, and the
+block holds ``req_valid`` and ``rel_valid`` with their data unchanged until the
+transfer.
 
 Clocks and resets
 -----------------
 
-``eng_clk`` runs at 800 MHz and ``hclk`` at 400 MHz. The two are asynchronous
-and may come from unrelated sources. Both clocks must run while either reset is
-asserted, because each reset is synchronized inside the block and takes effect
-two to three edges of its clock after the pin falls.
+=============  ===================  ==============  =====================================
+clock          frequency            reset           synchronizer
+=============  ===================  ==============  =====================================
+``eng_clk``    800 MHz (1,250 ps)   ``eng_rst_n``   two flops on ``eng_clk``
+``hclk``       400 MHz (2,500 ps)   ``hresetn``     two flops on ``hclk``
+=============  ===================  ==============  =====================================
 
-The reset pins are active low and asynchronous, and either may be asserted
-alone at any time. While the engine is in reset the block drives
-``arrP_ready``, ``req_valid`` and ``rel_valid`` low, and while the fabric side is
-in reset it drives ``hreadyout`` high and ``irq`` low.
+The two clocks are asynchronous and may come from unrelated sources. Both
+resets are active low, and either may be asserted alone at any time and
+asynchronously to both clocks. Each reset pin passes a two-flop synchronizer
+in its own domain, so the block's reset asserts and releases on a clock edge,
+two to three edges after the pin changes. All flops reset synchronously,
+because the kit's scan flops have no asynchronous reset. Both clocks must
+therefore run while either reset is low. The testbench's shortest pulses are 6
+``eng_clk`` cycles and 3 ``hclk`` cycles, and shorter ones have not been
+tested. The chip needs no reset synchronizer of its own for the block. Inside
+the block the path from each reset pin to its synchronizer is bounded at
+1,250 ps and has no hold check.
 
-After an engine reset ``CTRL.ENABLE`` is 0. The block then accepts and drops
-all arrival records and refuses doorbells. Software must set ``ENABLE`` only
-after the fabric has drained, so that no record of a collective from before the
-reset can still arrive.
+While the engine is in reset the block drives ``arrP_ready``, ``req_valid``
+and ``rel_valid`` low. While the fabric side is in reset it drives
+``hreadyout`` high, ``hresp`` OKAY and ``irq`` low.
 
 After either reset the AHB crossings stay held until both sides are out of
 reset, at most 16 ``hclk`` cycles after the later of the two internal
-releases. Meanwhile all
-accesses except a read of ``STATUS`` are answered ERROR. Software reads
-``STATUS.LINK`` before using the block again.
+releases. Meanwhile every access except a read of ``STATUS`` is answered
+ERROR, and software reads ``STATUS.LINK`` before it uses the block again. After
+an engine reset ``CTRL.ENABLE`` is 0, and the block accepts and drops every
+arrival record and refuses doorbells. Software sets ``ENABLE`` only once the
+fabric has drained, so that no record of a collective from before the reset
+can still arrive.
+
+In functional use the chip ties ``scan_en`` and ``test_mode`` low, and the
+functional constraints hold both at 0. ``test_mode`` high bypasses both reset
+synchronizers, letting each reset pin drive its domain's reset directly, and
+puts the SRAM wrappers in bypass. ``scan_en`` high selects every flop's scan
+input, enables every clock gate and holds every macro's chip enable low.
+
+Timing in the chip
+------------------
+
+.. ECO figure: every row below is the base design's, from the closure run, until the ECO database is signed off
+
+==============================================  ================================  ==========
+figure (closure run)                            value                             SRAM view
+==============================================  ================================  ==========
+setup slack, func, SS                           +13.2 ps                          estimate
+hold slack, func, FF / TT / SS                  +1.8 / +9.4 / +16.2 ps
+setup slack, shift, SS                          +867.7 ps
+``eng_clk`` at the 1,221 port registers, SS     333.8 to 398.9 ps, mean 377 ps
+port-register skew, ``eng_clk``, SS             43 ps (limit 62.5 ps)
+power, workload at TT                           76.2 mW, 63.6 mW of it macros     estimate
+static IR drop                                  1.85% (12.9 mV)                   estimate
+cells without buffers and ties                  49,131
+standard-cell area, utilization                 8,749.9 um2, 50.8%
+DRC                                             0 in the 79 of 392 windows
+                                                that sign-off samples
+LVS                                             pass
+==============================================  ================================  ==========
+
+The worst setup path at SS runs from bank 5's scan pointer to its row SRAM's
+address. The worst hold endpoint at FF is flop to flop, a register of bank 1
+(run record *Hold: measured margin and fewer hold buffers*). Sign-off checked
+DRC on its own sample of windows only, and in that sample the kit's deck also
+reports 37,631 markers in 18 rules that stock blocks break too, which sign-off
+does not judge. A DRC of the whole GDS in the chip reports them too, along
+with whatever lies in the windows that were not sampled.
+
+The Liberty views serve for budgets and early timing. Hold in the chip must
+be timed flat, with the chip's netlist and our netlist for both copies, and
+``read_spef -path`` for each copy at each corner. The copies share one layout,
+so both read the same SPEF.
+
+Hold needs margin there. On this kit, hold inside a block has read 4 to 6 ps
+worse in flat timing of a top than in the block alone (the sign-off tool's
+closing notes for ASAP7).
+
+.. ECO figure: worst hold slack at FF of the ECO database
+
+Our worst hold slack at FF is +1.8 ps in the closure run, less than that
+margin. Flat timing in the chip can therefore show hold misses of a few ps
+inside both copies. How many endpoints lie within 6 ps of a miss has not been
+measured. A miss inside a copy can be repaired only on the block's database,
+which then gives new views for both copies. Hold on the boundary paths depends
+on how the chip's clock meets the block's port registers (see the table).
+The chip times and repairs those in its own netlist.
+
+The macros have only a typical Liberty view. The flow and sign-off read it at
+SS and FF alike, and the constraints give the macros a 10% derate at every
+corner, twice that of the kit's cells. The figures marked as estimates rest
+on that view. The worst setup path ends at a macro, the macros take most of
+the power, and the IR drop follows from the power. Every path into or out of
+a macro in the Liberty views and in the chip's flat timing is an estimate as
+well.
 
 Power and IR drop
 -----------------
 
-The block's IR analysis assumes the chip's bumps directly above it. Each rail's
-bumps are 50 um apart and staggered against the other rail's, and each bump is
-modelled as feed points on the block's M9 straps under its 16 um pad. A chip
-whose bump pitch, stagger or pad size differs must have the block's drop
-analysed again.
+The block's supply pins are its M9 straps, 25 for each rail, 1.6 um wide and
+10.8 um apart, over the core's height. VSS straps are centred at x = 4.16 um
+plus multiples of 10.8 um, and each VDD strap lies 2.6 um east of a VSS one.
+The chip feeds them from its bumps.
 
-The specification's limit of 3% per rail is the block's share, from those feed
-points down to the cells. The drop from the package to the bumps adds to it and
-must fit in the chip's own share. The block draws about 57 mW (27 mW of macros
-at the specification's figures and an estimated 30 mW of logic), and the
-estimate of its drop is about 1.3%. The sign-off run gives the measured
-figure.
+The IR analysis assumes the chip's bumps directly over the block. Each rail's
+bumps are 50 um apart in both directions, and the two rails are staggered by
+half a pitch. VSS bumps sit at (50i, 50j) um and VDD bumps at
+(25 + 50i, 25 + 50j) um from the block's lower-left corner. Each bump is
+modelled as feed points 4 um apart on every M9 strap of its rail under its
+16 um pad, because M9 is thin and a single point per bump overstates the drop
+about twice on this kit. These positions are in the block's own coordinates,
+so they move with each copy and mirror with an MY copy. A copy over which the
+chip's bumps fall elsewhere, or have another pitch, stagger or pad size, must
+have its drop analysed again with the chip's bump positions.
+
+.. ECO figure: static IR drop and power of the ECO database
+
+With these feed points and the workload's activity at TT, the closure run read
+a static drop of 1.85% (12.9 mV) at 76.2 mW, against the specification's 3%
+per rail. The 3% is the block's share, from the feed points down to the cells.
+The chip's own drop, from the package to the feed points, adds to it and must
+fit in the chip's share of the supply budget.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database, for the base design
-and again for the failed-peer mask ECO.
+``make handoff`` builds the views from the ECO's routed database into
+``build/handoff``. The ECO database is not built yet, and these views have
+not been made from it.
 
-===========  ============================================================
-view         content
-===========  ============================================================
-GDS          full layout, standard cells and macros included
-LEF          abstract with pins, obstructions on M1 to M7 and the supply mesh
-Liberty      timing model of the block at the slow and fast corners
-netlist      final scan-inserted gate-level Verilog
-SPEF         parasitics extracted from the final layout
-SDC          constraints for the ``func`` and ``shift`` modes
-===========  ============================================================
+=========  ==================================================================  ============
+view       contents                                                            corner, mode
+=========  ==================================================================  ============
+GDS        full layout, standard cells and macros included
+LEF        abstract of 272.16 x 136.08 um with the signal pins on M4 and M5,
+           the VDD and VSS pins on M9, and obstructions over the block
+Liberty    timing model of the block, one file per corner                      SS, TT, FF
+netlist    scan-inserted gate-level Verilog
+SPEF       extracted parasitics, one file per corner                           SS, TT, FF
+SDC        constraints of each mode, the functional one with the ECO's         func, shift
+           two-cycle mask path
+=========  ==================================================================  ============
 
-With the netlist comes the flow's scan chain list, which gives the flops of
-each chain in order.
+Each Liberty file is written in a session of its own, with only its corner's
+cell views and the macros' typical views loaded, from the functional SDC
+without ``set_driving_cell``. With several corners loaded, the fast view takes
+the slow corner's clock-to-output and hides hold in the chip, and a driving
+cell on the clock port would add about 25 ps to every arc (the sign-off tool's
+closing notes for ASAP7). The kit has one set of extraction rules, so the
+three SPEF files carry the same extraction under each corner's name.
+
+The scan chain list, which gives each chain's flops in order with their
+inversions, is written by the flow with the database and is not among these
+views.
 
 Scan
 ----
 
 The block has 16 muxed-D scan chains, from ``scan_in[15:0]`` on the west edge
 to ``scan_out[15:0]`` on the east edge. Each chain stays within one clock
-domain, and the tester must drive both clock pins. In shift both clocks run at
-100 MHz with ``scan_en`` and ``test_mode`` held high. In capture ``scan_en`` is
-low and ``test_mode`` stays high, which bypasses the reset synchronizers and
-the SRAMs.
+domain, and the tester must drive both clock pins.
 
-The chains invert, because the kit's scan flop has only an inverting output. The
-scan chain list gives each chain's length and whether its output is inverted. In functional use ``scan_en`` and
-``test_mode`` must be tied low.
+.. ECO figure: chain lengths of the ECO database, whose new flops join the eng_clk chains
+
+In the closure run's database chain 14 holds the 439 ``hclk`` flops, and each
+of the others 711 or 712 ``eng_clk`` flops. In shift both clocks run at 100 MHz from one source, and
+``scan_en``, ``test_mode`` and both reset pins are held high. In capture
+``scan_en`` is low and ``test_mode`` stays high. The chains invert, because the
+kit's scan flop has only an inverting output. Scan ports get a quarter of the
+period of their chain's clock.
+
+Throughput and latency
+----------------------
+
+.. ECO figure: workload and latency figures of the ECO's sign-off bench
+
+With records spread over the six banks and 64-member groups the block takes
+2.93 arrival records per cycle by design, and the closure run's workload
+measured 2.94 against the specification's 2.85. The four arrival ports
+together can offer 4 per cycle, and at full offered load ``arrP_ready`` holds
+them back. Without contention ``rel_valid`` rises at most 11 ``eng_clk``
+cycles after the record that completes a tile is transferred at its arrival
+port. The design's worst case is 10 cycles, and the closure run's latency test
+measured 7. A held release port holds back the arrival ports and loses
+nothing.
+
+Failed-peer mask
+----------------
+
+The mask is two registers, ``FAIL_MASK_LO`` at 0x044 for peers 0 to 31 and
+``FAIL_MASK_HI`` at 0x048 for peers 32 to 63 (bit ``i`` for peer ``32 + i``).
+Every bank counts a masked peer as arrived when it decides whether a row is
+full, and no row stores the mask. The behaviour is given in the interface
+specification (section Failed-peer mask) and explained in the specification
+(section Failed-peer mask, with Rules for software with the mask and Resets).
+Software uses it as follows.
+
+#. When a peer goes out of service, read the word that holds its bit, set the
+   bit and write the word back. Each word takes effect on its own, and only
+   that word needs to be written.
+#. Read the word back. When that read completes, the new value is in force in
+   every bank. A written word loads on the sixth or seventh ``eng_clk`` edge
+   after the ``hclk`` edge that ends its data phase, or later behind another
+   mask write, and a read behind it completes after the load.
+#. Rows that wait only for masked peers then complete at their next scan,
+   within 256 cycles in an idle bank and 16,896 cycles under full arrival
+   load, while the release and request ports move. ``IRQ_STATUS.DONE`` still
+   waits until the collective's last post has left. Re-reads queued for the
+   peer before its bit was set are still sent, at most 141, and the peer may
+   answer them after it returns.
+#. While a bit is set, keep a list of the tile positions and ``gen`` values
+   armed. Do not arm a tile position with a ``gen`` that it used while a peer
+   was masked until that peer has been reset or is known to hold no requests
+   for this block, and the fabric's longest record lifetime has passed since.
+   The block keeps no history of the mask and cannot check this.
+#. When the peer returns, clear its bit in the same way and read the word
+   back. Rows already complete stay complete, and the others wait for the peer
+   again, which is asked to resend at the row's next expiry.
+#. After an engine reset the mask is 0. Wait for ``STATUS.LINK`` to read 1,
+   write both words from software's own record of failed peers, read them
+   back, and only then set ``CTRL.ENABLE`` (once the fabric has drained, as
+   after any engine reset). After a fabric reset alone the mask stays in
+   force. A write still in the crossing at that reset is carried out or lost,
+   so wait for ``STATUS.LINK``, read both words back and write again any word
+   that differs. An access while the crossings are held is answered ERROR, and
+   a write answered ERROR is not carried out. Repeat it once ``STATUS.LINK``
+   is 1.
+
+In the base design offsets 0x044 and 0x048 are unmapped. A read of them is
+answered ERROR and a write is ignored.
