@@ -3,13 +3,14 @@
 SIGNOFF ?= signoff
 CONFIG  := signoff/agr.toml
 
-.PHONY: all bench model ci ci-signoff ci-early ci-eco signoff own-checks clean
+.PHONY: all bench model ci ci-signoff ci-early ci-eco signoff release own-checks clean
 
-all: eco
+all: eco eco-level handoff
 
 include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 # RTL bench, coverage and mutants under the sign-off command
 bench:
@@ -35,18 +36,28 @@ ci-eco: eco-sources
 	$(MAKE) --no-print-directory eco-synth
 	$(SIGNOFF) run $(ECO_CONFIG) --early build/eco/agr/1_synth.v --out build/signoff-eco-early
 
-# Whole sign-off from a clean checkout: every stage to the repair ECO's
-# GDS, then the project's own checks and the sign-off command. Both run even
-# when the other fails, and the target fails when either does.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# Whole sign-off from a clean checkout: every base stage to the repair ECO's
+# GDS, the failed-peer mask ECO on it to its own GDS, and the hand-off views
+# of the ECO database. Then the project's own checks and the sign-off command
+# at both levels. Every part runs even when another fails, and the target
+# fails when any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_CORES ?= 8
 SIGNOFF_FLAGS ?=
 
-signoff: eco
+signoff: eco eco-level handoff
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (own checks or sign-off)"; fi; \
+	exit $$status
+
+# The release bars at both levels, on the builds that make signoff left
+release:
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff-release || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --release --out build/signoff-release-eco || status=1; \
 	exit $$status
 
 clean:

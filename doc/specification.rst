@@ -1039,19 +1039,21 @@ limits.
 The mask flops are 64 scan flops in the register room, loaded through four
 clock gates of 16 flops each, which are enabled by the load of their word or
 by reset. The four gates' clock pins (8.2 fF, as much as 18 flop clock pins)
-hang on one new ``BUFx4`` clock buffer, so the existing leaf gets one 0.51 fF
-load. The mask flops' clock then arrives about 118 ps after the leaf, which
-the two-cycle budget above counts. Their data capture is checked for hold with
-that late clock and repaired from the hold-buffer allowance, and hold on the
-leaf is timed again after the edit. The kit's scan flop has only an inverting
-output, so each flop stores the inverse and drives the true mask.
+hang on the clock net above a register-block leaf buffer, so the gate takes
+the place of a leaf buffer and the mask flops are clocked with the leaves
+around them. The plan hung them on a new ``BUFx4`` below a leaf. The edit
+script built that first, and the mask flops' clock then came 178 ps after
+the command register's at SS, so that the command register's paths into
+them still missed hold by 20 ps after repair. The kit's scan flop has only
+an inverting output, so each flop stores the inverse and drives the true
+mask.
 
 The new flops are stitched into the ``eng_clk`` chains that pass nearest
-their rooms, so no chain crosses a clock domain. The 64 mask flops form one
-segment of even length. The nine other flops in the register room make a
-segment of odd length, and so does each bank's hold flop, so each of these
-segments is followed on the chain by an inverter and every chain keeps its
-inversion. ``scan_en`` reaches the 65 new scan enables and the four clock
+their rooms, so no chain crosses a clock domain. The flops of the register
+room form one segment, ordered west to east, and each bank's hold flop a
+segment of its own. A segment of odd length turns the inversion of the rest
+of its chain, and the chain table written with the ECO database gives every
+flop's inversion, which the scan shift simulation and the tester follow. ``scan_en`` reaches the 65 new scan enables and the four clock
 gates' test enables in the register room (83 fF) through one new ``BUFx8``
 fed from the ``scan_en`` trunk, not from an existing leaf buffer. At 83 fF it
 takes 117 ps with a 161 ps slew at SS, where a ``BUFx4`` would take 186 ps

@@ -22,11 +22,32 @@ file                        contents
                             completing record on another port
 ``formal.patch``            the bank pipeline model with the mask and the bank's hold,
                             run by ``make eco-model``
-``tb.patch``                the testbench cases of the mask, folded into the existing runs
+``tb.patch``                the testbench cases of the mask, folded into the existing
+                            runs, and a ``deadline_wrap`` run that sign-off does not run
+                            (about two minutes, outside CI)
 ``design.json``             the patched design for the sign-off command
 ``agr_eco_func.sdc``        the two-cycle path of the mask, read after the functional SDC
-``eco.mk``                  ``eco-sources``, ``eco-model`` and ``eco-synth``
+``implement.tcl``           the physical ECO on the routed base database, through global
+                            route and repair (``make eco-implement``)
+``netlist.tcl``             cone names and the patched synthesis netlist for the edit
+``edit.tcl``                the edit, the rooms, placement, scan and the ECO report
+``mask_paths.tcl``          the mask's worst paths into each bank, for the reports
+``spef_subset.py``          the base extraction without the nets that the ECO reroutes
+``route.tcl``               detailed route of the changed nets, fill, extraction and
+                            reports (``make eco-route``)
+``eco.mk``                  the targets above, ``eco-gds`` and the ECO's own checks
 ==========================  ============================================================
+
+The physical ECO works on cones. The patched RTL is synthesized as a whole,
+and every register, clock gate, macro input and output whose fan-in cone
+differs from the routed base is patched. Where synthesis rebuilt a cone
+around the mask, the cone is copied from the new netlist and the old gates
+that no longer drive anything are removed. The bank hold flop, which
+synthesis merges into one, is built once in each bank. New cells go to the
+room of their bank or the register room, or stand beside their endpoint when
+no room is near, and are legalized with every unchanged base cell locked.
+The new flops form scan segments in the ``eng_clk`` chains, and the chain
+table is written again.
 
 The ECO's sign-off configuration is ``signoff/agr_eco.toml``.
 

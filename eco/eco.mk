@@ -39,32 +39,95 @@ eco-model: eco-sources
 eco-synth: eco-sources
 	@$(MAKE) --no-print-directory synth AGR_BUILD=build/eco/agr AGR_RTL="$$(ls $(ECO_SRC)/rtl/*.v | LC_ALL=C sort | tr '\n' ' ')"
 
-# Physical ECO on the routed base database
-# AGR_BUILD names the base build, AGR_ECO_BUILD the ECO's own. The base is
-# the signed-off 7_eco; eco-implement-dev runs on the older 6_final, whose
-# bank hold-off counter predates the current RTL and is kept as built.
-ECO_PHYSICAL_BUILD ?= build/eco/physical
+ifneq ($(AGR_BUILD),build/eco/agr)
+# Physical ECO on the routed base database, into the synthesis folder. The
+# rules stand aside when make runs the base flow on that folder for synthesis.
+# The base is the signed-off repair ECO stage of build/agr. Each stage reruns
+# when the content of its inputs changes, as in the base flow.
+ECO_BUILD := build/eco/agr
+ECO_STAGE_STAMPS := $(ECO_BUILD)/stamps
+ECO_LOGS := $(ECO_BUILD)/logs
 ECO_BASE_STAGE ?= 7_eco
-ECO_THREADS ?= 4
+ECO_THREADS ?= $(AGR_THREADS)
 ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
+ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
 
-.PHONY: eco-implement eco-implement-dev eco-route
+.PHONY: eco-implement eco-route eco-gds eco-level
 
-eco-implement:
-	@test -f build/eco/agr/1_synth.v || $(MAKE) --no-print-directory eco-synth AGR_THREADS=$(ECO_THREADS)
-	@mkdir -p $(ECO_PHYSICAL_BUILD)/logs
-	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_PHYSICAL_BUILD) AGR_ECO_BASE=$(ECO_BASE_STAGE) \
-	  AGR_ECO_KEEP='$(AGR_ECO_KEEP)' \
-	  $(ECO_OPENROAD) eco/implement.tcl > $(ECO_PHYSICAL_BUILD)/logs/5_eco_groute.log 2>&1 \
-	  || { tail -20 $(ECO_PHYSICAL_BUILD)/logs/5_eco_groute.log; exit 1; }
-	@cat $(ECO_PHYSICAL_BUILD)/reports/eco_groute.txt
+eco-implement: $(ECO_BUILD)/5_eco_groute.odb
+eco-route: $(ECO_BUILD)/7_eco.odb
+eco-gds eco-level: $(ECO_BUILD)/7_eco.gds
 
-eco-implement-dev:
-	@$(MAKE) --no-print-directory eco-implement ECO_PHYSICAL_BUILD=build/eco/dev ECO_BASE_STAGE=6_final \
-	  AGR_ECO_KEEP='g_bank\[\d+\]\.u_bank\.holdoff_q'
+$(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied FORCE
+	@$(MAKE) --no-print-directory eco-synth
 
-# Detailed route, fill, extraction and final reports of the ECO
-eco-route:
-	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_PHYSICAL_BUILD) \
-	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_PHYSICAL_BUILD)/logs/7_eco_route.log 2>&1 \
-	  || { tail -20 $(ECO_PHYSICAL_BUILD)/logs/7_eco_route.log; exit 1; }
+# Edit, placement in the rooms, scan, global route and repair
+$(ECO_STAGE_STAMPS)/eco-implement: $(ECO_BUILD)/1_synth.v $(AGR_BUILD)/$(ECO_BASE_STAGE).gds FORCE
+	@sh flow/stamp.sh $@ $(ECO_BUILD)/1_synth.v $(AGR_BUILD)/$(ECO_BASE_STAGE).odb $(AGR_BUILD)/$(ECO_BASE_STAGE).spef \
+	  $(AGR_BUILD)/scan_chains.txt $(ECO_EDIT_SCRIPTS) $(AGR_SDC) $(FLOW_COMMON)
+
+$(ECO_BUILD)/5_eco_groute.odb: $(ECO_STAGE_STAMPS)/eco-implement
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports; start=$$(date +%s); \
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) AGR_ECO_BASE=$(ECO_BASE_STAGE) \
+	  $(ECO_OPENROAD) eco/implement.tcl > $(ECO_LOGS)/5_eco_groute.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/5_eco_groute.log; exit 1; }; \
+	echo "eco-implement $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
+	@cat $(ECO_BUILD)/reports/eco_groute.txt
+
+# Detailed route of the changed nets, fill, extraction and final reports
+$(ECO_STAGE_STAMPS)/eco-route: $(ECO_BUILD)/5_eco_groute.odb FORCE
+	@sh flow/stamp.sh $@ $(ECO_BUILD)/5_eco_groute.odb $(ECO_BUILD)/5_eco_groute.guide eco/route.tcl eco/mask_paths.tcl \
+	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-route
+	@start=$$(date +%s); \
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
+	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/7_eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/7_eco_route.log; exit 1; }; \
+	echo "eco-route $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
+	@cat $(ECO_BUILD)/reports/7_eco_summary.txt 2>/dev/null || true
+
+$(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.odb flow/gds.py
+	@klayout -zz -r flow/gds.py -rd build=$(ECO_BUILD) -rd stage=7_eco > $(ECO_LOGS)/7_gds.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/7_gds.log; exit 1; }
+	@$(PYTHON_EXE) flow/image.py $@ $(ECO_BUILD)/reports/7_eco.png > $(ECO_LOGS)/picture_7_eco.log 2>&1
+
+# The project's own checks on the ECO level: scan shift through every chain
+# of the ECO netlist, four-state simulation of the patched RTL, the targets
+# on the ECO database, and the floorplan check against the base database
+ECO_RTL_CHANGED = $(shell for file in rtl/*.v; do cmp -s $$file $(ECO_SRC)/$$file || echo $$file=$(ECO_SRC)/$$file; done)
+
+.PHONY: eco-own-checks eco-scan-sim eco-xprop-sim eco-targets-check eco-floorplan-check eco-floorplan-case
+
+eco-own-checks: eco-scan-sim eco-xprop-sim eco-targets-check eco-floorplan-check
+
+eco-scan-sim:
+	AGR_BUILD=$(ECO_BUILD) SCAN_WORK=$(ECO_BUILD)/checks/scan scripts/scan_shift_sim.sh $(ECO_BUILD)/7_eco.odb
+
+eco-xprop-sim: eco-sources
+	XPROP_WORK=$(ECO_BUILD)/checks/xprop scripts/xprop_sim.sh $(ECO_RTL_CHANGED)
+
+eco-targets-check:
+	@mkdir -p $(ECO_BUILD)/checks
+	@AGR_BUILD=$(ECO_BUILD) CHECK_PARTS="size vt clocks" \
+	  openroad -no_splash -exit -threads $(CHECK_THREADS) scripts/check_targets.tcl > $(ECO_BUILD)/checks/targets.log 2>&1; \
+	  status=$$?; grep -v "^\[WARNING STA-1" $(ECO_BUILD)/checks/targets.log; exit $$status
+
+eco-floorplan-check:
+	openroad -python scripts/check_floorplan.py --db $(ECO_BUILD)/7_eco.odb --base $(AGR_BUILD)/$(ECO_BASE_STAGE).odb \
+	  --floorplan-report $(AGR_BUILD)/reports/floorplan_size.txt
+
+# The check against the base refuses a macro moved 2.16 um
+eco-floorplan-case:
+	@mkdir -p $(ECO_BUILD)/checks/cases
+	@AGR_CASE_IN=$(ECO_BUILD)/7_eco.odb AGR_CASE_OUT=$(ECO_BUILD)/checks/cases/macro_shifted.odb \
+	  openroad -no_splash -exit -threads 1 tests/cases/macro_shifted.tcl > $(ECO_BUILD)/checks/cases/macro_shifted.log 2>&1
+	@grep "^shifted" $(ECO_BUILD)/checks/cases/macro_shifted.log
+	@if openroad -python scripts/check_floorplan.py --db $(ECO_BUILD)/checks/cases/macro_shifted.odb \
+	  --base $(AGR_BUILD)/$(ECO_BASE_STAGE).odb --floorplan-report $(AGR_BUILD)/reports/floorplan_size.txt \
+	  > $(ECO_BUILD)/checks/cases/macro_shifted_check.log 2>&1; then \
+	  echo "eco-floorplan-case: the shifted macro passed"; exit 1; \
+	  elif grep "moved from its base place" $(ECO_BUILD)/checks/cases/macro_shifted_check.log; then \
+	  echo "eco-floorplan-case: refused as it must be"; \
+	  else cat $(ECO_BUILD)/checks/cases/macro_shifted_check.log; echo "eco-floorplan-case: refused for another reason"; exit 1; fi
+endif

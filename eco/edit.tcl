@@ -365,6 +365,9 @@ proc patch_changed_endpoints {} {
     foreach old $frontier($net) {
       foreach iterm [$old getITerms] {
         if {[$iterm isOutputSignal]} continue
+
+        # Scan pins have no net in the synthesis netlist, and the chains stay
+        if {[[$iterm getMTerm] getName] in {SI SE}} continue
         set load [$iterm getInst]
         set class [cell_class [[$load getMaster] getName]]
         if {[is_buffer_class $class]} continue
@@ -656,15 +659,20 @@ proc connect_clocks_and_scan_enable {} {
   global block new_flops new_gates syn_pins syn_driver syn_cell rooms clock_buffer_list
   set free_clock {net {expr {[clock_root $net] eq "eng_clk"}}}
 
-  # Clock gates of the mask hang on one new clock buffer
+  # Clock gates of the mask hang on the net above a register-block leaf
+  # buffer. On a leaf behind a new buffer, the gated clock came 178 ps after
+  # the leaves at SS, and the command register's paths into the mask flops
+  # missed hold by 20 ps after repair. One level up, the gate's own delay
+  # takes the place of the leaf buffer's.
   set gate_clock ""
   if {[llength $new_gates] > 0} {
     set leaf [nearest_flop_net register CLK [lindex $free_clock 1]]
-    set clock_buffer [new_cell BUFx4_ASAP7_75t_L "" register]
-    [$clock_buffer findITerm A] connect $leaf
-    set gate_clock [new_net]
-    $gate_clock setSigType CLOCK
-    [$clock_buffer findITerm Y] connect $gate_clock
+    set leaf_buffer [[db_driver $leaf] getInst]
+    if {![is_buffer_class [cell_class [[$leaf_buffer getMaster] getName]]]} {
+      error "eco: the register-block leaf [$leaf getName] has no clock buffer above it"
+    }
+    set gate_clock [[$leaf_buffer findITerm A] getNet]
+    puts "eco: mask clock gates on [$gate_clock getName], above leaf buffer [$leaf_buffer getName]"
   }
 
   # Scan enable of the register room from the trunk, through one BUFx8
@@ -740,11 +748,15 @@ proc scan_enable_trunk {place} {
 # Placement
 # Each room's cells start in rows across the room. The room's blockage
 # goes, every other cell is locked, and the legalizer places the new ones.
+# Base cells that kept their master are locked. New cells, repair buffers
+# and resized base cells are legalized.
 proc lock_old_cells {} {
-  global block eco_cells locked
+  global block before_insts locked
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $eco_cells [$inst getName]]} continue
+    set name [$inst getName]
+    if {![dict exists $before_insts $name]} continue
+    if {[lindex [dict get $before_insts $name] 0] ne [[$inst getMaster] getName]} continue
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -876,6 +888,7 @@ proc stitch_scan {chains_in chains_out} {
       $port connect $previous
     }
     dict set chains $number flops [linsert $flops [expr {$index + 1}] {*}$segment]
+
     puts [format "eco: scan segment of %d flops into chain %d after position %d, %.1f um more wire" \
       [llength $segment] $number $index $best_cost]
   }
@@ -930,35 +943,7 @@ proc report_eco {stage} {
   }
   puts $handle ""
 
-  # Paths of the mask
-  set mask_flops [get_cells -quiet u_regs.g_mask*.mask_q*]
-  dict for {room entry} $rooms {
-    if {![regexp {bank(\d+)} $room -> bank]} continue
-    foreach {corner kind} {slow max fast min} {
-      set bank_pins {}
-      foreach pin [get_pins u_scoreboard.g_bank*/D] {
-        if {[string match "u_scoreboard.g_bank\\\[$bank\\\]*" [string map {\\ {}} [get_full_name $pin]]]} {
-          lappend bank_pins $pin
-        }
-      }
-      set paths [find_timing_paths -path_delay $kind -scenes $corner -from $mask_flops -to $bank_pins]
-      set text "no path"
-      if {[llength $paths] > 0} {
-        set path [lindex $paths 0]
-        set text [format "slack %7.1f ps at %s" [sta::time_sta_ui [$path slack]] [get_full_name [$path pin]]]
-      }
-      puts $handle "mask register to bank $bank, $corner $kind: $text"
-    }
-  }
-  foreach {title from to} {
-    "hold wire to the bank hold flops" u_regs.mask_hold_q* u_scoreboard.g_bank*.u_bank.hold_q*
-  } {
-    if {[catch {find_timing_paths -path_delay max -scenes slow -from [get_cells $from] -to [get_cells $to]} paths]} {
-      puts $handle "$title: $paths"
-    } elseif {[llength $paths] > 0} {
-      puts $handle [format "%s, slow max: slack %.1f ps" $title [sta::time_sta_ui [[lindex $paths 0] slack]]]
-    }
-  }
+  report_mask_paths $handle
   puts $handle ""
 
   # Cells

@@ -21,6 +21,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source eco/netlist.tcl
 source eco/edit.tcl
+source eco/mask_paths.tcl
 
 # Cells and places before the edit
 set before_insts {}
@@ -32,12 +33,6 @@ foreach net [$block getNets] {
   dict set before_nets [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 set before_area [cell_area]
-
-# Global routes of every net, which the repair and the estimates need,
-# then the ECO as an incremental change on them
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
-global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_base.rpt
-global_route -start_incremental
 
 # Changed cones
 read_synth $eco_synth
@@ -59,40 +54,67 @@ write_db $eco_build/5_eco_edit.odb
 place_new_cells
 stitch_scan $build/scan_chains.txt $eco_build/scan_chains.txt
 
-# Nets to reroute
-set touched 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  set moved 0
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    set old [expr {[dict exists $before_insts [$inst getName]] ? [dict get $before_insts [$inst getName]] : ""}]
-    if {$old eq "" || [lindex $old 1] ne [$inst getLocation]} {
-      set moved 1
-      break
+# Nets to reroute: new nets, and nets whose pins or cells changed. Every
+# other net keeps its wires and is dont_touch through the repair.
+proc find_touched_nets {} {
+  global block before_insts before_nets
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+    set changed [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins}]
+    foreach iterm [$net getITerms] {
+      if {$changed} break
+      set inst [$iterm getInst]
+      set old [expr {[dict exists $before_insts [$inst getName]] ? [dict get $before_insts [$inst getName]] : ""}]
+      if {$old eq "" || [lindex $old 1] ne [$inst getLocation] || [lindex $old 0] ne [[$inst getMaster] getName]} {
+        set changed 1
+      }
+    }
+    if {$changed} {
+      lappend touched $net
     }
   }
-  if {!$moved && [dict exists $before_nets $name] && [dict get $before_nets $name] eq $pins} continue
+  return $touched
+}
+
+set touched_names {}
+foreach net [find_touched_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  incr touched
+  lappend touched_names [$net getName]
 }
-puts "eco: $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+}
+puts "eco: [llength $touched_names] nets rerouted, [llength $kept_nets] keep their wires"
 
-# Constraints of the ECO, now that its cells exist
-# New and rerouted nets take the global route's estimate, every other net
-# keeps the base extraction, so that repair sees the base as signed off.
+# Base extraction of the nets that keep their wires
+set handle [open $eco_build/eco_touched_nets.txt w]
+puts $handle [join $touched_names \n]
+close $handle
+exec python3 eco/spef_subset.py $build/$base_stage.spef $eco_build/eco_base_kept.spef $eco_build/eco_touched_nets.txt >@ stdout
+
+# Global routes of every net, for the repair, the estimates and the guides
+# of the detailed route. New and rerouted nets take the global route's
+# estimate, every other net its base extraction, so that repair sees the
+# base as signed off.
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt
 read_sdc eco/agr_eco_func.sdc
 estimate_parasitics -global_routing
-read_spef -corner slow $build/$base_stage.spef
-read_spef -corner fast $build/$base_stage.spef
+read_spef -corner slow $eco_build/eco_base_kept.spef
+read_spef -corner fast $eco_build/eco_base_kept.spef
 report_eco eco_edit
 
 # Hold and slew repair
+# repair_design once stopped with RSZ-0074 on a net that kept its wires;
+# those nets are dont_touch here, so repair works on the edit's nets only.
 global_route -start_incremental
 set slew_margin_eco 20
 set hold_margin_eco 15.0
@@ -104,10 +126,58 @@ lock_old_cells
 detailed_placement
 unlock_old_cells
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_repair.rpt
+
+# Hold misses that repair left (RSZ-0064) get a delay buffer at their pin,
+# in up to three rounds. The repair's own estimate of its buffers' nets read
+# up to 16 ps more hold slack than the routes that followed, and a second
+# repair_timing on those routes found the same endpoints and gave up again.
 estimate_parasitics -global_routing
-read_spef -corner slow $build/$base_stage.spef
-read_spef -corner fast $build/$base_stage.spef
+read_spef -corner slow $eco_build/eco_base_kept.spef
+read_spef -corner fast $eco_build/eco_base_kept.spef
+for {set round 1} {$round <= 3} {incr round} {
+  set pins {}
+  foreach corner {fast slow} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max 0 -group_path_count 500 -endpoint_path_count 1] {
+      dict set pins [get_full_name [$path pin]] [$path pin]
+    }
+  }
+  if {[dict size $pins] == 0} break
+  puts "eco: hold round $round, [dict size $pins] endpoints below 0 ps, worst [format %.1f [sta::worst_slack -scene fast -min]] ps at FF"
+  global_route -start_incremental
+  set count 0
+  dict for {name pin} $pins {
+    if {[catch {insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+                  -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count} message]} {
+      puts "eco: no hold buffer at $name: $message"
+    }
+    incr count
+  }
+  lock_old_cells
+  detailed_placement
+  unlock_old_cells
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  read_spef -corner slow $eco_build/eco_base_kept.spef
+  read_spef -corner fast $eco_build/eco_base_kept.spef
+}
+check_placement -verbose
+foreach net $kept_nets {
+  $net setDoNotTouch 0
+}
+
+# Nets that repair or legalization touched lose their wires too
+set late 0
+foreach net [find_touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr late
+  }
+}
+puts "eco: $late more nets rerouted after repair"
+estimate_parasitics -global_routing
+read_spef -corner slow $eco_build/eco_base_kept.spef
+read_spef -corner fast $eco_build/eco_base_kept.spef
 report_eco eco_groute
 
 write_db $eco_build/5_eco_groute.odb

@@ -64,3 +64,7 @@ read_spef -corner fast $eco_build/7_eco.spef
 report_stage 7_eco
 report_budget_paths $reports/7_eco_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+source eco/mask_paths.tcl
+set handle [open $reports/7_eco_mask_paths.txt w]
+report_mask_paths $handle
+close $handle

@@ -18,6 +18,9 @@ parser.add_argument("--pin-order", default="doc/pin_order.rst")
 parser.add_argument("--floorplan-report", help="default: reports/floorplan_size.txt beside the database")
 parser.add_argument("--placed", action="store_true", help="legal placement: ECO rooms must be empty")
 parser.add_argument("--utilization-tolerance", type=float, default=0.03)
+# An ECO database: its rooms are used, and macros, pins and outline must
+# stand exactly as in the base database
+parser.add_argument("--base", help="base database that the ECO started from")
 # The outline recorded at RTL freeze (specification, "Area and outline"),
 # which never grows: die width and height, then core width and height (um)
 parser.add_argument("--frozen-outline", type=float, nargs=4, default=[272.16, 136.08, 267.84, 131.76],
@@ -196,7 +199,43 @@ for bank, pair in sorted(banks.items()):
     if abs(channel - float(settings["bank_channel"])) > 0.5:
         miss("bank %d channel is %.2f um" % (bank, channel))
 
-# ECO room: each bank channel, and beside the register block
+# Against the base database: every macro at its location and orientation,
+# every pin on its shape, and the same outline
+if arguments.base:
+    base_database = odb.dbDatabase.create()
+    odb.read_db(base_database, arguments.base)
+    base_block = base_database.getChip().getBlock()
+    base_macros = {inst.getName(): inst for inst in base_block.getInsts() if inst.getMaster().isBlock()}
+    now_macros = {inst.getName(): inst for inst in macros}
+    for name in sorted(set(base_macros) | set(now_macros)):
+        if name not in now_macros:
+            miss("macro %s of the base database is gone" % plain(name))
+            continue
+        if name not in base_macros:
+            miss("macro %s is not in the base database" % plain(name))
+            continue
+        old, new = base_macros[name], now_macros[name]
+        if old.getLocation() != new.getLocation() or old.getOrient() != new.getOrient():
+            miss("macro %s moved from its base place %.3f %.3f %s to %.3f %.3f %s"
+                 % (plain(name), microns(old.getLocation()[0]), microns(old.getLocation()[1]), old.getOrient(),
+                    microns(new.getLocation()[0]), microns(new.getLocation()[1]), new.getOrient()))
+    base_die = base_block.getDieArea()
+    if (base_die.xMin(), base_die.yMin(), base_die.xMax(), base_die.yMax()) != (die.xMin(), die.yMin(), die.xMax(), die.yMax()):
+        miss("die differs from the base database")
+
+    def pin_shapes(chosen):
+        return {bterm.getName(): sorted((pin.getBBox().xMin(), pin.getBBox().yMin(), pin.getBBox().xMax(),
+                                         pin.getBBox().yMax()) for pin in bterm.getBPins())
+                for bterm in chosen.getBTerms()}
+
+    base_pins, now_pins = pin_shapes(base_block), pin_shapes(block)
+    for name in sorted(set(base_pins) | set(now_pins)):
+        if base_pins.get(name) != now_pins.get(name):
+            miss("pin %s differs from the base database" % name)
+    print("against %s: %d macros, %d pins compared" % (arguments.base, len(base_macros), len(base_pins)))
+
+# ECO room: each bank channel, and beside the register block. An ECO
+# database has used them.
 or_gate = master_area("OR2x2_ASAP7_75t_L")
 buffer = master_area("BUFx2_ASAP7_75t_L")
 scan_flop = master_area("SDFHx1_ASAP7_75t_L")
@@ -228,7 +267,7 @@ for bank, pair in sorted(banks.items()):
              and room.getBBox().yMin() >= bottom and room.getBBox().yMax() <= top]
     room_area = sum(area(room.getBBox()) for room in found)
     used_rooms.update(id(room) for room in found)
-    if room_area < bank_room_needed:
+    if room_area < bank_room_needed and not arguments.base:
         miss("bank %d channel reserves %.1f um2 for the ECO, %.1f needed" % (bank, room_area, bank_room_needed))
     if arguments.placed and any(room_cells(room.getBBox()) > 0 for room in found):
         miss("cells stand in the ECO room of bank %d" % bank)
@@ -237,8 +276,10 @@ register_cells = [inst for inst in insts if plain(inst.getName()).startswith("u_
 others = [room for room in rooms if id(room) not in used_rooms]
 if not register_cells:
     miss("no placed register block cells")
-elif not others:
+elif not others and not arguments.base:
     miss("no ECO room outside the bank channels")
+elif arguments.base:
+    pass
 else:
     centre_x = sum(inst.getLocation()[0] for inst in register_cells) / len(register_cells)
     centre_y = sum(inst.getLocation()[1] for inst in register_cells) / len(register_cells)

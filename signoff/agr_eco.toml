@@ -9,10 +9,14 @@ synth = "build/eco/agr/1_synth.v"
 odb = "build/eco/agr/7_eco.odb"
 gds = "build/eco/agr/7_eco.gds"
 
-# The edit adds cells to the routed base design in the kept room only
+# The edit starts from the signed-off routed base design. Pins, their order
+# and the outline stay. Placement is not kept as a rule, because the patch
+# replaces the cones that synthesis restructured around the mask and sweeps
+# the old gates, which counts as removed start cells. No start cell moves:
+# the ECO locks them around legalization, and its report lists what moved.
 [frozen]
 start = "build/agr/7_eco.odb"
-keep = ["pins", "pin_order", "outline", "placement"]
+keep = ["pins", "pin_order", "outline"]
 
 # Macro models are the project's own, since the kit ships stubs for some
 [[macro]]
@@ -115,3 +119,32 @@ reason = "The slave treats NONSEQ and SEQ transfers alike, so only htrans[1] is 
 [power]
 sources.VDD = [["M9", 17.560, 19.000], ["M9", 17.560, 23.000], ["M9", 17.560, 27.000], ["M9", 17.560, 31.000], ["M9", 28.360, 19.000], ["M9", 28.360, 23.000], ["M9", 28.360, 27.000], ["M9", 28.360, 31.000], ["M9", 17.560, 69.000], ["M9", 17.560, 73.000], ["M9", 17.560, 77.000], ["M9", 17.560, 81.000], ["M9", 28.360, 69.000], ["M9", 28.360, 73.000], ["M9", 28.360, 77.000], ["M9", 28.360, 81.000], ["M9", 17.560, 119.000], ["M9", 17.560, 123.000], ["M9", 17.560, 127.000], ["M9", 17.560, 131.000], ["M9", 28.360, 119.000], ["M9", 28.360, 123.000], ["M9", 28.360, 127.000], ["M9", 28.360, 131.000], ["M9", 71.560, 19.000], ["M9", 71.560, 23.000], ["M9", 71.560, 27.000], ["M9", 71.560, 31.000], ["M9", 82.360, 19.000], ["M9", 82.360, 23.000], ["M9", 82.360, 27.000], ["M9", 82.360, 31.000], ["M9", 71.560, 69.000], ["M9", 71.560, 73.000], ["M9", 71.560, 77.000], ["M9", 71.560, 81.000], ["M9", 82.360, 69.000], ["M9", 82.360, 73.000], ["M9", 82.360, 77.000], ["M9", 82.360, 81.000], ["M9", 71.560, 119.000], ["M9", 71.560, 123.000], ["M9", 71.560, 127.000], ["M9", 71.560, 131.000], ["M9", 82.360, 119.000], ["M9", 82.360, 123.000], ["M9", 82.360, 127.000], ["M9", 82.360, 131.000], ["M9", 125.560, 19.000], ["M9", 125.560, 23.000], ["M9", 125.560, 27.000], ["M9", 125.560, 31.000], ["M9", 125.560, 69.000], ["M9", 125.560, 73.000], ["M9", 125.560, 77.000], ["M9", 125.560, 81.000], ["M9", 125.560, 119.000], ["M9", 125.560, 123.000], ["M9", 125.560, 127.000], ["M9", 125.560, 131.000], ["M9", 168.760, 19.000], ["M9", 168.760, 23.000], ["M9", 168.760, 27.000], ["M9", 168.760, 31.000], ["M9", 179.560, 19.000], ["M9", 179.560, 23.000], ["M9", 179.560, 27.000], ["M9", 179.560, 31.000], ["M9", 168.760, 69.000], ["M9", 168.760, 73.000], ["M9", 168.760, 77.000], ["M9", 168.760, 81.000], ["M9", 179.560, 69.000], ["M9", 179.560, 73.000], ["M9", 179.560, 77.000], ["M9", 179.560, 81.000], ["M9", 168.760, 119.000], ["M9", 168.760, 123.000], ["M9", 168.760, 127.000], ["M9", 168.760, 131.000], ["M9", 179.560, 119.000], ["M9", 179.560, 123.000], ["M9", 179.560, 127.000], ["M9", 179.560, 131.000], ["M9", 222.760, 19.000], ["M9", 222.760, 23.000], ["M9", 222.760, 27.000], ["M9", 222.760, 31.000], ["M9", 222.760, 69.000], ["M9", 222.760, 73.000], ["M9", 222.760, 77.000], ["M9", 222.760, 81.000], ["M9", 222.760, 119.000], ["M9", 222.760, 123.000], ["M9", 222.760, 127.000], ["M9", 222.760, 131.000]]
 sources.VSS = [["M9", 4.160, 6.000], ["M9", 4.160, 44.000], ["M9", 4.160, 48.000], ["M9", 4.160, 52.000], ["M9", 4.160, 56.000], ["M9", 4.160, 94.000], ["M9", 4.160, 98.000], ["M9", 4.160, 102.000], ["M9", 4.160, 106.000], ["M9", 47.360, 6.000], ["M9", 47.360, 44.000], ["M9", 47.360, 48.000], ["M9", 47.360, 52.000], ["M9", 47.360, 56.000], ["M9", 47.360, 94.000], ["M9", 47.360, 98.000], ["M9", 47.360, 102.000], ["M9", 47.360, 106.000], ["M9", 101.360, 6.000], ["M9", 101.360, 44.000], ["M9", 101.360, 48.000], ["M9", 101.360, 52.000], ["M9", 101.360, 56.000], ["M9", 101.360, 94.000], ["M9", 101.360, 98.000], ["M9", 101.360, 102.000], ["M9", 101.360, 106.000], ["M9", 144.560, 6.000], ["M9", 155.360, 6.000], ["M9", 144.560, 44.000], ["M9", 144.560, 48.000], ["M9", 144.560, 52.000], ["M9", 144.560, 56.000], ["M9", 155.360, 44.000], ["M9", 155.360, 48.000], ["M9", 155.360, 52.000], ["M9", 155.360, 56.000], ["M9", 144.560, 94.000], ["M9", 144.560, 98.000], ["M9", 144.560, 102.000], ["M9", 144.560, 106.000], ["M9", 155.360, 94.000], ["M9", 155.360, 98.000], ["M9", 155.360, 102.000], ["M9", 155.360, 106.000], ["M9", 198.560, 6.000], ["M9", 198.560, 44.000], ["M9", 198.560, 48.000], ["M9", 198.560, 52.000], ["M9", 198.560, 56.000], ["M9", 198.560, 94.000], ["M9", 198.560, 98.000], ["M9", 198.560, 102.000], ["M9", 198.560, 106.000], ["M9", 252.560, 6.000], ["M9", 252.560, 44.000], ["M9", 252.560, 48.000], ["M9", 252.560, 52.000], ["M9", 252.560, 56.000], ["M9", 252.560, 94.000], ["M9", 252.560, 98.000], ["M9", 252.560, 102.000], ["M9", 252.560, 106.000]]
+
+# The project's own checks on the ECO level, each planted with its bad input from tests/cases
+[[fault]]
+name = "eco_scan_chain_swapped"
+build = "AGR_CASE_IN=build/eco/agr/7_eco.odb AGR_CASE_CHAINS=build/eco/agr/scan_chains.txt AGR_CASE_OUT=build/eco/agr/7_eco.odb openroad -no_splash -exit -threads 1 tests/cases/scan_si_swapped.tcl"
+command = "make eco-scan-sim"
+says = "scan_shift_sim: FAIL"
+needs = ["build/eco/agr/7_eco.odb", "build/eco/agr/scan_chains.txt"]
+
+[[fault]]
+name = "eco_egress_reset_removed"
+build = "cp tests/cases/xprop_req_valid_no_reset.v build/eco/src/rtl/agr_egress.v"
+command = "make eco-xprop-sim"
+says = "xprop_sim: FAIL"
+needs = ["build/eco/src/applied"]
+
+[[fault]]
+name = "eco_size_over_ceiling"
+build = "cp tests/cases/synth_size_over_ceiling.txt build/eco/agr/reports/synth_size.txt"
+command = "make eco-targets-check"
+says = "exceed the ceiling"
+needs = ["build/eco/agr/7_eco.odb", "build/eco/agr/7_eco.spef", "build/eco/agr/reports/synth_size.txt"]
+
+[[fault]]
+name = "eco_macro_shifted"
+build = "AGR_CASE_IN=build/eco/agr/7_eco.odb AGR_CASE_OUT=build/eco/agr/7_eco.odb openroad -no_splash -exit -threads 1 tests/cases/macro_shifted.tcl"
+command = "make eco-floorplan-check"
+says = "moved from its base place"
+needs = ["build/eco/agr/7_eco.odb", "build/agr/7_eco.odb", "build/agr/reports/floorplan_size.txt"]
