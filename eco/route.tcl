@@ -10,6 +10,17 @@ read_guides $eco_build/5_eco_groute.guide
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
+# A net left with its driver alone has no guide and stops the router
+# (DRT-0222), so its pin is disconnected
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} continue
+  foreach iterm [$net getITerms] {
+    puts "eco: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] drives nothing, disconnected"
+    $iterm disconnect
+  }
+}
+
 # Only the nets without wires are routed. A pin that finds no access point
 # stops the router, as in the repair ECO: its net loses its wires too and
 # the route runs once more.
