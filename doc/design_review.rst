@@ -20,8 +20,8 @@ claim for the ECO, not of the base design's function.
 Rows M1 to M9 come from a review of the failed-peer mask's plan, made in the
 same way from the requirements and the plan alone. It priced the mask's paths
 with the kit's SS Liberty tables and the platform's wire RC, and worked the
-other cases by reading. The ECO's testbench and sign-off runs that cover these
-rows are planned and do not exist yet.
+other cases by reading. The ECO's testbench now covers the cases of these
+rows, and the ECO's sign-off run the paths, as the last column says.
 
 Row T1 was found after RTL freeze by a testbench check of the forced scan's
 period, and its failing case is a measured one.
@@ -31,8 +31,8 @@ Testbench runs are named by their ``+test`` name, the Murphi models are run by
 The last column gives what the covering run has shown so far. Every testbench
 run passed in ``signoff run --only lock,design,bench`` at commit b978907, and
 both Murphi models ran without error as recorded in *Protocol models*. The
-sign-off checks that need a routed block have not run yet, and the ECO's
-testbench does not exist yet.
+ECO's testbench cases passed in ``signoff run signoff/agr_eco.toml --only
+lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +167,8 @@ testbench does not exist yet.
      - Scan reads pass through the merge and full detect in the base design,
        so such a row completes at its next scan.
      - merge, in the ECO's testbench
-     - planned with the ECO
+     - passes in the ECO bench (mask_flood: rows waiting only for the
+       masked peer complete at their next scan)
    * - R14
      - A duplicate arrival, or a scan, right after a row's completing arrival
        raises a second row-full event.
@@ -267,7 +268,9 @@ testbench does not exist yet.
        held request port as timeouts do.
      - merge and timeout, in the ECO's testbench (mask set with the request
        port held, then released)
-     - planned with the ECO
+     - passes in the ECO bench (mask_reread_bound: no release for 2,000
+       cycles with the port held, every tile released within 2,900 cycles
+       after it is let go)
    * - M1
      - The mask bit of bank 3 passes a clock gate, the flop, the driver, the
        first 106 um leg and two repeaters before its OR. Priced with the SS
@@ -307,7 +310,7 @@ testbench does not exist yet.
      - ECO bench case mask_late_record (mask, positions reused under the
        rule, unmask, late record and re-read answer dropped and counted in
        ``CNT_TAG``)
-     - planned with the ECO
+     - passes in the ECO bench
    * - M3
      - A fabric reset returns the ``hclk`` write pointer from Gray(2) to 0 at
        once, while the engine learns of the reset 2 to 3 edges later. The
@@ -325,7 +328,8 @@ testbench does not exist yet.
        mask_fabric_reset (fabric reset in mid-traffic with a non-zero write
        pointer and mask writes in flight, no engine register changed except
        by an accepted write)
-     - fab_reset passes. ECO case planned
+     - fab_reset passes. The ECO bench case is mask_after_fabric_reset, and
+       it passes
    * - M4
      - The 64 new scan enables and four clock-gate test enables, about 82 fF
        with wire, have no buffer in the plan. On an existing ``BUFx2`` leaf
@@ -356,7 +360,8 @@ testbench does not exist yet.
        three edges after the previous mask write loaded.
      - ECO bench case mask_after_commit (the sequence with posts and re-reads
        in progress, load edge checked)
-     - planned with the ECO
+     - passes in the ECO bench (the word loads on edge 6; the bench clocks
+       have a fixed phase, so edge 7 is not reached)
    * - M6
      - The wire count leaves out the row-bit detour (about 23,000 um, so about
        52,000 um in all, and 128 more M6 wires, 8.2 um of tracks, over each
@@ -381,7 +386,7 @@ testbench does not exist yet.
        now says so, and the interface lists the places that make up 141.
      - ECO bench case mask_reread_bound (request port held with every place
        full of re-reads for one peer, peer masked, port released, 141 sent)
-     - planned with the ECO
+     - passes in the ECO bench (141 re-reads, each tag once)
    * - M8
      - The flood has only a lower bound on its drain time, and the interface
        gives none. A release port held more than 2^21 cycles past a row's
@@ -397,7 +402,8 @@ testbench does not exist yet.
        held, then released, last release within 2,900 cycles); bench case
        deadline_wrap (request port held 2^21 cycles past a deadline), outside
        CI for its length
-     - planned with the ECO
+     - mask_flood passes in the ECO bench. deadline_wrap passed when run
+       by hand on the patched sources; sign-off and CI do not run it
    * - M9
      - A one-tile collective whose members are all masked, with ``req_ready``
        low. All four rows complete at their first scans, the release is sent
@@ -411,7 +417,7 @@ testbench does not exist yet.
        3.35 um2 with their gates in the register room).
      - ECO bench case mask_all_members (request port held, busy flag and
        ``DONE`` checked until the last post transfers)
-     - planned with the ECO
+     - passes in the ECO bench
    * - T1
      - A bank's slots are all wanted by arrivals, so its scan gets only its
        forced slots. The held-off count stops in the cycle of the scan's own
