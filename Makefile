@@ -38,18 +38,21 @@ ci-eco: eco-sources
 
 # Whole sign-off from a clean checkout: every base stage to the repair ECO's
 # GDS, the failed-peer mask ECO on it to its own GDS, and the hand-off views
-# of the ECO database. Then the project's own checks and the sign-off command
-# at both levels. Every part runs even when another fails, and the target
-# fails when any does. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-SIGNOFF_CORES ?= 8
+# of the ECO database. Then the project's own checks, and the sign-off command
+# at both levels side by side. Every part runs even when another fails, and
+# the target fails when any does. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and --release applies the release bars.
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
 
 signoff: eco eco-level handoff
 	@status=0; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-agr.log 2>&1 & base=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-agr_eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; wait $$eco || status=1; \
+	cat build/signoff-agr.log build/signoff-agr_eco.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL (own checks or sign-off)"; fi; \
 	exit $$status
 
