@@ -36,6 +36,10 @@ closure (closure-signoff)     detailed route  —        —         —        
 closure (closure-signoff)     final           +13.2    0         +1.8      —         0          8,927.2
 closure (closure-signoff)     repair ECO      +13.2    0         +1.8      —         0          8,927.2
 closure (closure-signoff)     sign-off        +13.2    0         +1.79     —         0          8,749.9
+release base (eco-physical)   sign-off        +13.2    0         +1.79     —         0          8,749.9
+mask ECO (eco-physical)       edit            +13.2    0         -27.5     —         —          +185.0
+mask ECO (eco-physical)       global route    +13.2    0         +0.9      —         —          +329.1
+mask ECO (eco-physical)       detailed route  —        —         —         —         10,154     —
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -47,4 +51,8 @@ area leaves out fillers, decaps and taps; ``f-signoff`` stands for
 with ``scan_en`` free, as the repair stages do, so their worst paths can be
 shift paths that sign-off does not time in the functional mode; the global-route row of the closure run is
 after its repair. ``clock-l.`` stands for ``clock-leaves.rst``, and the
-hold record is ``hold-margin.rst``.
+hold record is ``hold-margin.rst``. The mask ECO's rows read the new and
+rerouted nets on global-route estimates and every other net on its base
+extraction; their area is the change in standard-cell area, and the edit row
+is before repair. Its detailed-route row is the count after the router's
+second pass, before it stopped on DRT-1231 and started again.

@@ -1,0 +1,131 @@
+Failed-peer mask ECO on the routed base design, and the release run
+=====================================================================
+
+The release run started from a fresh clone of commit b6232e5 with ``build/``
+linked to an empty folder under /var/cache. ``make eco AGR_THREADS=8`` rebuilt
+the base design from synthesis to the repair ECO's GDS in 1 h 36 min (detailed
+route 4,568 s, the rest under 20 minutes). Its routed DEF and final netlist
+have the same sha256 as the closure run's (``closure-signoff.rst``), so the
+base that the ECO starts from is the signed-off one.
+
+The checkout then moved forward, one commit at a time, while the run went on:
+to 5760895 for ``make eco-implement``, and to f8fdd71 for
+``make signoff AGR_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record``, which
+rebuilt nothing of the base and went on with the ECO's detailed route. Those
+commits change no input of a base stage. ``make signoff`` was therefore not one
+invocation from an empty folder, as release 1.0 asks.
+
+Base design: release sign-off
+-----------------------------
+
+``signoff run signoff/agr.toml -j 6 --release --out build/signoff-release`` on
+the clone's base build, with the four ``[[fault]]`` entries of the own checks:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 301 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: ... power_mw=76.177 period_ns=1.25 setup_slack_ns=0.013178 hold_slack_ns=0.001788 ...
+   SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every figure equals the closure run's. This is the first whole run in which
+each own check is seen failing on its planted fault.
+
+ECO edit and global route
+-------------------------
+
+``make eco-implement`` synthesized the patched RTL (49,870 cells without
+buffers and ties, 103.9% of the plan) and edited the routed base in 771 s. Of
+the 1,192 endpoints whose fan-in cone differs, 429 nets took the change where
+an existing net could carry it, and 332 endpoints, whose cones synthesis had
+rebuilt around the mask, got a copy of their cone from the new netlist. The
+old gates that then drove nothing were removed.
+
+.. code-block:: text
+
+   eco: 1192 endpoints changed, 0 kept as built, 80 cells new
+   eco: 429 nets on the frontier of the change, 469 pins moved to them
+   eco: check 1, 0 endpoints differ from the synthesis netlist
+   eco: mask clock gates on clknet_5_29_0_eng_clk_regs, above leaf buffer clkbuf_leaf_142_eng_clk_regs
+   eco: 5842 nets rerouted, 56751 keep their wires
+   eco: hold round 1, 8 endpoints below 0 ps, worst -14.7 ps at FF
+   eco: hold round 2, 1 endpoints below 0 ps, worst -3.2 ps at FF
+
+==========================================  ============================
+figure (flow report at global route)        value
+==========================================  ============================
+setup, SS / FF                              +13.2 / +321.8 ps
+hold, SS / FF                               +15.0 / +0.9 ps
+mask register to each bank, SS, two cycles  +1,733 to +1,829 ps
+mask register to each bank, FF hold         +8.3 to +62.1 ps
+hold wire to the bank hold flops, SS / FF   +942.2 / +41.3 ps
+cells added / removed / resized / moved     4,965 / 2,210 / 41 / 12
+cell area                                   +329.1 um2
+cells in the bank rooms                     73.5% to 95.7% of 31.05 um2
+cells in the register room                  77.0% of 121.5 um2
+cells outside the rooms                     2,731 (283.9 um2)
+==========================================  ============================
+
+Setup at SS stays on the base design's worst path. The cone copies, the
+broadcast repeaters and 1,026 slew buffers that repair added on the new nets
+are why the edit took 4,965 cells against the plan's 1,022, and 2,731 of them
+stand outside the rooms, beside their endpoints. Unchanged base cells were
+locked while the new ones were legalized. The 12 base cells that moved are
+buffers and gates that repair resized on the ECO's nets, so their new size
+was legalized. Two base repeaters on scan links, ``wire6488`` and
+``wire6494``, lost their load when a bank's hold flop was stitched in behind
+the flop that drives them, and stay in place without one.
+
+The first runs of the script on this base failed in ways that the stage now
+handles:
+
+- ``repair_design`` stopped with RSZ-0074 on a net that the edit never
+  touched, after an incremental and again after a full global route. The nets
+  that keep their wires are now dont_touch through the repair, and carry their
+  base extraction (``eco/spef_subset.py``).
+- With the mask clock gates on a new ``BUFx4`` below a leaf, the mask flops
+  were clocked 178 ps after the command register at SS, and hold into them
+  missed by 20 ps after repair. The gates now hang on the net above a leaf
+  buffer.
+- ``repair_timing -hold`` left endpoints below zero (RSZ-0064) that it read as
+  repaired before the incremental route. Each is now given a ``BUFx2`` at its
+  pin, in up to three rounds.
+- The cone patch moved scan-in pins, whose nets the synthesis netlist does not
+  have. The floorplan check then found chain 8 open and 173 flops on no chain.
+  Scan pins are now left out of the patch, and the same check on the new
+  global-route database passed:
+
+.. code-block:: text
+
+   against build/agr/7_eco.odb: 16 macros, 939 pins compared
+   scan chains: 16, lengths 439 to 787
+   check_floorplan: all targets met
+
+ECO detailed route
+------------------
+
+The router walks the whole die in every pass, whatever the size of the
+change. Its first pass ended with 32,991 violations after 31 minutes (25.8 GB),
+the second with 10,154. In the third pass it stopped with DRT-1231 on a pin
+that the ECO did not touch:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_request_fifo.g_entry\[4\].entry_q\[19\]$_DFF_P_/SE does not have access point
+   eco: no access point at u_request_fifo.g_entry\[4\].entry_q\[19\]$_DFF_P_/SE, net net5462 rerouted
+
+The stage took that net's wires and routed again, which starts the passes over
+from the first. The second route was still running when this record was
+written, so no ECO database, ECO sign-off, hand-off views of the ECO or ECO
+release run exist from this run.
+
+Not done or not checked
+-----------------------
+
+- The ECO's own checks, sign-off and ``--release`` run did not run on a routed
+  ECO database.
+- The hand-off views were built only from the base database while the target
+  was written.
+- The violations after the first pass were not sorted by layer or place, so
+  whether the crowded bank rooms or the cells beside their endpoints cause most
+  of them was not found.

@@ -47,7 +47,7 @@ typical-only views and are estimates.
 
 ## Status
 
-Signed off: `make signoff` rebuilt every stage from an empty build folder
+Signed off, the base design `agr` only: `make signoff` rebuilt every stage from an empty build folder
 in a fresh clone, from synthesis to the repair ECO's GDS (2 hours 18 minutes
 at eight threads), and the own checks passed. During its detailed route the
 checkout moved forward to commit 684fb4b, which changes no input of any stage
@@ -84,22 +84,30 @@ listed for this run) and `record` in a run that writes `runs/signoff.csv`.
 Its DRC ran on its own sample of 79 of the die's 392 windows; the other
 windows were not checked. Since that run, each of the project's own checks
 (scan shift, four-state simulation, targets, floorplan check) is planted with
-its bad input from `tests/cases/` as a `[[fault]]` of `signoff/agr.toml`:
-`signoff run signoff/agr.toml --only faults` on the closure run's build found
-each passing on a clean copy and failing on its fault (4 of 4). A whole run
-with them has not been made.
+its bad input from `tests/cases/` as a `[[fault]]` of `signoff/agr.toml`.
+The release run rebuilt the base from an empty build folder in a fresh clone,
+identical to the closure run's, and `signoff run --release` on it gave
+SIGNOFF PASS for `agr` with 30 checks passed, the faults among them (4 of 4)
+(`runs/eco-physical.rst`).
 
 Open:
 
-- The failed-peer mask ECO. Its specification, review (rows M1 to M9), RTL,
-  reference model, bank pipeline model and bench exist as patches in `eco/`
-  (`make eco-sources`, `make eco-model`), and lock, design, bench, coverage
-  and mutants pass on the patched RTL under `signoff/agr_eco.toml`. The
-  physical script (`eco/implement.tcl`) is in development: its first run on
-  an older routed database added 3,789 cells against the plan's 1,022 and
-  stopped in repair with RSZ-0074, and no ECO database exists. CI covers the
-  ECO level up to the early sign-off of its synthesized netlist. The
-  hand-off views are not built.
+- The failed-peer mask ECO is not signed off, and release 1.0 is not cut.
+  Its specification, review (rows M1 to M9), RTL, reference model, bank
+  pipeline model and bench are patches in `eco/`, and lock, design, bench,
+  coverage and mutants pass on the patched RTL under `signoff/agr_eco.toml`.
+  The physical ECO runs as make stages on the signed-off base
+  (`runs/eco-physical.rst`): through global route it added 4,965 cells and
+  removed 2,210 (against the plan's 1,022 added), with setup +13.2 ps at SS
+  and hold +0.9 ps at FF on the flow's estimates. Its detailed route in the
+  release run reached 10,154 violations after two passes, then stopped on
+  DRT-1231 at a pin the ECO did not touch and started over, and had not ended
+  when this was written. No ECO database, ECO sign-off or hand-off views of
+  the ECO exist. The hand-off target (`make handoff`) was run only on the base
+  database. CI covers the ECO level up to the early sign-off of its
+  synthesized netlist.
+- The ECO bench's `deadline_wrap` run (about two minutes) passed when run by
+  hand, and neither sign-off nor CI runs it.
 - The rerouting of the nets beside a change and the retry after DRT-1231 in
   the repair ECO have not run on a real change.
 - A bank's forced scan with nothing to write comes 65 or 66 cycles after the
@@ -129,8 +137,12 @@ run side by side.
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `global-route`, `route`, `final`, `eco` | the flow stages, each saving its database under `build/agr/`; `eco` is the repair on the routed database, and its GDS is the one signed off |
 | `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure, clock leaves among them |
 | `make own-checks-cases` | each own check on its bad input from `tests/cases/`, which it must refuse |
-| `make signoff` | every stage to the repair ECO's GDS, then the own checks and the whole sign-off; fails when either fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
 | `make eco-sources`, `eco-model`, `eco-synth` | the failed-peer mask ECO's patched copy of the sources, its bank pipeline model and its synthesis, under `build/eco/` |
+| `make eco-implement`, `eco-route`, `eco-gds` | the ECO on the base's routed database, through global route and repair, then detailed route, extraction and GDS, under `build/eco/agr/` |
+| `make handoff` | the hand-off views of the ECO database in `build/handoff/` and their check; `make handoff-case` shows the check refusing its bad inputs |
+| `make eco-own-checks`, `eco-floorplan-case` | the own checks on the ECO level, the floorplan check against the base database among them, and that check on its bad input |
+| `make signoff` | every stage of both levels, the hand-off views, the own checks and the sign-off of both levels side by side; fails when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make release` | `signoff run --release` on both levels, on the builds that `make signoff` left |
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys,
 OpenROAD, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 kit and
@@ -145,7 +157,7 @@ the OpenROAD flow scripts' platform files read where they are installed.
 | `tb/` | the self-checking testbench |
 | `formal/` | Murphi models of the arrival protocol and the bank pipeline |
 | `constraints/` | SDC for the functional and shift modes |
-| `flow/` | the Tcl flow, driven by `flow/flow.mk` |
+| `flow/` | the Tcl flow, driven by `flow/flow.mk`, and the hand-off views (`flow/handoff.mk`) |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configurations of the block and of the ECO, locked limits and pending items |
 | `eco/` | the failed-peer mask ECO: patches, its SDC and scripts |
