@@ -238,7 +238,9 @@ modelled as feed points 4 um apart on every M9 strap of its rail under its
 about twice on this kit. These positions are in the block's own coordinates,
 so they move with each copy and mirror with an MY copy. A copy over which the
 chip's bumps fall elsewhere, or have another pitch, stagger or pad size, must
-have its drop analysed again with the chip's bump positions.
+have its drop analysed again with the chip's bump positions. Since the bump
+grid repeats every 50 um, two copies can both match it only if their offset
+is a multiple of 50 um in x and in y.
 
 .. ECO figure: static IR drop and power of the ECO database
 
