@@ -33,8 +33,9 @@ file                        contents
 ``edit.tcl``                the edit, the rooms, placement, scan and the ECO report
 ``mask_paths.tcl``          the mask's worst paths into each bank, for the reports
 ``spef_subset.py``          the base extraction without the nets that the ECO reroutes
-``route.tcl``               detailed route of the changed nets, fill, extraction and
-                            reports (``make eco-route``)
+``route.tcl``               detailed route of every signal net on the ECO's guides (or of
+                            the changed nets alone with ``ECO_ROUTE_ALL=0``), fill,
+                            extraction and reports (``make eco-route``)
 ``eco.mk``                  the targets above, ``eco-gds`` and the ECO's own checks
 ==========================  ============================================================
 

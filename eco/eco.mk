@@ -75,13 +75,15 @@ $(ECO_BUILD)/5_eco_groute.odb: $(ECO_STAGE_STAMPS)/eco-implement
 	@cat $(ECO_BUILD)/reports/eco_groute.txt
 
 # Detailed route of the changed nets, fill, extraction and final reports
+ECO_ROUTE_ALL ?= 1
+
 $(ECO_STAGE_STAMPS)/eco-route: $(ECO_BUILD)/5_eco_groute.odb FORCE
 	@sh flow/stamp.sh $@ $(ECO_BUILD)/5_eco_groute.odb $(ECO_BUILD)/5_eco_groute.guide eco/route.tcl eco/mask_paths.tcl \
-	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
+	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON) ROUTE_ALL=$(ECO_ROUTE_ALL)
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-route
 	@start=$$(date +%s); \
-	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) AGR_ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
 	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/7_eco_route.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_eco_route.log; exit 1; }; \
 	echo "eco-route $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt

@@ -21,9 +21,25 @@ foreach net [$block getNets] {
   }
 }
 
-# Only the nets without wires are routed. A pin that finds no access point
-# stops the router, as in the repair ECO: its net loses its wires too and
-# the route runs once more.
+# Every signal net is routed again on the ECO's guides, unless
+# AGR_ECO_ROUTE_ALL is 0, when only the nets without wires are. The router
+# walks the whole die in every pass either way. Routing only the changed
+# nets left 32,991 violations after the first pass and 10,154 after the
+# second, against 19,935 for the whole base design, and then stopped on a pin
+# the ECO did not touch (DRT-1231), which starts the passes over.
+set route_all [expr {![info exists ::env(AGR_ECO_ROUTE_ALL)] || $::env(AGR_ECO_ROUTE_ALL)}]
+if {$route_all} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+  puts "eco: wires of $cleared more nets cleared, every signal net is routed"
+}
+
+# A pin that finds no access point stops the router, as in the repair ECO:
+# its net loses its wires too and the route runs once more.
 proc route_changes {log} {
   global reports
   return [catch {tee -file $log [list detailed_route -output_drc $reports/7_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]}]

@@ -119,6 +119,15 @@ from the first. The second route was still running when this record was
 written, so no ECO database, ECO sign-off, hand-off views of the ECO or ECO
 release run exist from this run.
 
+After this run the route stage was changed to clear the wires of every
+signal net and route them all on the ECO's guides (``ECO_ROUTE_ALL``, 1 by
+default), which is what the base design's route did from 19,935 violations
+to none in 4,568 s. Routing only the changed nets gave more violations after
+its first pass than the whole base design had, took as long a pass, and a pin
+the ECO never touched stopped it. The changed stage cleared 56,738 nets' wires
+in a test session on the development build's global-route database; it has
+not routed yet.
+
 Not done or not checked
 -----------------------
 
