@@ -1032,9 +1032,14 @@ read-back, the hold sequence and the ``DONE`` hold in the register block, the
 last-post report in the post unit, and a mask input, a hold input and the OR
 in each bank. The testbench and reference model of the ECO run on that copy,
 and equivalence compares it with the edited netlist. The edit script adds
-cells to the routed database, only in the reserved room, and moves no
-existing cell. The ECO has its own sign-off configuration with the same
-limits.
+cells to the routed database and locks every unchanged base cell while the
+new ones are legalized. The plan put every new cell in the reserved rooms.
+Synthesis of the patched RTL rebuilt the cones around the mask, though, and
+their copies, the broadcast repeaters and the repair's buffers came to 4,965
+cells, of which 2,731 stand beside their endpoints outside the rooms, and 12
+base cells that repair resized moved (run record *Failed-peer mask ECO on the
+routed base design, and the release run*). The ECO has its own sign-off
+configuration with the same limits.
 
 The mask flops are 64 scan flops in the register room, loaded through four
 clock gates of 16 flops each, which are enabled by the load of their word or

@@ -119,20 +119,31 @@ from the first. The second route was still running when this record was
 written, so no ECO database, ECO sign-off, hand-off views of the ECO or ECO
 release run exist from this run.
 
-After this run the route stage was changed to clear the wires of every
-signal net and route them all on the ECO's guides (``ECO_ROUTE_ALL``, 1 by
-default), which is what the base design's route did from 19,935 violations
-to none in 4,568 s. Routing only the changed nets gave more violations after
-its first pass than the whole base design had, took as long a pass, and a pin
-the ECO never touched stopped it. The changed stage cleared 56,738 nets' wires
-in a test session on the development build's global-route database; it has
-not routed yet.
+The route stage was then changed to clear the wires of every signal net and
+route them all on the ECO's guides (``ECO_ROUTE_ALL``, 1 by default), as the
+base design's route did from 19,935 violations to none in 4,568 s. The
+incremental route was stopped, the clone moved to e849a66, and ``make eco-gds
+AGR_THREADS=12`` rerouted the ECO from the same global-route database (the
+edit stage was not redone, since none of its inputs changed):
+
+.. code-block:: text
+
+   eco: wires of 56738 more nets cleared, every signal net is routed
+   [INFO DRT-0199]   Number of violations = 33812.
+
+{FULL_ROUTE_STATUS}
+
+The whole reroute's first pass has 70% more violations than the base
+design's, so the crowding comes from the ECO's placement and not from routing
+only the changed nets. The bank rooms are filled to 74% to 96%, and 2,731 new
+cells stand beside their endpoints among locked base cells. Where the
+violations lie was not read.
 
 Not done or not checked
 -----------------------
 
-- The ECO's own checks, sign-off and ``--release`` run did not run on a routed
-  ECO database.
+- No routed ECO database exists, so the ECO's own checks, sign-off and
+  ``--release`` run did not run.
 - The hand-off views were built only from the base database while the target
   was written.
 - The violations after the first pass were not sorted by layer or place, so

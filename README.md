@@ -99,11 +99,14 @@ Open:
   The physical ECO runs as make stages on the signed-off base
   (`runs/eco-physical.rst`): through global route it added 4,965 cells and
   removed 2,210 (against the plan's 1,022 added), with setup +13.2 ps at SS
-  and hold +0.9 ps at FF on the flow's estimates. Its detailed route in the
-  release run reached 10,154 violations after two passes, then stopped on
-  DRT-1231 at a pin the ECO did not touch and started over, and had not ended
-  when this was written. No ECO database, ECO sign-off or hand-off views of
-  the ECO exist. The hand-off target (`make handoff`) was run only on the base
+  and hold +0.9 ps at FF on the flow's estimates. Its detailed route of the
+  changed nets reached 10,154 violations after two passes, then stopped on
+  DRT-1231 at a pin the ECO did not touch. A route of every signal net on the
+  ECO's guides, now the stage's default, began with 33,812 violations after
+  its first pass, against 19,935 for the base design, and had not ended when
+  this was written. The ECO's placement crowds the routing, and the next step
+  is to find where. No ECO database, ECO sign-off or hand-off views of the ECO
+  exist. The hand-off target (`make handoff`) was run only on the base
   database. CI covers the ECO level up to the early sign-off of its
   synthesized netlist.
 - The ECO bench's `deadline_wrap` run (about two minutes) passed when run by
