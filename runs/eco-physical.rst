@@ -131,7 +131,10 @@ edit stage was not redone, since none of its inputs changed):
    eco: wires of 56738 more nets cleared, every signal net is routed
    [INFO DRT-0199]   Number of violations = 33812.
 
-{FULL_ROUTE_STATUS}
+Its second pass, after 29 minutes at twelve threads (28.8 GB peak), left
+12,196 violations, where the base design's second pass had left 2,631. The
+run was still in its third pass when this record was written and stopped with
+the session, so it gave no routed database.
 
 The whole reroute's first pass has 70% more violations than the base
 design's, so the crowding comes from the ECO's placement and not from routing

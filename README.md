@@ -103,8 +103,8 @@ Open:
   changed nets reached 10,154 violations after two passes, then stopped on
   DRT-1231 at a pin the ECO did not touch. A route of every signal net on the
   ECO's guides, now the stage's default, began with 33,812 violations after
-  its first pass, against 19,935 for the base design, and had not ended when
-  this was written. The ECO's placement crowds the routing, and the next step
+  its first pass and 12,196 after its second, against 19,935 and 2,631 for
+  the base design, and had not ended when this was written. The ECO's placement crowds the routing, and the next step
   is to find where. No ECO database, ECO sign-off or hand-off views of the ECO
   exist. The hand-off target (`make handoff`) was run only on the base
   database. CI covers the ECO level up to the early sign-off of its
