@@ -771,34 +771,154 @@ proc unlock_old_cells {} {
   }
 }
 
-proc place_new_cells {} {
-  global block eco_cells rooms dbu
+# New cells are spread by bins. Filling the rooms row by row packed each
+# bank room to 74-96% and left bins of 25 um2 with up to 907 pins against
+# 468 at most in the base, where the first two detailed route passes left
+# 12,196 violations against the base's 2,631. Each new cell now goes to the
+# nearest bin of 3.24 x 3.24 um to its home (room centre or endpoint) whose
+# cells, base and new, stay within eco_spread_cap of the bin's free area and
+# eco_spread_pin_density signal pins per um2 of it (the base's most crowded
+# bin of 25 um2 has 18.7). The floorplan's keep-outs around the macros (blockages, like the rooms,
+# which are free here) are not free.
+set eco_spread_bin 3.24
+set eco_spread_cap 0.60
+set eco_spread_pin_density 16.0
+set eco_spread_reach 40
+# Signal pins of a cell: its pins less supplies
+proc signal_pins {inst} {
+  set count 0
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr count
+    }
+  }
+  return $count
+}
+proc spread_new_cells {} {
+  global block eco_cells rooms dbu eco_spread_bin eco_spread_cap eco_spread_pin_density eco_spread_reach
+  set core [$block getCoreArea]
+  set bin [expr {round($eco_spread_bin * $dbu)}]
+  set left [$core xMin]
+  set bottom [$core yMin]
+  set nx [expr {int(ceil(([$core xMax] - $left) / double($bin)))}]
+  set ny [expr {int(ceil(([$core yMax] - $bottom) / double($bin)))}]
+  array unset ::spread_free
+  array unset ::spread_used
+  array unset ::spread_pins
+  array unset ::spread_count
+  for {set i 0} {$i < $nx} {incr i} {
+    for {set j 0} {$j < $ny} {incr j} {
+      set w [expr {min($left + ($i + 1) * $bin, [$core xMax]) - ($left + $i * $bin)}]
+      set h [expr {min($bottom + ($j + 1) * $bin, [$core yMax]) - ($bottom + $j * $bin)}]
+      set ::spread_free($i,$j) [expr {double($w) * $h}]
+      set ::spread_used($i,$j) 0.0
+      set ::spread_pins($i,$j) 0
+    }
+  }
+  # Area of a box over the bins, into an array
+  proc spread_add {array box sign} {
+    upvar #0 $array target
+    lassign $box x0 y0 x1 y1
+    set bin [expr {round($::eco_spread_bin * $::dbu)}]
+    set core [$::block getCoreArea]
+    set left [$core xMin]
+    set bottom [$core yMin]
+    set i0 [expr {max(0, ($x0 - $left) / $bin)}]
+    set i1 [expr {($x1 - 1 - $left) / $bin}]
+    set j0 [expr {max(0, ($y0 - $bottom) / $bin)}]
+    set j1 [expr {($y1 - 1 - $bottom) / $bin}]
+    for {set i $i0} {$i <= $i1} {incr i} {
+      for {set j $j0} {$j <= $j1} {incr j} {
+        if {![info exists target($i,$j)]} continue
+        set w [expr {min($x1, $left + ($i + 1) * $bin) - max($x0, $left + $i * $bin)}]
+        set h [expr {min($y1, $bottom + ($j + 1) * $bin) - max($y0, $bottom + $j * $bin)}]
+        if {$w > 0 && $h > 0} {
+          set target($i,$j) [expr {$target($i,$j) + $sign * double($w) * $h}]
+        }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} continue
+    if {![dict exists $eco_cells [$inst getName]]} {
+      spread_add ::spread_used [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+      set i [expr {(([$box xMin] + [$box xMax]) / 2 - $left) / $bin}]
+      set j [expr {(([$box yMin] + [$box yMax]) / 2 - $bottom) / $bin}]
+      if {[info exists ::spread_pins($i,$j)]} {
+        incr ::spread_pins($i,$j) [signal_pins $inst]
+      }
+    }
+  }
+  set room_blockages [lmap entry [dict values $rooms] {lindex $entry 0}]
+  foreach blockage [$block getBlockages] {
+    if {$blockage in $room_blockages} continue
+    set box [$blockage getBBox]
+    spread_add ::spread_free [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] -1
+  }
+  # Bin offsets by distance
+  set offsets {}
+  for {set di -$eco_spread_reach} {$di <= $eco_spread_reach} {incr di} {
+    for {set dj -$eco_spread_reach} {$dj <= $eco_spread_reach} {incr dj} {
+      lappend offsets [list [expr {$di * $di + $dj * $dj}] $di $dj]
+    }
+  }
+  set offsets [lsort -integer -index 0 $offsets]
   set row [expr {round(0.27 * $dbu)}]
-  set fill {}
+  set pitch [expr {round(0.54 * $dbu)}]
+  set rows_per_bin [expr {$bin / $row}]
+  set unplaced 0
+  set spread 0
+  set total_distance 0.0
+  set far_distance 0.0
   dict for {name place} $eco_cells {
     set inst [$block findInst $name]
-    if {[dict exists $rooms $place]} {
-      lassign [lindex [dict get $rooms $place] 1] room_left room_bottom room_right room_top
-      if {![dict exists $fill $place]} {
-        dict set fill $place [list $room_left $room_bottom]
-      }
-      lassign [dict get $fill $place] x y
-      set width [[$inst getMaster] getWidth]
-      if {$x + $width > $room_right} {
-        set x $room_left
-        incr y $row
-      }
-      if {$y + $row > $room_top} {
-        set y $room_bottom
-      }
-      $inst setLocation $x $y
-      dict set fill $place [list [expr {$x + $width}] $y]
-    } else {
-      lassign [place_xy $place] x y
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight]}]
+    set pins [signal_pins $inst]
+    lassign [place_xy $place] x y
+    set hi [expr {int((round($x * $dbu) - $left) / $bin)}]
+    set hj [expr {int((round($y * $dbu) - $bottom) / $bin)}]
+    set found 0
+    foreach offset $offsets {
+      set i [expr {$hi + [lindex $offset 1]}]
+      set j [expr {$hj + [lindex $offset 2]}]
+      if {![info exists ::spread_free($i,$j)]} continue
+      if {$::spread_used($i,$j) + $area > $eco_spread_cap * $::spread_free($i,$j)} continue
+      if {$::spread_pins($i,$j) + $pins > $eco_spread_pin_density * $::spread_free($i,$j) / ($::dbu * $::dbu)} continue
+      set count [expr {[info exists ::spread_count($i,$j)] ? $::spread_count($i,$j) : 0}]
+      set ::spread_count($i,$j) [expr {$count + 1}]
+      set ::spread_used($i,$j) [expr {$::spread_used($i,$j) + $area}]
+      incr ::spread_pins($i,$j) $pins
+      set cx [expr {$left + $i * $bin + (($count / $rows_per_bin) * $pitch) % $bin}]
+      set cy [expr {$bottom + $j * $bin + ($count % $rows_per_bin) * $row}]
+      $inst setLocation $cx $cy
+      set distance [expr {hypot(($cx - $x * $dbu) / $dbu, ($cy - $y * $dbu) / $dbu)}]
+      set total_distance [expr {$total_distance + $distance}]
+      set far_distance [expr {max($far_distance, $distance)}]
+      incr spread
+      set found 1
+      break
+    }
+    if {!$found} {
       $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      incr unplaced
     }
     $inst setPlacementStatus PLACED
   }
+  set full 0
+  foreach key [array names ::spread_used] {
+    if {$::spread_free($key) > 0 && $::spread_used($key) > $eco_spread_cap * $::spread_free($key)} {
+      incr full
+    }
+  }
+  puts "eco: new cells spread at most [expr {round(100 * $eco_spread_cap)}]% of each bin, $unplaced without a bin, $full bins above it already in the base"
+  puts [format "eco: new cells %.1f um from their home on average, %.1f um at most" [expr {$total_distance / max(1, $spread)}] $far_distance]
+}
+
+proc place_new_cells {} {
+  global rooms
+  spread_new_cells
   dict for {room entry} $rooms {
     odb::dbBlockage_destroy [lindex $entry 0]
   }
