@@ -1035,10 +1035,20 @@ and equivalence compares it with the edited netlist. The edit script adds
 cells to the routed database and locks every unchanged base cell while the
 new ones are legalized. The plan put every new cell in the reserved rooms.
 Synthesis of the patched RTL rebuilt the cones around the mask, though, and
-their copies, the broadcast repeaters and the repair's buffers came to 4,965
-cells, of which 2,731 stand beside their endpoints outside the rooms, and 12
-base cells that repair resized moved (run record *Failed-peer mask ECO on the
-routed base design, and the release run*). The ECO has its own sign-off
+their copies, the broadcast repeaters and the repair's buffers came to 4,995
+cells (run record *Failed-peer mask ECO on the routed base design, and the
+release run*), far more than the rooms hold. Packed into the rooms row by
+row, they filled the bank rooms to 74-96% and put up to 907 signal pins in a
+bin of 25 um2, where the base has 468 at most, and the full detailed route's
+first pass left 33,812 violations against the base's 19,935. The edit
+script therefore spreads the new cells: each goes to the nearest bin of
+3.24 x 3.24 um to its home (its room's centre, or its endpoint) in which the
+cells, base and new together, keep within 60% of the bin's free area and 16
+signal pins per um2 of it. The macros' keep-outs are not free, the rooms
+are. New cells then stand 6.7 um from their home on average and 24.8 um at
+most, the rooms are 28-53% full, and the most crowded bin of 25 um2 has 479
+signal pins. The 14 base cells that moved are cells that repair resized,
+which the legalizer places again. The ECO has its own sign-off
 configuration with the same limits.
 
 The mask flops are 64 scan flops in the register room, loaded through four

@@ -53,10 +53,11 @@ ECO_THREADS ?= 12
 ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
 ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
 
-.PHONY: eco-implement eco-route eco-gds eco-level
+.PHONY: eco-implement eco-route eco-timing eco-gds eco-level
 
 eco-implement: $(ECO_BUILD)/5_eco_groute.odb
-eco-route: $(ECO_BUILD)/7_eco.odb
+eco-route: $(ECO_BUILD)/6_eco_route.odb
+eco-timing: $(ECO_BUILD)/7_eco.odb
 eco-gds eco-level: $(ECO_BUILD)/7_eco.gds
 
 $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied FORCE
@@ -75,19 +76,33 @@ $(ECO_BUILD)/5_eco_groute.odb: $(ECO_STAGE_STAMPS)/eco-implement
 	echo "eco-implement $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
 	@cat $(ECO_BUILD)/reports/eco_groute.txt
 
-# Detailed route of the changed nets, fill, extraction and final reports
+# Detailed route of every signal net, fill, extraction and reports
 ECO_ROUTE_ALL ?= 1
 
 $(ECO_STAGE_STAMPS)/eco-route: $(ECO_BUILD)/5_eco_groute.odb FORCE
 	@sh flow/stamp.sh $@ $(ECO_BUILD)/5_eco_groute.odb $(ECO_BUILD)/5_eco_groute.guide eco/route.tcl eco/mask_paths.tcl \
 	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON) ROUTE_ALL=$(ECO_ROUTE_ALL)
 
-$(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-route
+$(ECO_BUILD)/6_eco_route.odb: $(ECO_STAGE_STAMPS)/eco-route
 	@start=$$(date +%s); \
 	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) AGR_ECO_ROUTE_ALL=$(ECO_ROUTE_ALL) \
-	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/7_eco_route.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/7_eco_route.log; exit 1; }; \
+	  $(ECO_OPENROAD) eco/route.tcl > $(ECO_LOGS)/6_eco_route.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/6_eco_route.log; exit 1; }; \
 	echo "eco-route $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
+	@cat $(ECO_BUILD)/reports/6_eco_route_summary.txt 2>/dev/null || true
+
+# Setup, hold and slew repair on the route's extraction, with an
+# incremental route of the changed nets, into the ECO database
+$(ECO_STAGE_STAMPS)/eco-timing: $(ECO_BUILD)/6_eco_route.odb FORCE
+	@sh flow/stamp.sh $@ $(ECO_BUILD)/6_eco_route.odb $(ECO_BUILD)/6_eco_route.spef eco/timing.tcl eco/mask_paths.tcl \
+	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
+
+$(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-timing
+	@start=$$(date +%s); \
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
+	  $(ECO_OPENROAD) eco/timing.tcl > $(ECO_LOGS)/7_eco_timing.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/7_eco_timing.log; exit 1; }; \
+	echo "eco-timing $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
 	@cat $(ECO_BUILD)/reports/7_eco_summary.txt 2>/dev/null || true
 
 $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.odb flow/gds.py

@@ -1,4 +1,5 @@
-# Detailed route of the failed-peer mask ECO, then fill, extraction and reports
+# Detailed route of the failed-peer mask ECO, then fill, extraction and
+# reports, into 6_eco_route; the timing repair (eco/timing.tcl) follows
 source flow/setup.tcl
 set ::clock_tree_built 1
 set eco_build $::env(AGR_ECO_BUILD)
@@ -42,7 +43,7 @@ if {$route_all} {
 # its net loses its wires too and the route runs once more.
 proc route_changes {log} {
   global reports
-  return [catch {tee -file $log [list detailed_route -output_drc $reports/7_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]}]
+  return [catch {tee -file $log [list detailed_route -output_drc $reports/6_eco_route_drc.rpt -droute_end_iter 64 -verbose 1]}]
 }
 if {[route_changes $eco_build/logs/route_1.log]} {
   set handle [open $eco_build/logs/route_1.log r]
@@ -75,9 +76,9 @@ foreach flavour $vt_flavours {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-write_db $eco_build/7_eco.odb
-write_def $eco_build/7_eco.def
-write_verilog $eco_build/7_eco.v
+write_db $eco_build/6_eco_route.odb
+write_def $eco_build/6_eco_route.def
+write_verilog $eco_build/6_eco_route.v
 
 # Extracted timing at both corners, with the ECO's constraints
 read_timing_views
@@ -85,13 +86,13 @@ set_parasitic_models
 read_constraints 0
 read_sdc eco/agr_eco_func.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/7_eco.spef
-read_spef -corner slow $eco_build/7_eco.spef
-read_spef -corner fast $eco_build/7_eco.spef
-report_stage 7_eco
-report_budget_paths $reports/7_eco_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+write_spef $eco_build/6_eco_route.spef
+read_spef -corner slow $eco_build/6_eco_route.spef
+read_spef -corner fast $eco_build/6_eco_route.spef
+report_stage 6_eco_route
+report_budget_paths $reports/6_eco_route_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_eco_route_electrical.txt
 source eco/mask_paths.tcl
-set handle [open $reports/7_eco_mask_paths.txt w]
+set handle [open $reports/6_eco_route_mask_paths.txt w]
 report_mask_paths $handle
 close $handle
