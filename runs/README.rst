@@ -40,6 +40,10 @@ release base (eco-physical)   sign-off        +13.2    0         +1.79     —  
 mask ECO (eco-physical)       edit            +13.2    0         -27.5     —         —          +185.0
 mask ECO (eco-physical)       global route    +13.2    0         +0.9      —         —          +329.1
 mask ECO (eco-physical)       detailed route  —        —         —         —         10,154     —
+mask ECO spread (eco-phys.)   global route    +13.2    0         +0.9      —         —          +336.4
+mask ECO spread (eco-phys.)   detailed route  —        —         —         —         0          —
+mask ECO spread (eco-phys.)   route extract.  -199.9   -4,094.3  -0.1      —         0          9,263.7
+mask ECO spread (eco-phys.)   timing repair   +15.4    0         +3.0      —         stopped    —
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -55,4 +59,8 @@ hold record is ``hold-margin.rst``. The mask ECO's rows read the new and
 rerouted nets on global-route estimates and every other net on its base
 extraction; their area is the change in standard-cell area, and the edit row
 is before repair. Its detailed-route row is the count after the router's
-second pass, before it stopped on DRT-1231 and started again.
+second pass, before it stopped on DRT-1231 and started again. The spread
+rows are the committed placement; the route-extraction row is the flow's
+report on the route's extraction (area there is the whole standard-cell area),
+and the timing-repair row is the repair's own estimate before its
+incremental route, which stopped twice on DRT-1231.

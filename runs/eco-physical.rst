@@ -142,11 +142,84 @@ only the changed nets. The bank rooms are filled to 74% to 96%, and 2,731 new
 cells stand beside their endpoints among locked base cells. Where the
 violations lie was not read.
 
+Spread placement, full route and timing repair
+----------------------------------------------
+
+Where the crowding lay was measured on the global-route databases, in bins
+of 5 x 5 um (a script outside the repository, run by hand): the packed rooms
+held up to 95% cell area and 907 signal pins a bin, where the base's most
+crowded bin holds 468. The edit script now spreads the new cells by bins of
+3.24 um (commit c0618da; specification, section ECO room). Trials on the
+same synthesis and base, at global route:
+
+==================================  ===========  ==========  ==========  ============
+placement of the new cells          most pins    cells       first pass  second pass
+                                    in a bin     added       violations  violations
+==================================  ===========  ==========  ==========  ============
+rooms filled row by row             907          4,965       33,812      12,196
+bins at most 65% full               597          4,999       27,715      not run
+bins at most 60%, 16 pins per um2   479          4,995       26,448      4,700
+==================================  ===========  ==========  ==========  ============
+
+The third is the committed one. ``make eco-route`` (twelve threads, the
+stage's pinned count) routed every signal net on its guides to no violation
+in five passes (26,448, 4,700, 3,463, then 0) in 5,847 s, 28.4 GB at its
+peak. The new cells stand 6.7 um from their home on average and 24.8 um at
+most; the bank rooms end 28% to 43% full and the register room 53%.
+
+The route's extraction (flow report ``6_eco_route``) missed timing:
+
+.. code-block:: text
+
+   slow   max   worst slack    -199.9 ps  total negative slack     -4094.3 ps
+   fast   min   worst slack      -0.1 ps  total negative slack        -0.1 ps
+   cells 68379  cell area 9263.7 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 51.7%
+
+The worst paths run from a bank's ``merge_forward_q`` through the full
+detect's cone copies to the enables of the full queue's clock gates, in
+banks 0 and 1, where the copies stand where the spread put them, up to tens
+of um from the gates (a last ``INVx2`` drives 28.3 fF with a 244 ps slew).
+Global route read those paths at +13.2 ps or more; its estimate for the new
+nets was about 213 ps too kind. Slew was up to 12.6 ps over the 320 ps limit
+on 16 pins, and hold at FF 0.1 ps short on a mask flop. The mask paths kept
++1,195 to +1,340 ps at SS (two cycles) and +110 to +144 ps at FF, the hold
+wire +578 and +148 ps.
+
+A timing stage (``eco/timing.tcl``, ``make eco-timing``) repairs on the
+route's extraction and routes only the changed nets and their neighbours.
+Its repair added 47 slew buffers and 4 hold buffers, resized 171 cells (124
+of them by Vt) and took setup from -143.6 ps (after the slew repair) to
++15.4 ps on its estimate. Its incremental route of 2,890 nets went 14,224,
+2,400, then stopped on DRT-1231 at an untouched pin
+(``u_scoreboard.g_ingress[1].u_ingress.credit_q[0][0]``); the retry took
+that net's wires and went 16,614, 4,802, then stopped on DRT-1231 again
+(``u_regs.g_slot[60].remaining_q[0]``). The stage failed after 1 h 44 min,
+so the ECO database ``7_eco`` does not exist.
+
+A fourth placement was tried at global route only: each new cell's home is
+the mean of the other pins of its nets, over eight rounds, before the same
+spread. It added 4,424 cells (474 slew buffers against 1,064), +267.5 um2
+against +336.4, and left the rooms nearly empty, with hold at FF +0.1 ps on
+the estimate. It was not routed and is not committed.
+
+Not done or not checked
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ECO database exists, so the ECO's own checks, hand-off views, sign-off
+  and ``--release`` run did not run, and release 1.0 is not cut.
+- The timing stage's route has no answer to a second DRT-1231. Clearing
+  every signal net's wires after the repair, as the route stage does and
+  which never met DRT-1231 there, is the next step; so is repairing the full
+  detect's copies before the full route, with the measured 213 ps gap as
+  margin.
+- The routed ``6_eco_route`` database was not run through the sign-off
+  command or the own checks.
+
 Not done or not checked
 -----------------------
 
-- No routed ECO database exists, so the ECO's own checks, sign-off and
-  ``--release`` run did not run.
+- (Before the spread placement) no routed ECO database existed, so the
+  ECO's own checks, sign-off and ``--release`` run did not run.
 - The hand-off views were built only from the base database while the target
   was written.
 - The violations after the first pass were not sorted by layer or place, so

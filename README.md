@@ -97,18 +97,17 @@ Open:
   pipeline model and bench are patches in `eco/`, and lock, design, bench,
   coverage and mutants pass on the patched RTL under `signoff/agr_eco.toml`.
   The physical ECO runs as make stages on the signed-off base
-  (`runs/eco-physical.rst`): through global route it added 4,965 cells and
-  removed 2,210 (against the plan's 1,022 added), with setup +13.2 ps at SS
-  and hold +0.9 ps at FF on the flow's estimates. Its detailed route of the
-  changed nets reached 10,154 violations after two passes, then stopped on
-  DRT-1231 at a pin the ECO did not touch. A route of every signal net on the
-  ECO's guides, now the stage's default, began with 33,812 violations after
-  its first pass and 12,196 after its second, against 19,935 and 2,631 for
-  the base design, and had not ended when this was written. The ECO's placement crowds the routing, and the next step
-  is to find where. No ECO database, ECO sign-off or hand-off views of the ECO
-  exist. The hand-off target (`make handoff`) was run only on the base
-  database. CI covers the ECO level up to the early sign-off of its
-  synthesized netlist.
+  (`runs/eco-physical.rst`). With the new cells spread by bins of 3.24 um
+  (at most 60% full and 16 signal pins per um2), the route of every signal
+  net reached no violation in five passes (5,847 s at twelve threads), and
+  its picture is `runs/layout-eco.png`. Its extraction missed setup at SS by
+  199.9 ps (93 endpoints, the bank full detect into the full queue's clock
+  gates) and hold at FF by 0.1 ps. The timing repair stage (`make
+  eco-timing`) met both on its estimate, but its incremental route stopped
+  twice on DRT-1231 at pins the repair did not touch, so no ECO database,
+  ECO sign-off, ECO own checks or hand-off views of the ECO exist. The
+  hand-off target (`make handoff`) was run only on the base database. CI
+  covers the ECO level up to the early sign-off of its synthesized netlist.
 - The ECO bench's `deadline_wrap` run (about two minutes) passed when run by
   hand, and neither sign-off nor CI runs it.
 - The rerouting of the nets beside a change and the retry after DRT-1231 in
