@@ -4,8 +4,8 @@
 # detect into the full queue's clock gate enables, whose copies stand where
 # the spread placement put them, and left slew 12.6 ps over the limit on a
 # few new nets and hold at FF 0.1 ps short on the mask flops. Repair runs on
-# the route's extraction; only new, resized and moved cells move, and only
-# their nets and the nets of the cells beside them get new wires.
+# the route's extraction; only new, resized and moved cells move, and every
+# signal net is then routed again on its guide.
 source flow/setup.tcl
 set ::clock_tree_built 1
 set eco_build $::env(AGR_ECO_BUILD)
@@ -39,10 +39,14 @@ proc unchanged {inst} {
 }
 
 # Margins cover the change from the repair's estimate of its own nets to
-# their routes. test_mode is freed for the slew repair alone, as in the base.
-set slew_margin_repair 10
-set setup_margin_repair 15.0
-set hold_margin_repair 3.0
+# their routes. Nets that the repair adds or changes lose their extracted
+# parasitics and are estimated without wire (EST-0027: the kit has no wire
+# load model), so the margins are wider than the first run's 10 ps of slew,
+# 15 ps of setup and 3 ps of hold. test_mode is freed for the slew repair
+# alone, as in the base.
+set slew_margin_repair 20
+set setup_margin_repair 40.0
+set hold_margin_repair 5.0
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin_repair
@@ -63,72 +67,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# New wires for the nets of new, resized and moved cells, for nets whose
-# pins changed, and for the nets of cells within a few sites of a change,
-# whose old wires may hold the only pin access (DRT-1231 in the base's
-# repair ECO)
-set reach [expr {round(0.3 * $dbu)}]
-set areas {}
+# The repair's incremental global route ends before any wire is cleared:
+# cleared wires mark their nets for it, and with every net cleared it
+# stopped on congestion (GRT-0232).
+global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+
+# Every signal net loses its wires and is routed again on its guide. The
+# repair's incremental global route gives new guides to the nets it changed;
+# every other net keeps the guide that its route followed. Routing only the
+# changed nets and the nets beside them (2,890 nets) stopped twice on
+# DRT-1231 at pins the repair had not touched, whose access the old wires
+# held; the route of every net on the spread placement never met it.
 set changed {}
 foreach inst [$block getInsts] {
-  if {[unchanged $inst]} continue
-  dict set changed [$inst getName] 1
-  set box [$inst getBBox]
-  lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-    [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  if {[dict exists $before_insts [$inst getName]]} {
-    lassign [lindex [dict get $before_insts [$inst getName]] 1] old_x old_y
-    lappend areas [list [expr {$old_x - $reach}] [expr {$old_y - $reach}] \
-      [expr {$old_x + [$box getDX] + $reach}] [expr {$old_y + [$box getDY] + $reach}]]
+  if {![unchanged $inst]} {
+    dict set changed [$inst getName] 1
   }
-}
-set bin [expr {10 * $dbu}]
-set area_bins {}
-foreach area $areas {
-  lassign $area x0 y0 x1 y1
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      dict lappend area_bins "$bx,$by" $area
-    }
-  }
-}
-proc near_change {box} {
-  global area_bins bin
-  set x0 [$box xMin]
-  set y0 [$box yMin]
-  set x1 [$box xMax]
-  set y1 [$box yMax]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $area_bins "$bx,$by"]} continue
-      foreach area [dict get $area_bins "$bx,$by"] {
-        lassign $area ax0 ay0 ax1 ay1
-        if {$x0 <= $ax1 && $x1 >= $ax0 && $y0 <= $ay1 && $y1 >= $ay0} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
 }
 set touched 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  set name [$net getName]
-  set reroute [expr {![dict exists $before_nets $name]
-    || [dict get $before_nets $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getId}]]}]
-  foreach iterm [$net getITerms] {
-    if {$reroute} break
-    set inst [$iterm getInst]
-    if {[dict exists $changed [$inst getName]] || [near_change [$inst getBBox]]} {
-      set reroute 1
-    }
-  }
-  if {!$reroute} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr touched
   }
-  incr touched
 }
 set added 0
 set resized 0
@@ -140,8 +102,22 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: timing repair added $added cells and resized $resized, [dict size $changed] cells new, resized or moved; $touched nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
+puts "eco: timing repair added $added cells and resized $resized, [dict size $changed] cells new, resized or moved; $touched nets cleared and routed again"
+
+# A net of two or more pins without a guide would be left open by the router
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[llength [$net getGuides]] == 0} {
+    puts "eco: net [$net getName] has no guide"
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  error "eco: $unguided nets have no guide after the repair's global route"
+}
+write_db $eco_build/7_eco_repair.odb
 
 proc route_changes {log} {
   global reports
