@@ -76,7 +76,7 @@ MY           0.216 um plus a multiple of 0.432 um (0.024 um     as for R0
 
 OpenROAD's ``place_macro`` without ``-exact`` moves a copy by less than one M5
 pitch onto the tracks, in either orientation, but it does not align the copy
-to sites. We checked this with the closure database's abstract in an empty
+to sites. This was tried with the closure database's abstract in an empty
 test floorplan. An MY copy asked for at x = 21.6 um went to 21.624 um with all
 pins on track, and with ``-exact`` at 21.6 um 903 of its 937 pins were off
 track.
@@ -195,7 +195,7 @@ does not judge. A DRC of the whole GDS in the chip reports them too, along
 with whatever lies in the windows that were not sampled.
 
 The Liberty views serve for budgets and early timing. Hold in the chip must
-be timed flat, with the chip's netlist and our netlist for both copies, and
+be timed flat, with the chip's netlist and the block's netlist for both copies, and
 ``read_spef -path`` for each copy at each corner. The copies share one layout,
 so both read the same SPEF.
 
@@ -205,7 +205,7 @@ closing notes for ASAP7).
 
 .. ECO figure: worst hold slack at FF of the ECO database
 
-Our worst hold slack at FF is +1.8 ps in the closure run, less than that
+The block's worst hold slack at FF is +1.8 ps in the closure run, less than that
 margin. Flat timing in the chip can therefore show hold misses of a few ps
 inside both copies. How many endpoints lie within 6 ps of a miss has not been
 measured. A miss inside a copy can be repaired only on the block's database,

@@ -1,7 +1,7 @@
 Protocol models
 ===============
 
-We check the scoreboard protocol with two Murphi models before the bank RTL is
+The scoreboard protocol is checked with two Murphi models before the bank RTL is
 relied on. The message model (``formal/agr_protocol.m``) follows the records,
 re-reads and releases of one tile at one receiver, with two peers behind an
 unordered, lossy fabric. The pipeline model (``formal/agr_bank_pipeline.m``)
@@ -134,7 +134,7 @@ descriptor slots, did not finish within five minutes, so the checked model
 keeps one of each. The pipeline model with four rows did not finish within
 five minutes either.
 
-To see the script fail, we ran it on a pipeline model without both forwarding
+To see the script fail, it was run on a pipeline model without both forwarding
 guards (violation), a file with a type error (translation failure), a message
 model whose peers never answer re-reads (liveness violation), and the pipeline
 model with four rows (no result within 300 s). It exited non-zero each time.
@@ -172,8 +172,8 @@ design or of its use.
    read start while another is in flight, two arrivals to a row never overlap
    and the bank takes at most one arrival in three cycles.
 7. In the bank, either the arm update of the write-back register or the gen in
-   the forwarding compare alone keeps a previous use from being forwarded. We
-   keep both, since the tile unit needs the arm update.
+   the forwarding compare alone keeps a previous use from being forwarded. Both
+   stay, since the tile unit needs the arm update.
 
 Counterexamples
 ---------------

@@ -76,8 +76,8 @@ and the SRAM count (two per bank plus four) follow it.
 The first full synthesis at eight banks gave 60,817 cells without buffers and
 ties, 126.7% of the planned 48,000. At six banks it gave 49,362 cells (102.8%).
 The two results differ by 11,455 cells, about 5,700 for each bank with its
-crossbar queues, so seven banks would land near 55,000 (115%). We set
-``NUM_BANKS`` to six, the count nearest the plan, and everything below assumes
+crossbar queues, so seven banks would land near 55,000 (115%).
+``NUM_BANKS`` is six, the count nearest the plan, and everything below assumes
 six.
 
 =================================  ============  ==========
@@ -121,14 +121,14 @@ re-read entry        27      ``{slot[5:0], peer[5:0], tag[14:0]}``            re
 A row is expired when ``(NOW - deadline) mod 2^22`` is less than ``2^21``.
 ``TIMEOUT`` and ``RETRY`` are 21 bits wide, so a deadline is at most
 ``2^21 - 1`` cycles ahead and the comparison holds across the wrap of ``NOW``.
-The plan's deadline word was ``{gen, deadline[27:0]}``. We gave six of its bits
-to the descriptor slot, because a re-read needs the collective's address, id
+The plan's deadline word was ``{gen, deadline[27:0]}``. Six of its bits
+go to the descriptor slot, because a re-read needs the collective's address, id
 and length, and the egress finds them by reading that slot.
 
 The macros are ASAP7 fakeram views. Each has one port, a 218 ps clock-to-output
 and 50 ps of setup and hold, taken from a typical-only Liberty view. The
 constraints derate them by 10%, and the figures below that rest on them are
-estimates. The macro models in ``model/sram`` are our own, because the kit ships
+estimates. The macro models in ``model/sram`` are the project's own, because the kit ships
 only stubs for some sizes.
 
 ===================  =====  ===============  ======================
@@ -207,8 +207,8 @@ second event. Such a record is dropped and counted in ``CNT_TAG``.
 
 Any read that can complete a row, an arrival read or a scan read, starts only
 when the row-full queue has a free entry for it and for each read already in
-flight. Two reads can be in flight at once, and each can complete a row. We
-count both against the free entries to avoid losing an event when they do. A
+flight. Two reads can be in flight at once, and each can complete a row. Both
+count against the free entries to avoid losing an event when they do. A
 held tile unit or release port therefore slows the arrival ports and loses
 nothing.
 
@@ -238,7 +238,7 @@ and such a forced scan comes 65 or 66 cycles after the last.
 The count used to stop in the merge cycle and while the expired register was
 full, and the latency run's forced-scan period check failed with "bank 0
 scanned rows 200 and 201 67 cycles apart under continuous demand, expected 64".
-We changed the bank's count after RTL freeze for that reason.
+The bank's count changed after RTL freeze for that reason.
 
 When a scan finds a valid row past its deadline, it sends the row's tag, slot
 and missing peers to the timeout scanner. In its write slot it restamps the
@@ -478,7 +478,7 @@ Macros keep R0 or MY and are never rotated by 90 degrees.
 Placement does not keep each bank's merge inside its channel. In bank 0, for
 example, the write-back register lands just east of the deadline SRAM and the
 row-valid flops in the band between the rows. The merge path still has
-714 ps of slack at placement (see `Timing budget`_), so we leave the placer
+714 ps of slack at placement (see `Timing budget`_), so the placer is left
 free there.
 
 Pins
@@ -727,8 +727,8 @@ The specification's macro figures give 6 x 2.5 mW for the row SRAMs and
 
 The sign-off tool's closing notes for ASAP7 record a drop of 1.3% at
 1.6 W/mm2, with each rail's bumps 50 um apart and each bump modelled as points
-on the straps under a 16 um pad. Scaled linearly to our density that stays at
-about 1.3%. We plan for under 2% against the specification's 3% per rail. This
+on the straps under a 16 um pad. Scaled linearly to this block's density that stays at
+about 1.3%. The plan is under 2% against the specification's 3% per rail. This
 is an estimate until the sign-off ``ir`` check reads the routed block at the
 workload's power.
 
@@ -861,7 +861,7 @@ multicycle exception is not enough either, because a merge in the cycle after
 a load would capture a changing mask in the row-full queue and the valid
 flops.
 
-We therefore time the mask as a two-cycle path and keep every bank from
+The mask is therefore timed as a two-cycle path, and every bank is kept from
 merging in the cycle after a load. The register block raises a hold flop for
 one cycle two edges before the load. The hold is broadcast on one more wire
 beside the mask bits, and each bank registers it in a hold flop of its own.
