@@ -44,6 +44,9 @@ mask ECO spread (eco-phys.)   global route    +13.2    0         +0.9      —  
 mask ECO spread (eco-phys.)   detailed route  —        —         —         —         0          —
 mask ECO spread (eco-phys.)   route extract.  -199.9   -4,094.3  -0.1      —         0          9,263.7
 mask ECO spread (eco-phys.)   timing repair   +15.4    0         +3.0      —         stopped    —
+mask ECO full reroute (e-p.)  timing repair   +40.3    0         +5.2      —         —          —
+mask ECO full reroute (e-p.)  7_eco extract.  +24.7    0         +3.9      —         0          9,285.6
+mask ECO full reroute (e-p.)  sign-off        +24.7    0         +3.9      —         0          —
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -63,4 +66,8 @@ second pass, before it stopped on DRT-1231 and started again. The spread
 rows are the committed placement; the route-extraction row is the flow's
 report on the route's extraction (area there is the whole standard-cell area),
 and the timing-repair row is the repair's own estimate before its
-incremental route, which stopped twice on DRT-1231.
+incremental route, which stopped twice on DRT-1231. The full-reroute rows are the timing stage's second
+run (commit d6c7b3e): the repair's estimate, the flow's report on the
+extraction of ``7_eco``, and the sign-off command's slack, in a run that
+ended SIGNOFF FAIL on equivalence, gate-level simulation, power, IR and
+faults (``eco-physical.rst``).

@@ -202,10 +202,113 @@ spread. It added 4,424 cells (474 slew buffers against 1,064), +267.5 um2
 against +336.4, and left the rooms nearly empty, with hold at FF +0.1 ps on
 the estimate. It was not routed and is not committed.
 
-Not done or not checked
-~~~~~~~~~~~~~~~~~~~~~~~
+The next run of the timing stage (commit d6c7b3e) keeps the repair and
+routes every signal net again on its guide. The repair's margins are wider,
+since nets that the repair adds or changes lose their extracted parasitics
+and are estimated without wire (EST-0027): 20 ps of slew, 40 ps of setup and
+5 ps of hold. The repair added 201 slew buffers, 4 load-splitting buffers, 3
+clones and 12 hold buffers (220 cells), resized 156 (121 by Vt), and reached
++40.3 ps setup and +5.2 ps hold on its estimate. Its incremental global
+route then ends before any wire is cleared: a first try that cleared every
+wire before it stopped on congestion (GRT-0232), since the cleared wires
+mark every net for it. Every one of the 63,178 signal nets with wires was
+then cleared and routed on its guide: 21,081, 4,393, 3,579, then 25, 3, 2, 2
+and 0 violations, with no DRT-1231. The stage took 5,154 s at twelve
+threads.
 
-- No ECO database exists, so the ECO's own checks, hand-off views, sign-off
+Its extraction (flow report ``7_eco``):
+
+.. code-block:: text
+
+   slow   max   worst slack      24.7 ps  total negative slack        0.0 ps
+   fast   min   worst slack       3.9 ps  total negative slack        0.0 ps
+   cells 68599  cell area 9285.6 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 51.8%
+   SLVT cells 7585, 11.1% of cells (at most 35%)
+
+No slew, capacitance or fanout violation is reported. The mask paths, two
+cycles at SS and one at FF, per bank:
+
+====  ==============  ==============
+bank  slow max (ps)   fast min (ps)
+====  ==============  ==============
+0     +1,409.4        +140.3
+1     +1,310.0        +119.1
+2     +1,271.7        +133.6
+3     +1,309.3        +113.3
+4     +1,375.3        +126.9
+5     +1,312.6        +143.5
+====  ==============  ==============
+
+The hold wire to the bank hold flops keeps +582.7 ps at SS and +147.6 ps at
+FF. ``make eco-gds`` wrote the GDS and ``make handoff`` built the hand-off
+views from this database.
+
+The ECO's own checks on it (``make eco-own-checks``, then ``make
+eco-floorplan-check``, which make skipped after the first failure):
+
+- scan shift simulation: PASS, 16 chains, 1,590 shift cycles;
+- four-state simulation: PASS;
+- targets: FAIL on one item. 68 clock pins are over the 60 ps clock-pin
+  slew bound at SS, worst 80.3 ps at the mask register's
+  ``u_regs.g_mask[1].mask_q[8]``. Port-flop arrivals (worst 46.2 ps from the
+  mean against 62.5), macro clock pins, leaf reach (29.2 um), size (49,870
+  cells without buffers and ties) and the SLVT share (12.1%) pass. The mask
+  flops hang on the new clock gates' leaves, which the ECO's clock buffer
+  drives without a tree of its own, and neither the repair nor the route
+  touches clock nets. The cause was not analysed further in this run;
+- floorplan check against the base database: all targets met.
+
+Sign-off of this database (``signoff run signoff/agr_eco.toml -j 12
+--record``, at commit 3408f40 with ``build/eco/agr/7_eco`` from the run
+above) gave **SIGNOFF FAIL agr_eco**: 24 checks passed; gatesim, equiv, rtl,
+power, ir and faults failed. A first invocation with both ``--release`` and
+``--record`` was refused by the command ("write it in a run of your own"), so
+no ``--release`` run was made. Passed: lock, placement, size, grid,
+structure, crossings, bench, parasitics, electrical, slack (setup +24.7 ps,
+hold +3.9 ps), corners, design, frozen, coverage, macros, lvs, exceptions,
+clocks, constrained, sdc, routing, mutants, drc (79 of 392 windows) and
+goals. Its figures are in ``runs/signoff.csv`` under ``agr_eco``.
+
+The failures show that the ECO's final netlist does not do what the patched
+RTL does:
+
+- equiv: 65 of 11,233 registers' next states differ from the synthesized
+  patched netlist, 63 of them ``u_regs.busy_q[*]`` and two
+  ``u_response_fifo.g_entry[*].entry_q[32]``; four registers of the final
+  netlist have no partner (``_91890_``, ``_91891_``, ``_91892_`` and
+  ``u_post.state_q[2]``). These three numbered flops are ``SDFHx1`` cells on
+  ``eng_clk`` leaves. Whether the edit's cone patch or the timing stage made
+  them was not traced in this run.
+- rtl: 68 of 11,124 registers differ from the RTL, the same ``busy_q``
+  registers among them, and five SRAM ``ce_in`` inputs are undecided.
+- gatesim: every test fails on the final netlist (12 of 24 items pass, the
+  synthesized netlist's half): doorbells answered OKAY where the model
+  expects ERROR, register reads of ``0x028`` and ``0x024`` that differ, and
+  the workload run without the silent peer's re-read.
+- power and ir: not measured, since their workload run fails on the final
+  netlist in the same way.
+- faults: 3 of 4; the target check's fault cannot be judged, because the
+  target check fails on the clean database (the clock-pin slew above).
+
+The base design's sign-off is unchanged by this run.
+
+Not done or not checked (this run)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The cause of the netlist mismatch was not found. The next step is to run
+  equivalence on ``5_eco_edit``, ``6_eco_route`` and ``7_eco`` in turn, to
+  tell the edit from the repair, and to trace the three numbered flops.
+- The clock-pin slew of the mask register's clock gate leaves (80.3 ps
+  against 60 at SS) is not repaired.
+- No ``--release`` run of the ECO level, so release 1.0 is not cut and
+  ``v1.0`` is not tagged.
+- The hand-off views were built from this database (``make handoff``, exit
+  0), but are not the delivered views while the netlist mismatch stands.
+
+Not done or not checked (before the run above)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No ECO database existed, so the ECO's own checks, hand-off views, sign-off
   and ``--release`` run did not run, and release 1.0 is not cut.
 - The timing stage's route has no answer to a second DRT-1231. Clearing
   every signal net's wires after the repair, as the route stage does and

@@ -97,21 +97,26 @@ Open:
   pipeline model and bench are patches in `eco/`, and lock, design, bench,
   coverage and mutants pass on the patched RTL under `signoff/agr_eco.toml`.
   The physical ECO runs as make stages on the signed-off base
-  (`runs/eco-physical.rst`). With the new cells spread by bins of 3.24 um
-  (at most 60% full and 16 signal pins per um2), the route of every signal
-  net reached no violation in five passes (5,847 s at twelve threads), and
-  its picture is `runs/layout-eco.png`. Its extraction missed setup at SS by
-  199.9 ps (93 endpoints, the bank full detect into the full queue's clock
-  gates) and hold at FF by 0.1 ps. The timing repair stage (`make
-  eco-timing`) met both on its estimate, but its incremental route stopped
-  twice on DRT-1231 at pins the repair did not touch, so no ECO database,
-  ECO sign-off, ECO own checks or hand-off views of the ECO exist. The
-  hand-off target (`make handoff`) was run only on the base database. CI
-  covers the ECO level up to the early sign-off of its synthesized netlist.
+  (`runs/eco-physical.rst`): the edit with its new cells spread by bins of
+  3.24 um, the route of every signal net, and the timing stage (`make
+  eco-timing`), which repairs on the route's extraction and routes every
+  signal net again on its guide. That stage's database `7_eco` routed to no
+  violation and extracts at +24.7 ps setup (SS) and +3.9 ps hold (FF); its
+  picture is `runs/layout-eco.png`. Its sign-off gave **SIGNOFF FAIL
+  agr_eco**, 24 checks passed: the final netlist is not equivalent to the
+  patched RTL (65 registers differ, 63 of them the register block's
+  `busy_q`, and three numbered flops have no partner), every gate-level test
+  fails on it, power and IR could not run their workload on it, and the
+  faults check could not judge the target check. The ECO's own target check
+  also fails: 68 clock pins are over the 60 ps slew bound at SS, worst
+  80.3 ps on the mask register. The cause of the mismatch has not been found.
+  The hand-off views (`make handoff`) were built from this database and are
+  not fit for delivery while the mismatch stands. CI covers the ECO level up
+  to the early sign-off of its synthesized netlist.
 - The ECO bench's `deadline_wrap` run (about two minutes) passed when run by
   hand, and neither sign-off nor CI runs it.
 - The rerouting of the nets beside a change and the retry after DRT-1231 in
-  the repair ECO have not run on a real change.
+  the base's repair ECO have not run on a real change.
 - A bank's forced scan with nothing to write comes 65 or 66 cycles after the
   last one between arrivals that write back (specification, section Scans);
   the bench asserts the 64-cycle period only under a flood of stale records.
@@ -140,7 +145,7 @@ run side by side.
 | `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure, clock leaves among them |
 | `make own-checks-cases` | each own check on its bad input from `tests/cases/`, which it must refuse |
 | `make eco-sources`, `eco-model`, `eco-synth` | the failed-peer mask ECO's patched copy of the sources, its bank pipeline model and its synthesis, under `build/eco/` |
-| `make eco-implement`, `eco-route`, `eco-gds` | the ECO on the base's routed database, through global route and repair, then detailed route, extraction and GDS, under `build/eco/agr/` |
+| `make eco-implement`, `eco-route`, `eco-timing`, `eco-gds` | the ECO on the base's routed database, through global route and repair, then detailed route and extraction, then timing repair with a new route of every signal net, and GDS, under `build/eco/agr/` |
 | `make handoff` | the hand-off views of the ECO database in `build/handoff/` and their check; `make handoff-case` shows the check refusing its bad inputs |
 | `make eco-own-checks`, `eco-floorplan-case` | the own checks on the ECO level, the floorplan check against the base database among them, and that check on its bad input |
 | `make signoff` | every stage of both levels, the hand-off views, the own checks and the sign-off of both levels side by side; fails when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
