@@ -277,8 +277,11 @@ RTL does:
   ``u_response_fifo.g_entry[*].entry_q[32]``; four registers of the final
   netlist have no partner (``_91890_``, ``_91891_``, ``_91892_`` and
   ``u_post.state_q[2]``). These three numbered flops are ``SDFHx1`` cells on
-  ``eng_clk`` leaves. Whether the edit's cone patch or the timing stage made
-  them was not traced in this run.
+  ``eng_clk`` leaves. A look-up in the databases after this run found the
+  three numbered flops in the signed-off base database, in ``5_eco_edit``
+  and in ``6_eco_route`` alone, and ``u_post.state_q[2]`` in none of them
+  under that name. The unpartnered flops therefore come from the base, not
+  from the timing stage; which stage makes ``busy_q`` differ was not traced.
 - rtl: 68 of 11,124 registers differ from the RTL, the same ``busy_q``
   registers among them, and five SRAM ``ce_in`` inputs are undecided.
 - gatesim: every test fails on the final netlist (12 of 24 items pass, the
