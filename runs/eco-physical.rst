@@ -279,7 +279,7 @@ RTL does:
   ``u_post.state_q[2]``). These three numbered flops are ``SDFHx1`` cells on
   ``eng_clk`` leaves. A look-up in the databases after this run found the
   three numbered flops in the signed-off base database, in ``5_eco_edit``
-  and in ``6_eco_route`` alone, and ``u_post.state_q[2]`` in none of them
+  and in ``6_eco_route``, as in ``7_eco``, and ``u_post.state_q[2]`` in none
   under that name. The unpartnered flops therefore come from the base, not
   from the timing stage; which stage makes ``busy_q`` differ was not traced.
 - rtl: 68 of 11,124 registers differ from the RTL, the same ``busy_q``
