@@ -31,6 +31,9 @@ file                        contents
                             route and repair (``make eco-implement``)
 ``netlist.tcl``             cone names and the patched synthesis netlist for the edit
 ``edit.tcl``                the edit, the rooms, placement, scan and the ECO report
+``prove.tcl``               the proof of the edit: each endpoint's database cone against
+                            its synthesis cone in Yosys (``equiv_simple``), and a copy
+                            from structurally equal nets of each cone left unproved
 ``mask_paths.tcl``          the mask's worst paths into each bank, for the reports
 ``spef_subset.py``          the base extraction without the nets that the ECO reroutes
 ``route.tcl``               detailed route of every signal net on the ECO's guides (or of
@@ -43,7 +46,12 @@ The physical ECO works on cones. The patched RTL is synthesized as a whole,
 and every register, clock gate, macro input and output whose fan-in cone
 differs from the routed base is patched. Where synthesis rebuilt a cone
 around the mask, the cone is copied from the new netlist and the old gates
-that no longer drive anything are removed. The bank hold flop, which
+that no longer drive anything are removed. The cone comparison simulates
+4,096 random patterns, which can miss a change that shows only where a wide
+compare matches. So every endpoint is then proved in Yosys against the
+synthesis netlist, over the same leaves, and an endpoint left unproved gets
+a copy of its whole cone that reuses only structurally equal nets; the
+stage stops if any endpoint is still unproved after that. The bank hold flop, which
 synthesis merges into one, is built once in each bank. New cells go to the
 room of their bank or the register room, or stand beside their endpoint when
 no room is near, and are legalized with every unchanged base cell locked.

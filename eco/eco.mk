@@ -51,7 +51,7 @@ ECO_BASE_STAGE ?= 7_eco
 # The ECO stages run at twelve threads, at which the release run routed
 ECO_THREADS ?= 12
 ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
-ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
+ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/prove.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
 
 .PHONY: eco-implement eco-route eco-timing eco-gds eco-level
 

@@ -208,7 +208,11 @@ proc create_new_registers {} {
   foreach cell $new_cells {
     set class [cell_class $syn_cell($cell)]
     if {$class eq "ICG"} {
-      set inst [new_cell $syn_cell($cell) [db_name $cell] register]
+      # Each mask clock gate drives 16 flops with no tree below it. On the
+      # ICGx2 of synthesis their clock pins saw up to 80.3 ps of slew at SS
+      # in the first ECO build, over the 60 ps leaf bound; the SS table of
+      # ICGx5 gives about 40 ps at that load (some 10 fF).
+      set inst [new_cell [regsub {^ICGx[0-9p]+_} $syn_cell($cell) ICGx5_] [db_name $cell] register]
       [$inst findITerm GCLK] connect [new_net]
       lappend new_gates [list $inst $cell]
       continue

@@ -21,6 +21,7 @@ set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 source eco/netlist.tcl
 source eco/edit.tcl
+source eco/prove.tcl
 source eco/mask_paths.tcl
 
 # Cells and places before the edit
@@ -45,6 +46,8 @@ create_new_registers
 patch_changed_endpoints
 sweep_dead
 verify_endpoints
+prove_edit $eco_build/proof
+puts "eco: [llength $proof_copies] endpoints took a structural copy of their cone after the proof"
 build_broadcasts
 connect_clocks_and_scan_enable
 
