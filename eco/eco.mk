@@ -48,8 +48,8 @@ ECO_BUILD := build/eco/agr
 ECO_STAGE_STAMPS := $(ECO_BUILD)/stamps
 ECO_LOGS := $(ECO_BUILD)/logs
 ECO_BASE_STAGE ?= 7_eco
-# The ECO stages run at twelve threads, at which the release run routed
-ECO_THREADS ?= 12
+# The ECO stages run at fourteen threads, at which the release build routed
+ECO_THREADS ?= 14
 ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
 ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/prove.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
 
