@@ -339,10 +339,14 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
      - minor
      - One ``BUFx8`` fed from the ``scan_en`` trunk drives the 83 fF in 117 ps
        with a 161 ps slew. The clock gates' test enables are tied to
-       ``scan_en``. Their clock pins hang on one new ``BUFx4`` clock buffer, so
-       the leaf gets one 0.51 fF load, and hold on that leaf is timed again.
-       Each bank's hold flop adds 1.0 fF of scan enable and 0.45 fF of clock
-       in its bank, and the specification lists these loads.
+       ``scan_en``. As built, the clock gates hang on the clock net above a
+       register-block leaf buffer, not on a new buffer: on a leaf behind a
+       new buffer the gated clock came 178 ps after the leaves at SS, and
+       hold into the mask flops failed after repair. Each gate is an
+       ``ICGx5``, since on the ``ICGx2`` of synthesis its 16 flops saw
+       80.3 ps of clock slew at SS. Each bank's hold flop adds 1.0 fF of
+       scan enable and 0.45 fF of clock in its bank, and the specification
+       lists these loads.
      - ECO sign-off ``slack`` (functional with ``scan_en`` free, and shift) and
        ``electrical``; scan shift simulation through the chains that hold the
        new flops

@@ -1059,7 +1059,11 @@ the place of a leaf buffer and the mask flops are clocked with the leaves
 around them. The plan hung them on a new ``BUFx4`` below a leaf. The edit
 script built that first, and the mask flops' clock then came 178 ps after
 the command register's at SS, so that the command register's paths into
-them still missed hold by 20 ps after repair. The kit's scan flop has only
+them still missed hold by 20 ps after repair. Each gate is an ``ICGx5``, not
+the ``ICGx2`` of synthesis: the first ECO database, on ``ICGx2``, gave the
+mask flops' clock pins up to 80.3 ps of slew at SS, over the 60 ps bound of
+a clock leaf, and the SS table of ``ICGx5`` gives about 40 ps at that load
+(some 10 fF). The kit's scan flop has only
 an inverting output, so each flop stores the inverse and drives the true
 mask.
 
@@ -1126,7 +1130,8 @@ R-flavour cells from the kit's LEF.
      - register
      - 64
      - 5.60
-   * - clock gates, ``ICGx2``, and their clock buffer, ``BUFx4``
+   * - clock gates, ``ICGx2`` (built as ``ICGx5``), and their clock buffer,
+       ``BUFx4`` (not built)
      - register
      - 5
      - 1.21
