@@ -142,7 +142,8 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        banks. The workload uses 64-member groups. At six banks (B1) the same
        rule gives 2.93 against the goal restated as 2.85.
      - workload
-     - passes at 2.95 per cycle. The locked goal of 3.8 is pending
+     - passes: 2.94 per cycle in the release build's sign-off, against the
+       locked goal of 2.85 for six banks
    * - R11
      - The locked limit of 96,000 cells lets synthesis reach 144,000 cells
        against an estimate of 48,000.
@@ -339,10 +340,13 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
      - minor
      - One ``BUFx8`` fed from the ``scan_en`` trunk drives the 83 fF in 117 ps
        with a 161 ps slew. The clock gates' test enables are tied to
-       ``scan_en``. As built, the clock gates hang on the clock net above a
-       register-block leaf buffer, not on a new buffer: on a leaf behind a
-       new buffer the gated clock came 178 ps after the leaves at SS, and
-       hold into the mask flops failed after repair. Each gate is an
+       ``scan_en``. As built, the clock gates sit at the level of a leaf
+       buffer, not below one: on a leaf behind a new buffer the gated clock
+       came 178 ps after the leaves at SS, and hold into the mask flops
+       failed after repair. The edit hangs them on the net above a
+       register-block leaf buffer, and the last ECO step gives them a
+       ``BUFx4`` branch buffer of their own on that net's parent, since
+       with them the net read up to 72 ps of slew at SS. Each gate is an
        ``ICGx5``, since on the ``ICGx2`` of synthesis its 16 flops saw
        80.3 ps of clock slew at SS. Each bank's hold flop adds 1.0 fF of
        scan enable and 0.45 fF of clock in its bank, and the specification
