@@ -39,9 +39,6 @@ file                        contents
 ``route.tcl``               detailed route of every signal net on the ECO's guides (or of
                             the changed nets alone with ``ECO_ROUTE_ALL=0``), fill,
                             extraction and reports (``make eco-route``)
-``clock_branch.tcl``        the mask clock gates' own branch buffer on the timing stage's
-                            ``7_eco``, with its route, extraction and reports (the last
-                            step of ``make eco-timing``)
 ``eco.mk``                  the targets above, ``eco-gds`` and the ECO's own checks
 ==========================  ============================================================
 

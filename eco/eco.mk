@@ -94,20 +94,15 @@ $(ECO_BUILD)/6_eco_route.odb: $(ECO_STAGE_STAMPS)/eco-route
 # Setup, hold and slew repair on the route's extraction, with an
 # incremental route of the changed nets, into the ECO database
 $(ECO_STAGE_STAMPS)/eco-timing: $(ECO_BUILD)/6_eco_route.odb FORCE
-	@sh flow/stamp.sh $@ $(ECO_BUILD)/6_eco_route.odb $(ECO_BUILD)/6_eco_route.spef eco/timing.tcl eco/clock_branch.tcl \
-	  eco/mask_paths.tcl eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
+	@sh flow/stamp.sh $@ $(ECO_BUILD)/6_eco_route.odb $(ECO_BUILD)/6_eco_route.spef eco/timing.tcl eco/mask_paths.tcl \
+	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
 
 $(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-timing
 	@start=$$(date +%s); \
 	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
 	  $(ECO_OPENROAD) eco/timing.tcl > $(ECO_LOGS)/7_eco_timing.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_eco_timing.log; exit 1; }; \
-	echo "eco-timing $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt; \
-	start=$$(date +%s); \
-	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
-	  $(ECO_OPENROAD) eco/clock_branch.tcl > $(ECO_LOGS)/7_eco_clock_branch.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/7_eco_clock_branch.log; exit 1; }; \
-	echo "eco-clock-branch $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
+	echo "eco-timing $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
 	@cat $(ECO_BUILD)/reports/7_eco_summary.txt 2>/dev/null || true
 
 $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.odb flow/gds.py
