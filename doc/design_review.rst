@@ -294,7 +294,10 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        load, with a run that ties off the bank hold and must fail it; ECO
        sign-off ``slack`` with the mask, hold-wire and arbiter paths named,
        each at 100 ps or more
-     - planned with the ECO
+     - the ECO bench and ``slack`` pass in the ECO sign-off of the release
+       build: mask paths +1,292.5 to +1,403.7 ps at SS and +107.8 ps or more
+       at FF, the hold wire +590.9 ps at SS (flow report ``7_eco``); the ECO
+       level is not signed off (``faults``)
    * - M2
      - Peer 7 is masked while collective A (``gen`` 3) waits for it at one tile
        position. A completes, the position is used 16 more times, and its
@@ -344,9 +347,8 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        buffer, not below one: on a leaf behind a new buffer the gated clock
        came 178 ps after the leaves at SS, and hold into the mask flops
        failed after repair. The edit hangs them on the net above a
-       register-block leaf buffer, and the last ECO step gives them a
-       ``BUFx4`` branch buffer of their own on that net's parent, since
-       with them the net read up to 72 ps of slew at SS. Each gate is an
+       register-block leaf buffer; with them that net reads up to 72 ps of
+       slew at SS, over the own 60 ps leaf bound (open). Each gate is an
        ``ICGx5``, since on the ``ICGx2`` of synthesis its 16 flops saw
        80.3 ps of clock slew at SS. Each bank's hold flop adds 1.0 fF of
        scan enable and 0.45 fF of clock in its bank, and the specification
@@ -354,7 +356,11 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
      - ECO sign-off ``slack`` (functional with ``scan_en`` free, and shift) and
        ``electrical``; scan shift simulation through the chains that hold the
        new flops
-     - planned with the ECO
+     - ``slack`` (+20.1 ps setup, +3.7 ps hold) and ``electrical`` pass in
+       the ECO sign-off of the release build, and the scan shift simulation
+       passes through its 16 chains; the gates' clock net reads up to
+       69.7 ps at SS, over the own leaf bound, so the ECO level is not
+       signed off (``faults``)
    * - M5
      - ``STAGE0`` to ``STAGE7``, ``COMMIT`` and ``FAIL_MASK_LO`` are written back
        to back. If the commit waited for the descriptor SRAM's port behind a
@@ -383,7 +389,9 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        about 648 ps. Each select net gets four ``BUFx4``, and the select
        reaches the copies about 197 ps after the edge, ahead of the SRAM data.
      - ECO sign-off ``slack``, routing and DRC on the edited database
-     - planned with the ECO
+     - routing and DRC pass in the ECO sign-off of the release build (DRC on
+       79 of 392 windows), and ``slack`` passes; the ECO level is not signed
+       off (``faults``)
    * - M7
      - The bound of 141 re-reads to a masked peer counts 132 in the reissue
        queue, while the queue is described elsewhere as a 128-entry FIFO with

@@ -12,10 +12,14 @@ interface*), and the design itself is explained in the specification
 The chip gets the views of the failed-peer mask ECO. The ECO keeps the outline,
 the pins, the pin order and the macro placement of the base design, which its
 sign-off holds frozen. Everything said here about placement holds for both.
-The ECO's figures do not exist yet. Where one is needed we give the base
-design's figure from the closure run, which is the sign-off of the base design
-rebuilt from an empty build folder (run record *Closure run*, SIGNOFF PASS at
-commit 32e99bd).
+Figures marked as the ECO's come from the ECO database of the release build
+(run record *Release build: base and failed-peer mask ECO with the proof of
+the edit*), whose sign-off ends SIGNOFF FAIL on one check: the four mask
+clock gates' clock pins read up to 69.7 ps of slew at SS, over the flow's
+own 60 ps leaf bound, so the ECO is not signed off yet. Other figures are
+the base design's from the closure run, the sign-off of the base design
+rebuilt from an empty build folder (run record *Closure run*, SIGNOFF PASS
+at commit 32e99bd).
 
 Placement
 ---------
@@ -167,24 +171,24 @@ input, enables every clock gate and holds every macro's chip enable low.
 Timing in the chip
 ------------------
 
-.. ECO figure: every row below is the base design's, from the closure run, until the ECO database is signed off
-
 ==============================================  ================================  ==========
-figure (closure run)                            value                             SRAM view
+figure (ECO database, release build)            value                             SRAM view
 ==============================================  ================================  ==========
-setup slack, func, SS                           +13.2 ps                          estimate
-hold slack, func, FF / TT / SS                  +1.8 / +9.4 / +16.2 ps
-setup slack, shift, SS                          +867.7 ps
-``eng_clk`` at the 1,221 port registers, SS     333.8 to 398.9 ps, mean 377 ps
-port-register skew, ``eng_clk``, SS             43 ps (limit 62.5 ps)
-power, workload at TT                           76.2 mW, 63.6 mW of it macros     estimate
+setup slack, func, SS                           +20.1 ps                          estimate
+hold slack, func, FF / TT / SS                  +3.7 / +12.5 / +19.8 ps
+setup slack, shift, SS                          +856.7 ps
+``eng_clk`` at the port registers, SS           mean 387 ps
+port-register skew, ``eng_clk``, SS             47 ps (limit 62.5 ps)
+power, workload at TT                           76.3 mW, 63.6 mW of it macros     estimate
 static IR drop                                  1.85% (12.9 mV)                   estimate
-cells without buffers and ties                  49,131
-standard-cell area, utilization                 8,749.9 um2, 50.8%
+cells without buffers and ties (synthesis)      49,870
+standard-cell area, utilization                 9,161.0 um2, 51.9%
 DRC                                             0 in the 79 of 392 windows
                                                 that sign-off samples
 LVS                                             pass
 ==============================================  ================================  ==========
+
+The paragraph below describes the base design's worst paths (closure run).
 
 The worst setup path at SS runs from bank 5's scan pointer to its row SRAM's
 address. The worst hold endpoint at FF is flop to flop, a register of bank 1
@@ -203,10 +207,8 @@ Hold needs margin there. On this kit, hold inside a block has read 4 to 6 ps
 worse in flat timing of a top than in the block alone (the sign-off tool's
 closing notes for ASAP7).
 
-.. ECO figure: worst hold slack at FF of the ECO database
-
-The block's worst hold slack at FF is +1.8 ps in the closure run, less than that
-margin. Flat timing in the chip can therefore show hold misses of a few ps
+The block's worst hold slack at FF is +3.7 ps in the ECO database (+1.8 ps in
+the base design's closure run), less than that margin. Flat timing in the chip can therefore show hold misses of a few ps
 inside both copies. How many endpoints lie within 6 ps of a miss has not been
 measured. A miss inside a copy can be repaired only on the block's database,
 which then gives new views for both copies. Hold on the boundary paths depends
@@ -242,10 +244,9 @@ have its drop analysed again with the chip's bump positions. Since the bump
 grid repeats every 50 um, two copies can both match it only if their offset
 is a multiple of 50 um in x and in y.
 
-.. ECO figure: static IR drop and power of the ECO database
-
-With these feed points and the workload's activity at TT, the closure run read
-a static drop of 1.85% (12.9 mV) at 76.2 mW, against the specification's 3%
+With these feed points and the workload's activity at TT, the ECO database
+read a static drop of 1.85% (12.9 mV) at 76.3 mW (the closure run 76.2 mW),
+against the specification's 3%
 per rail. The 3% is the block's share, from the feed points down to the cells.
 The chip's own drop, from the package to the feed points, adds to it and must
 fit in the chip's share of the supply budget.
@@ -254,8 +255,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the ECO's routed database into
-``build/handoff``. The ECO database is not built yet, and these views have
-not been made from it.
+``build/handoff``. In the release build they were made from the ECO
+database and pass their own check, and are not for delivery until that
+database is signed off.
 
 =========  ==================================================================  ============
 view       contents                                                            corner, mode
@@ -289,9 +291,9 @@ The block has 16 muxed-D scan chains, from ``scan_in[15:0]`` on the west edge
 to ``scan_out[15:0]`` on the east edge. Each chain stays within one clock
 domain, and the tester must drive both clock pins.
 
-.. ECO figure: chain lengths of the ECO database, whose new flops join the eng_clk chains
-
-In the closure run's database chain 14 holds the 439 ``hclk`` flops, and each
+In the ECO database the chains hold 439 to 787 flops, since the mask's new
+flops join ``eng_clk`` chains (the 75 of the register room one chain). In the
+closure run's database chain 14 holds the 439 ``hclk`` flops, and each
 of the others 711 or 712 ``eng_clk`` flops. In shift both clocks run at 100 MHz from one source, and
 ``scan_en``, ``test_mode`` and both reset pins are held high. In capture
 ``scan_en`` is low and ``test_mode`` stays high. The chains invert, because the
@@ -301,11 +303,10 @@ period of their chain's clock.
 Throughput and latency
 ----------------------
 
-.. ECO figure: workload and latency figures of the ECO's sign-off bench
-
 With records spread over the six banks and 64-member groups the block takes
 2.93 arrival records per cycle by design, and the closure run's workload
-measured 2.94 against the specification's 2.85. The four arrival ports
+measured 2.94 against the specification's 2.85, as did the ECO's sign-off
+bench. The four arrival ports
 together can offer 4 per cycle, and at full offered load ``arrP_ready`` holds
 them back. Without contention ``rel_valid`` rises at most 11 ``eng_clk``
 cycles after the record that completes a tile is transferred at its arrival

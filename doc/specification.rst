@@ -1064,10 +1064,10 @@ the ``ICGx2`` of synthesis: the first ECO database, on ``ICGx2``, gave the
 mask flops' clock pins up to 80.3 ps of slew at SS, over the 60 ps bound of
 a clock leaf, and the SS table of ``ICGx5`` gives about 40 ps at that load
 (some 10 fF). With the four ``ICGx5`` clock pins beside its eight leaf
-buffers, the net above the leaf buffer read 60 to 72 ps of slew at SS, so
-the ECO's last step (``eco/clock_branch.tcl``) moves the gates to a
-``BUFx4`` branch buffer of their own on that net's parent, at the same level
-of the tree. The kit's scan flop has only
+buffers, the net above the leaf buffer then read 60 to 72 ps of slew at SS,
+69.7 ps at a gate, over that bound (open; a ``BUFx4`` branch buffer of the
+gates' own on that net's parent, at the same level of the tree, is the
+planned fix). The kit's scan flop has only
 an inverting output, so each flop stores the inverse and drives the true
 mask.
 
@@ -1135,7 +1135,7 @@ R-flavour cells from the kit's LEF.
      - 64
      - 5.60
    * - clock gates, ``ICGx2`` (built as ``ICGx5``), and their clock buffer,
-       ``BUFx4`` (built one level higher, as a branch buffer)
+       ``BUFx4`` (not built)
      - register
      - 5
      - 1.21

@@ -47,6 +47,14 @@ mask ECO spread (eco-phys.)   timing repair   +15.4    0         +3.0      —  
 mask ECO full reroute (e-p.)  timing repair   +40.3    0         +5.2      —         —          —
 mask ECO full reroute (e-p.)  7_eco extract.  +24.7    0         +3.9      —         0          9,285.6
 mask ECO full reroute (e-p.)  sign-off        +24.7    0         +3.9      —         0          —
+release build (release-1.0)   sign-off        +13.2    0         +1.79     —         0          8,749.9
+mask ECO proof (release-1.0)  edit            -109.9   -7,821.7  -25.1     —         —          +217.1
+mask ECO proof (release-1.0)  global route    +13.2    0         +0.9      —         —          +387.0
+mask ECO proof (release-1.0)  detailed route  —        —         —         —         0          —
+mask ECO proof (release-1.0)  route extract.  -160.3   -6,551.9  -6.8      —         0          9,314.2
+mask ECO proof (release-1.0)  timing repair   +40.3    0         +5.4      —         —          —
+mask ECO proof (release-1.0)  7_eco extract.  +20.1    0         +2.6      —         0          9,338.3
+mask ECO proof (release-1.0)  sign-off        +20.1    0         +3.7      —         0          9,161.0
 ============================  ==============  =======  ========  ========  ========  =========  ===========
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -70,4 +78,7 @@ incremental route, which stopped twice on DRT-1231. The full-reroute rows are th
 run (commit d6c7b3e): the repair's estimate, the flow's report on the
 extraction of ``7_eco``, and the sign-off command's slack, in a run that
 ended SIGNOFF FAIL on equivalence, gate-level simulation, power, IR and
-faults (``eco-physical.rst``).
+faults (``eco-physical.rst``). The rows of the release build
+(``release-1.0.rst``) read the same way; its ``7_eco`` extraction row is the
+timing stage's database, and its sign-off ended SIGNOFF FAIL on ``faults``
+alone.

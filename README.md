@@ -6,123 +6,146 @@ posts each 256-byte chunk of the local tile once to a multicast group of up to 6
 peers on its 256-bit request port, and the arrival records that come back on four
 128-bit fabric-plane ports are merged into six scoreboard banks. When the four
 rows of a tile are complete the block sends a 32-bit release to the compute sync
-unit, and a timeout scanner asks a silent peer to resend its chunk. The block is
-built flat in ASAP7 at 800 MHz with 16 SRAM macros.
+unit, and a timeout scanner asks a silent peer to resend its chunk. A failed-peer
+mask, two registers written over AHB-Lite, counts the peers that software has
+taken out of service as arrived, so that tiles complete without them. The block
+is built flat in ASAP7 at 800 MHz with 16 SRAM macros, and the mask is an ECO on
+the routed and signed-off base design.
 
-![Routed layout](runs/layout.png)
+Release 1.0 is not cut, and no tag `v1.0` exists: the base design `agr` is
+signed off, and the failed-peer mask ECO, which is the database to deliver,
+is not (one sign-off check fails, see Status).
 
-The picture is the signed-off database of `runs/closure-signoff.rst` (cells
-only, wires left out): macros in grey, each bank's logic in its own colour with
-its crossbar queues, the arrival ingress along the south edge, the control
-column in the east. The white boxes in the bank channels and beside the
-register block are the room kept for the failed-peer mask ECO.
+![Routed layout of the ECO database](runs/layout-eco.png)
+
+The picture is the delivered ECO database of the release build
+(`runs/release-1.0.rst`; cells only, wires left out): macros in grey, each
+bank's logic in its own colour with its crossbar queues, the arrival ingress
+along the south edge, the control column in the east.
 
 ## Targets
 
-Figures from the whole sign-off run on the database rebuilt from an empty
-build folder (`runs/closure-signoff.rst`, commit 32e99bd, both modes, SS, TT
-and FF) unless the run column says otherwise.
+Figures of the ECO database (`agr_eco`), from the sign-off command's run
+with `--record` in the release build (`runs/release-1.0.rst`, commit
+1d08c12, both modes, SS, TT and FF), unless the run column says otherwise.
+The base design (`agr`) was signed off in the same build with the figures of
+`runs/closure-signoff.rst`.
 
-| target | specification | measured | run |
+| target | specification | measured (ECO database) | run |
 |---|---|---|---|
-| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +13.2 ps (func), +867.7 ps (shift at 100 MHz) | `runs/closure-signoff.rst` |
-| hold at FF | >= 0 | +1.8 ps (func and shift) | `runs/closure-signoff.rst` |
-| clock slew at TT | <= 60 ps | 33.9 ps | `runs/closure-signoff.rst` |
-| signal slew | <= 320 ps | 286.8 ps at SS | `runs/closure-signoff.rst` |
-| port-register skew, eng_clk | <= 62.5 ps | 43 ps at SS | `runs/closure-signoff.rst` |
+| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +20.1 ps (func), +856.7 ps (shift at 100 MHz) | sign-off run |
+| hold at FF | >= 0 | +3.7 ps (func and shift) | sign-off run |
+| clock slew at TT | <= 60 ps | 32.1 ps; at SS the flow's own leaf bound of 60 ps is missed on the 4 mask clock gates' clock pins (69.7 ps) | sign-off run; `make eco-targets-check` |
+| signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
+| port-register skew, eng_clk | <= 62.5 ps | 47 ps at SS | sign-off run |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, sign-off run |
 | records per cycle, 64-member groups | >= 2.85 (six banks) | 2.94 | bench `workload`, sign-off run |
-| die area, frozen outline | <= 37,035.54 um2 | 37,035.53 um2 (272.16 x 136.08 um) | sign-off run |
-| synthesized cells | about 48,000, locked ceiling 96,000 | 49,131 (102.4%) without buffers and ties | `make synth` in the closure run |
-| utilization | 52% starting | 48.7% placed, 50.8% routed | `make targets-check`, sign-off run |
-| SLVT share | <= 35% of cells | 10.3% | flow's final report |
-| merge path slack | >= 125 ps, room for the ECO | +302.2 ps to the full detect, +714.7 ps to the write-back register (flow's final report) | `runs/closure-signoff.rst` |
-| signal layers | M2 to M7, M8 and M9 for power | M2 to M7; grid on M1, M2, M5 to M9 | flow settings, floorplan check |
-| static IR drop | <= 3% per rail | 1.85% (12.9 mV) at 76.2 mW, bump feed points | `runs/closure-signoff.rst` |
-| DRC, LVS | kit deck clean; pins on their nets | DRC 0 (79 of 392 windows), LVS pass | `runs/closure-signoff.rst` |
-| mutants, coverage | sign-off bars | 100% and 100% of control; lines 98.2%, branches 97.9% | sign-off run |
+| die area, frozen outline | <= 37,035.54 um2 | 37,035.53 um2 (272.16 x 136.08 um), pins and pin order as the base | sign-off run (`frozen`) |
+| synthesized cells | about 48,000, locked ceiling 96,000 | 49,870 (103.9%) without buffers and ties | `make eco-synth` |
+| utilization | 52% starting | 51.9% routed | sign-off run |
+| SLVT share | <= 35% of cells | 11.1% | flow report `7_eco` |
+| mask path, register to each bank's full detect | two cycles, >= 100 ps (review row M1) | +1,292.5 to +1,403.7 ps at SS; hold +107.8 to +140.8 ps at FF | flow report `7_eco` |
+| signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | flow settings, floorplan check |
+| static IR drop | <= 3% per rail | 1.85% (12.9 mV) at 76.3 mW, bump feed points | sign-off run |
+| DRC, LVS | kit deck clean; pins on their nets | DRC 0 (79 of 392 windows), LVS pass | sign-off run |
+| mutants, coverage | sign-off bars | 100% and 100% of control; lines 98.3%, branches 98.0% | sign-off run |
+| ECO size | room kept in the bank channels and beside the register block | 5,738 cells added, 2,223 removed, 126 resized, 33 moved | sign-off run |
 
 Timing, power and IR figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
 ## Status
 
-Signed off, the base design `agr` only: `make signoff` rebuilt every stage from an empty build folder
-in a fresh clone, from synthesis to the repair ECO's GDS (2 hours 18 minutes
-at eight threads), and the own checks passed. During its detailed route the
-checkout moved forward to commit 684fb4b, which changes no input of any stage
-before the repair ECO and set that stage's margins to zero. That run's sign-off passed every
-item of every check but failed slack, clocks and electrical on their stale
-pending rows, since nothing failed under them any more. With the pending list
-emptied (commit 32e99bd), `make signoff` in the same clone rebuilt nothing,
-the own checks passed again, and the installed `signoff` command gave
-SIGNOFF PASS for `agr`, 28 checks passed (`runs/closure-signoff.rst`).
+Not signed off. In the release build, `signoff run signoff/agr.toml` gave
+**SIGNOFF PASS agr** (29 checks passed with `--record`, 30 with
+`--release`), and `signoff run signoff/agr_eco.toml -j 8 --record` gave
+**SIGNOFF FAIL agr_eco**: 29 checks passed, equivalence, the RTL match,
+gate-level simulation, power, IR, DRC and LVS among them, and `faults`
+failed. Its item `eco_size_over_ceiling` cannot be judged, because the
+ECO's own target check already fails on the clean database: the four mask
+clock gates' clock pins read up to 69.7 ps of slew at SS against the flow's
+60 ps leaf bound. No `--release` run of the ECO level was made, since the
+`--record` run already failed.
 
-The three misses of the first whole run were fixed where they arose, each in
-a run record: clock leaves beside their registers in the tree stage
-(`runs/clock-leaves.rst`), hold chains kept within clock branches and a hold
-margin at global route set from the measured gap (`runs/hold-margin.rst`),
-and slew margins at placement and global route from the measured gap between
-estimate and routing (`runs/signal-slew.rst`). The repair ECO on the routed
-database (`make eco`) runs in every build; on this database it found nothing
-to repair (`runs/eco-attempt.rst`).
+The release build (`runs/release-1.0.rst`) started with `build/` linked to an
+empty folder under /var/cache and rebuilt every stage from committed files,
+as separate make invocations in one checkout: `make eco AGR_THREADS=8` for
+the base (5,842 s, at commit 392b855), then `make eco-implement`,
+`eco-route` and `eco-timing` at fourteen threads for the ECO (at commit
+3a13dd5). `make
+signoff SIGNOFF_FLAGS=--record` then built the ECO's GDS and the hand-off
+views, ran the own checks and gave SIGNOFF PASS for `agr`; its ECO sign-off
+run was stopped to free memory, and the ECO level's verdict above comes from
+`signoff run signoff/agr_eco.toml -j 8 --record` on the same database. So no single
+`make signoff` ran from an empty folder, as release 1.0 asks.
 
-RTL freeze is declared at commit 9bc308c. One RTL change followed, with its
-reason: a bench check of the forced scan's period under continuous demand
-failed ("bank 0 scanned rows 200 and 201 67 cycles apart under continuous
-demand, expected 64"), and the bank's hold-off count now runs through the
-scan's own merge (commit 4a9814b). The outline frozen there stays: a die of
-272.16 x 136.08 um (37,035.5 um2) and a core of 267.84 x 131.76 um
-(35,290.6 um2). The floorplan check in CI fails a larger one, and sign-off
-holds the die area as a goal.
+Closed in this build:
 
-Sign-off reports these checks as not applicable, with its own reasons:
-`frozen` (the configuration freezes nothing), `antenna` (the kit has no
-antenna rules), `rebuilt` (no [[rebuilt]] view is listed), `levels` (no macro
-is a hardened block with a gds and no netlist), `faults` (no [[fault]] is
-listed for this run) and `record` in a run that writes `runs/signoff.csv`.
-Its DRC ran on its own sample of 79 of the die's 392 windows; the other
-windows were not checked. Since that run, each of the project's own checks
-(scan shift, four-state simulation, targets, floorplan check) is planted with
-its bad input from `tests/cases/` as a `[[fault]]` of `signoff/agr.toml`.
-The release run rebuilt the base from an empty build folder in a fresh clone,
-identical to the closure run's, and `signoff run --release` on it gave
-SIGNOFF PASS for `agr` with 30 checks passed, the faults among them (4 of 4)
-(`runs/eco-physical.rst`).
+- The ECO's final netlist matches the patched RTL. The edit had decided by
+  random simulation (4,096 patterns) whether a cone changed, which missed
+  changes that show only where a wide compare matches: 63 slot busy flags
+  and the response FIFO's error bit. Every endpoint is now proved in Yosys
+  against the patched synthesis, and an unproved one takes a structural copy
+  of its cone (`eco/prove.tcl`). The proof left exactly those 65 endpoints
+  unproved after the simulated check had passed them, and proved all 12,923
+  after the copies.
+- The mask flops' clock slew: their clock gates are `ICGx5` in place of
+  `ICGx2`, and the 64 mask flops are now within the 60 ps leaf bound at SS
+  (80.3 ps before).
+
+The base design was closed earlier (`runs/closure-signoff.rst`): the three
+misses of its first whole run were fixed where they arose, each in a run
+record (`runs/clock-leaves.rst`, `runs/hold-margin.rst`,
+`runs/signal-slew.rst`). RTL freeze is declared at commit 9bc308c; one RTL
+change followed, with its reason: a bench check of the forced scan's period
+under continuous demand failed, and the bank's hold-off count now runs
+through the scan's own merge (commit 4a9814b). The outline frozen there
+stays: a die of 272.16 x 136.08 um (37,035.5 um2) and a core of 267.84 x
+131.76 um (35,290.6 um2). The failed-peer mask's specification, review
+(rows M1 to M9 in `doc/design_review.rst`), RTL, reference model, bank
+pipeline model and bench are patches in `eco/`, applied to a copy by make.
+
+Sign-off reports as not applicable, with its own reasons: `frozen` for the
+base (its configuration freezes nothing), `antenna` (the kit has no antenna
+rules), `rebuilt` (no [[rebuilt]] view is listed), `levels` (no macro is a
+hardened block with a gds and no netlist) and `record` in a run that writes
+`runs/signoff.csv`. Its DRC runs on its own sample of 79 of the die's 392
+windows; the other windows were not checked. Each of the project's own
+checks (scan shift, four-state simulation, targets, floorplan check) is
+planted with its bad input from `tests/cases/` as a `[[fault]]` at both
+levels.
 
 Open:
 
-- The failed-peer mask ECO is not signed off, and release 1.0 is not cut.
-  Its specification, review (rows M1 to M9), RTL, reference model, bank
-  pipeline model and bench are patches in `eco/`, and lock, design, bench,
-  coverage and mutants pass on the patched RTL under `signoff/agr_eco.toml`.
-  The physical ECO runs as make stages on the signed-off base
-  (`runs/eco-physical.rst`): the edit with its new cells spread by bins of
-  3.24 um, the route of every signal net, and the timing stage (`make
-  eco-timing`), which repairs on the route's extraction and routes every
-  signal net again on its guide. That stage's database `7_eco` routed to no
-  violation and extracts at +24.7 ps setup (SS) and +3.9 ps hold (FF); its
-  picture is `runs/layout-eco.png`. Its sign-off gave **SIGNOFF FAIL
-  agr_eco**, 24 checks passed: the final netlist is not equivalent to the
-  patched RTL (65 registers differ, 63 of them the register block's
-  `busy_q`, and three numbered flops have no partner), every gate-level test
-  fails on it, power and IR could not run their workload on it, and the
-  faults check could not judge the target check. The ECO's own target check
-  also fails: 68 clock pins are over the 60 ps slew bound at SS, worst
-  80.3 ps on the mask register. The cause of the mismatch has not been found.
-  The hand-off views (`make handoff`) were built from this database and are
-  not fit for delivery while the mismatch stands. CI covers the ECO level up
-  to the early sign-off of its synthesized netlist.
+- The four mask clock gates' own clock pins read up to 69.7 ps of slew at SS,
+  over the flow's 60 ps leaf bound (the specification's 60 ps at TT is met,
+  32.1 ps worst). They hang on the clock net above a register-block leaf
+  buffer, whose `BUFx8` then drives 31 fF. A branch buffer of their own was
+  tried on the routed ECO database, and its incremental route did not
+  converge in the time left (1,486 and 1,454 violations after two passes,
+  then DRT-1231); the next attempt builds that buffer in the edit, ahead of
+  the ECO's full routes. Until then the ECO's own target check fails, and
+  with it sign-off's `faults` check, so the ECO level is not signed off,
+  release 1.0 is not cut and `v1.0` is not tagged.
+- The hand-off views (`make handoff`) were built from this ECO database and
+  pass their own check, but are not delivered until it is signed off.
 - The ECO bench's `deadline_wrap` run (about two minutes) passed when run by
-  hand, and neither sign-off nor CI runs it.
-- The rerouting of the nets beside a change and the retry after DRT-1231 in
-  the base's repair ECO have not run on a real change.
+  hand on the patched sources; neither sign-off nor CI runs it.
+- The rerouting of the nets beside a change in the base's repair ECO
+  (`flow/eco.tcl`) has not run on a real change: on the signed-off base it
+  finds nothing to repair.
 - A bank's forced scan with nothing to write comes 65 or 66 cycles after the
   last one between arrivals that write back (specification, section Scans);
   the bench asserts the 64-cycle period only under a flood of stale records.
-- Setup at SS has 13.2 ps of slack, on a bank's scan pointer to its row
-  SRAM's address, and hold at FF 1.8 ps.
-- The SRAM macros have only a typical Liberty view.
+- Hold at FF has +3.7 ps of slack in the ECO database and 1.8 ps in the
+  base, less than the 4 to 6 ps that flat timing in a chip has read worse
+  on this kit (integration notes, section Timing in the chip).
+- The SRAM macros have only a typical Liberty view, so every figure that
+  involves them is an estimate.
+- The ECO's cells are 5,700 or so against the plan's 1,022: the copies of
+  cones that synthesis rebuilt around the mask, their repair buffers, and the
+  structural copies after the proof; most stand outside the rooms, beside
+  their endpoints (`runs/release-1.0.rst`).
 
 ## Building and testing
 
