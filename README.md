@@ -18,7 +18,7 @@ is not (one sign-off check fails, see Status).
 
 ![Routed layout of the ECO database](runs/layout-eco.png)
 
-The picture is the delivered ECO database of the release build
+The picture is the ECO database of the release build
 (`runs/release-1.0.rst`; cells only, wires left out): macros in grey, each
 bank's logic in its own colour with its crossbar queues, the arrival ingress
 along the south edge, the control column in the east.
