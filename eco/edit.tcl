@@ -663,11 +663,18 @@ proc connect_clocks_and_scan_enable {} {
   global block new_flops new_gates syn_pins syn_driver syn_cell rooms clock_buffer_list
   set free_clock {net {expr {[clock_root $net] eq "eng_clk"}}}
 
-  # Clock gates of the mask hang on the net above a register-block leaf
-  # buffer. On a leaf behind a new buffer, the gated clock came 178 ps after
-  # the leaves at SS, and the command register's paths into the mask flops
+  # Clock gates of the mask sit one level above the register-block leaves.
+  # On a leaf behind a new buffer, the gated clock came 178 ps after the
+  # leaves at SS, and the command register's paths into the mask flops
   # missed hold by 20 ps after repair. One level up, the gate's own delay
   # takes the place of the leaf buffer's.
+  #
+  # Hung on the net above a leaf buffer, the gates shared its driver with
+  # eight leaf buffers: that driver then drove 31 fF, and at SS its pins read
+  # 60 to 72 ps of slew (69.7 ps at the gates) in the release build, over
+  # the 60 ps bound of a clock leaf. So the gates take a BUFx4 of their own,
+  # on the parent net of that driver: the branch keeps its base load, and
+  # the gates stay at its level of the tree.
   set gate_clock ""
   if {[llength $new_gates] > 0} {
     set leaf [nearest_flop_net register CLK [lindex $free_clock 1]]
@@ -675,8 +682,18 @@ proc connect_clocks_and_scan_enable {} {
     if {![is_buffer_class [cell_class [[$leaf_buffer getMaster] getName]]]} {
       error "eco: the register-block leaf [$leaf getName] has no clock buffer above it"
     }
-    set gate_clock [[$leaf_buffer findITerm A] getNet]
-    puts "eco: mask clock gates on [$gate_clock getName], above leaf buffer [$leaf_buffer getName]"
+    set branch [[$leaf_buffer findITerm A] getNet]
+    set branch_buffer [[db_driver $branch] getInst]
+    if {![is_buffer_class [cell_class [[$branch_buffer getMaster] getName]]]} {
+      error "eco: the clock net [$branch getName] above leaf buffer [$leaf_buffer getName] has no clock buffer driving it"
+    }
+    set parent [[$branch_buffer findITerm A] getNet]
+    set gate_buffer [new_cell BUFx4_ASAP7_75t_L eco_mask_clock_buffer register]
+    set gate_clock [odb::dbNet_create $block eco_mask_clock_net]
+    $gate_clock setSigType CLOCK
+    [$gate_buffer findITerm A] connect $parent
+    [$gate_buffer findITerm Y] connect $gate_clock
+    puts "eco: mask clock gates on [$gate_clock getName], from [$parent getName] beside branch buffer [$branch_buffer getName] above leaf buffer [$leaf_buffer getName]"
   }
 
   # Scan enable of the register room from the trunk, through one BUFx8
