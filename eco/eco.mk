@@ -57,7 +57,7 @@ ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/prove.tcl eco/netlist.tcl
 
 eco-implement: $(ECO_BUILD)/5_eco_groute.odb
 eco-route: $(ECO_BUILD)/6_eco_route.odb
-eco-timing: $(ECO_BUILD)/7_eco.odb
+eco-timing: $(ECO_BUILD)/7_eco.vt
 eco-gds eco-level: $(ECO_BUILD)/7_eco.gds
 
 $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied FORCE
@@ -105,7 +105,26 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-timing
 	echo "eco-timing $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
 	@cat $(ECO_BUILD)/reports/7_eco_summary.txt 2>/dev/null || true
 
-$(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.odb flow/gds.py
+# Threshold-voltage swaps of the last setup misses on the routed database,
+# in place (eco/vt_fix.tcl). The swaps keep every wire, so the stage only
+# writes the database, its netlist and extraction again. It is redone when
+# the timing stage's inputs or its own change, and after any new timing
+# stage's database; the marker's date records its end.
+$(ECO_STAGE_STAMPS)/eco-vt: $(ECO_STAGE_STAMPS)/eco-timing FORCE
+	@sh flow/stamp.sh $@ $(ECO_STAGE_STAMPS)/eco-timing eco/vt_fix.tcl eco/mask_paths.tcl \
+	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
+
+$(ECO_BUILD)/7_eco.vt: $(ECO_STAGE_STAMPS)/eco-vt $(ECO_BUILD)/7_eco.odb
+	@start=$$(date +%s); \
+	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
+	  $(ECO_OPENROAD) eco/vt_fix.tcl > $(ECO_LOGS)/7_eco_vt.log 2>&1 \
+	  || { tail -20 $(ECO_LOGS)/7_eco_vt.log; exit 1; }; \
+	echo "eco-vt $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
+	@head -1 $(ECO_BUILD)/reports/7_eco_vt_swaps.txt
+	@cat $(ECO_BUILD)/reports/7_eco_summary.txt
+	@touch $@
+
+$(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.vt $(ECO_BUILD)/7_eco.odb flow/gds.py
 	@klayout -zz -r flow/gds.py -rd build=$(ECO_BUILD) -rd stage=7_eco > $(ECO_LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_gds.log; exit 1; }
 	@$(PYTHON_EXE) flow/image.py $@ $(ECO_BUILD)/reports/7_eco.png > $(ECO_LOGS)/picture_7_eco.log 2>&1
