@@ -6,8 +6,10 @@
 # its SLVT twin keeps its footprint, pins and wires, so no cell moves and no
 # net is routed again. Only combinational cells and data buffers of a missed
 # path are swapped, never a flop, a clock gate or a cell on a clock net, and
-# a swap is taken back when the worst hold slack at FF falls below its value
-# before the stage. The extraction is written again, and the stage's reports
+# a swap is taken back when the worst hold slack at FF, as this session reads
+# it, falls below its value before the stage. The stage's own report reads
+# hold as the timing stage's does, and there it fell from 3.7 to 3.3 ps on
+# that database, where this session read 4.9 ps before and after. The extraction is written again, and the stage's reports
 # are the flow's report 7_eco. Run by make eco-timing after eco/timing.tcl;
 # on a database that meets the target it changes nothing.
 source flow/setup.tcl
@@ -25,14 +27,12 @@ load_stage $eco_build/7_eco.odb
 read_constraints 0
 read_sdc eco/agr_eco_func.sdc
 dont_use_cells
-# Parasitics as the timing stage's report read them: extracted in this
-# session, then read for both corners (a session that only reads the SPEF
-# read 1.2 ps more hold slack at FF on the same database)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $eco_build/7_eco_vt_start.spef
-read_spef -corner slow $eco_build/7_eco_vt_start.spef
-read_spef -corner fast $eco_build/7_eco_vt_start.spef
-file delete $eco_build/7_eco_vt_start.spef
+# The timing stage's extraction. No extraction runs before write_db, since
+# extract_parasitics drops the wires' patches from the database: a first
+# version of this stage extracted at its start, and sign-off then found
+# thousands of corner-spacing and via-enclosure errors in its GDS.
+read_spef -corner slow $eco_build/7_eco.spef
+read_spef -corner fast $eco_build/7_eco.spef
 set block [ord::get_db_block]
 set db [ord::get_db]
 
