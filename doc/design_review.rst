@@ -295,9 +295,9 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        sign-off ``slack`` with the mask, hold-wire and arbiter paths named,
        each at 100 ps or more
      - the ECO bench and ``slack`` pass in the ECO sign-off of the release
-       build: mask paths +1,292.5 to +1,403.7 ps at SS and +107.8 ps or more
-       at FF, the hold wire +590.9 ps at SS (flow report ``7_eco``); the ECO
-       level is not signed off (``faults``)
+       build's second ECO database: mask paths +1,279.0 to +1,419.1 ps at SS
+       and +97.6 ps or more at FF, the hold wire +560.8 ps at SS (flow report
+       ``7_eco``)
    * - M2
      - Peer 7 is masked while collective A (``gen`` 3) waits for it at one tile
        position. A completes, the position is used 16 more times, and its
@@ -346,9 +346,10 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        ``scan_en``. As built, the clock gates sit at the level of a leaf
        buffer, not below one: on a leaf behind a new buffer the gated clock
        came 178 ps after the leaves at SS, and hold into the mask flops
-       failed after repair. The edit hangs them on the net above a
-       register-block leaf buffer; with them that net reads up to 72 ps of
-       slew at SS, over the own 60 ps leaf bound (open). Each gate is an
+       failed after repair. Hung on the net above a register-block leaf
+       buffer, beside eight leaf buffers, they read up to 69.7 ps of clock
+       slew at SS, over the own 60 ps leaf bound; the edit now gives them a
+       ``BUFx4`` of their own on that net's parent. Each gate is an
        ``ICGx5``, since on the ``ICGx2`` of synthesis its 16 flops saw
        80.3 ps of clock slew at SS. Each bank's hold flop adds 1.0 fF of
        scan enable and 0.45 fF of clock in its bank, and the specification
@@ -356,11 +357,10 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
      - ECO sign-off ``slack`` (functional with ``scan_en`` free, and shift) and
        ``electrical``; scan shift simulation through the chains that hold the
        new flops
-     - ``slack`` (+20.1 ps setup, +3.7 ps hold) and ``electrical`` pass in
-       the ECO sign-off of the release build, and the scan shift simulation
-       passes through its 16 chains; the gates' clock net reads up to
-       69.7 ps at SS, over the own leaf bound, so the ECO level is not
-       signed off (``faults``)
+     - ``slack`` (+5.2 ps setup, +3.4 ps hold) and ``electrical`` pass in the ECO
+       sign-off of the release build's second ECO database, and the scan
+       shift simulation passes through its 16 chains; the gates' clock pins
+       read at most 59.6 ps at SS, 0.4 ps inside the own leaf bound
    * - M5
      - ``STAGE0`` to ``STAGE7``, ``COMMIT`` and ``FAIL_MASK_LO`` are written back
        to back. If the commit waited for the descriptor SRAM's port behind a
@@ -389,9 +389,8 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        about 648 ps. Each select net gets four ``BUFx4``, and the select
        reaches the copies about 197 ps after the edge, ahead of the SRAM data.
      - ECO sign-off ``slack``, routing and DRC on the edited database
-     - routing and DRC pass in the ECO sign-off of the release build (DRC on
-       79 of 392 windows), and ``slack`` passes; the ECO level is not signed
-       off (``faults``)
+     - routing, DRC (on 79 of 392 windows) and ``slack`` pass in the ECO
+       sign-off of the release build's second ECO database
    * - M7
      - The bound of 141 re-reads to a masked peer counts 132 in the reissue
        queue, while the queue is described elsewhere as a 128-entry FIFO with

@@ -12,14 +12,13 @@ interface*), and the design itself is explained in the specification
 The chip gets the views of the failed-peer mask ECO. The ECO keeps the outline,
 the pins, the pin order and the macro placement of the base design, which its
 sign-off holds frozen. Everything said here about placement holds for both.
-Figures marked as the ECO's come from the ECO database of the release build
-(run record *Release build: base and failed-peer mask ECO with the proof of
-the edit*), whose sign-off ends SIGNOFF FAIL on one check: the four mask
-clock gates' clock pins read up to 69.7 ps of slew at SS, over the flow's
-own 60 ps leaf bound, so the ECO is not signed off yet. Other figures are
-the base design's from the closure run, the sign-off of the base design
-rebuilt from an empty build folder (run record *Closure run*, SIGNOFF PASS
-at commit 32e99bd).
+Figures marked as the ECO's come from the second ECO database of the release
+build (run record *Release build: base and failed-peer mask ECO with the
+proof of the edit*, section *Second ECO build*), which ends SIGNOFF PASS
+with ``--record`` and with ``--release``. Other figures are the base
+design's from the closure run, the sign-off of the base design rebuilt from
+an empty build folder (run record *Closure run*, SIGNOFF PASS at commit
+32e99bd).
 
 Placement
 ---------
@@ -174,15 +173,15 @@ Timing in the chip
 ==============================================  ================================  ==========
 figure (ECO database, release build)            value                             SRAM view
 ==============================================  ================================  ==========
-setup slack, func, SS                           +20.1 ps                          estimate
-hold slack, func, FF / TT / SS                  +3.7 / +12.5 / +19.8 ps
-setup slack, shift, SS                          +856.7 ps
+setup slack, func, SS                           +5.2 ps                           estimate
+hold slack, func, FF / TT / SS                  +3.4 / +12.5 / +19.6 ps
+setup slack, shift, SS                          +857.2 ps
 ``eng_clk`` at the port registers, SS           mean 387 ps
-port-register skew, ``eng_clk``, SS             47 ps (limit 62.5 ps)
-power, workload at TT                           76.3 mW, 63.6 mW of it macros     estimate
+port-register skew, ``eng_clk``, SS             46 ps (limit 62.5 ps)
+power, workload at TT                           76.4 mW, 63.6 mW of it macros     estimate
 static IR drop                                  1.85% (12.9 mV)                   estimate
 cells without buffers and ties (synthesis)      49,870
-standard-cell area, utilization                 9,161.0 um2, 51.9%
+standard-cell area, utilization                 9,159.3 um2, 51.9%
 DRC                                             0 in the 79 of 392 windows
                                                 that sign-off samples
 LVS                                             pass
@@ -207,7 +206,7 @@ Hold needs margin there. On this kit, hold inside a block has read 4 to 6 ps
 worse in flat timing of a top than in the block alone (the sign-off tool's
 closing notes for ASAP7).
 
-The block's worst hold slack at FF is +3.7 ps in the ECO database (+1.8 ps in
+The block's worst hold slack at FF is +3.4 ps in the ECO database (+1.8 ps in
 the base design's closure run), less than that margin. Flat timing in the chip can therefore show hold misses of a few ps
 inside both copies. How many endpoints lie within 6 ps of a miss has not been
 measured. A miss inside a copy can be repaired only on the block's database,
@@ -245,7 +244,7 @@ grid repeats every 50 um, two copies can both match it only if their offset
 is a multiple of 50 um in x and in y.
 
 With these feed points and the workload's activity at TT, the ECO database
-read a static drop of 1.85% (12.9 mV) at 76.3 mW (the closure run 76.2 mW),
+read a static drop of 1.85% (12.9 mV) at 76.4 mW (the closure run 76.2 mW),
 against the specification's 3%
 per rail. The 3% is the block's share, from the feed points down to the cells.
 The chip's own drop, from the package to the feed points, adds to it and must
@@ -255,9 +254,9 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the ECO's routed database into
-``build/handoff``. In the release build they were made from the ECO
-database and pass their own check, and are not for delivery until that
-database is signed off.
+``build/handoff``. In the release build they were made from the second ECO
+database, the one signed off, and pass their own check ("check_handoff: 13
+views of build/handoff pass").
 
 =========  ==================================================================  ============
 view       contents                                                            corner, mode

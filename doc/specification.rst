@@ -1054,22 +1054,23 @@ configuration with the same limits.
 The mask flops are 64 scan flops in the register room, loaded through four
 clock gates of 16 flops each, which are enabled by the load of their word or
 by reset. The four gates' clock pins (8.2 fF, as much as 18 flop clock pins)
-hang on the clock net above a register-block leaf buffer, so the gate takes
-the place of a leaf buffer and the mask flops are clocked with the leaves
-around them. The plan hung them on a new ``BUFx4`` below a leaf. The edit
-script built that first, and the mask flops' clock then came 178 ps after
-the command register's at SS, so that the command register's paths into
-them still missed hold by 20 ps after repair. Each gate is an ``ICGx5``, not
-the ``ICGx2`` of synthesis: the first ECO database, on ``ICGx2``, gave the
-mask flops' clock pins up to 80.3 ps of slew at SS, over the 60 ps bound of
-a clock leaf, and the SS table of ``ICGx5`` gives about 40 ps at that load
-(some 10 fF). With the four ``ICGx5`` clock pins beside its eight leaf
-buffers, the net above the leaf buffer then read 60 to 72 ps of slew at SS,
-69.7 ps at a gate, over that bound (open; a ``BUFx4`` branch buffer of the
-gates' own on that net's parent, at the same level of the tree, is the
-planned fix). The kit's scan flop has only
-an inverting output, so each flop stores the inverse and drives the true
-mask.
+hang on a ``BUFx4`` of their own, ``eco_mask_clock_buffer``, on the parent
+net of a register-block branch buffer, so the gate takes the place of a
+leaf buffer and the mask flops are clocked with the leaves around them. The
+plan hung them on a new ``BUFx4`` below a leaf. The edit script built that
+first, and the mask flops' clock then came 178 ps after the command
+register's at SS, so that the command register's paths into them still
+missed hold by 20 ps after repair. Each gate is an ``ICGx5``, not the
+``ICGx2`` of synthesis: the first ECO database, on ``ICGx2``, gave the mask
+flops' clock pins up to 80.3 ps of slew at SS, over the 60 ps bound of a
+clock leaf, and the SS table of ``ICGx5`` gives about 40 ps at that load
+(some 10 fF). The gates first hung directly on the net above a leaf buffer,
+beside its eight leaf buffers; that net then read 60 to 72 ps of slew at SS,
+69.7 ps at a gate, over that bound. On their own branch buffer, at the same
+level of the tree, the gates' clock pins read at most 59.6 ps at SS (run
+record *Release build*, section *Second ECO build*). The kit's scan flop has
+only an inverting output, so each flop stores the inverse and drives the
+true mask.
 
 The new flops are stitched into the ``eng_clk`` chains that pass nearest
 their rooms, so no chain crosses a clock domain. The flops of the register

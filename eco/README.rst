@@ -39,6 +39,12 @@ file                        contents
 ``route.tcl``               detailed route of every signal net on the ECO's guides (or of
                             the changed nets alone with ``ECO_ROUTE_ALL=0``), fill,
                             extraction and reports (``make eco-route``)
+``timing.tcl``              setup, hold and slew repair on the route's extraction, then a
+                            new route of every signal net and extraction, into ``7_eco``
+                            (``make eco-timing``)
+``vt_fix.tcl``              threshold-voltage swaps of the last setup misses on ``7_eco``,
+                            in place, with every wire kept (run by ``make eco-timing``
+                            after ``timing.tcl``)
 ``eco.mk``                  the targets above, ``eco-gds`` and the ECO's own checks
 ==========================  ============================================================
 

@@ -6,56 +6,64 @@ setup and at FF for hold, in ps, from the flow's own reports at that stage
 (parasitics estimated from placement before routing). Area is standard-cell
 area. The records beside this file give the cause and the fix.
 
-============================  ==============  =======  ========  ========  ========  =========  ===========
-run                           stage           WNS      TNS       hold WNS  overflow  DRC count  area (um2)
-============================  ==============  =======  ========  ========  ========  =========  ===========
-eight banks (bank-count)      synthesis       —        —         —         —         —          60,817 cells
-six banks (trial-placement)   synthesis       —        —         —         —         —          7,162.8
-six banks (trial-placement)   global place    +136.7   0         -10.5     —         —          8,089.7
-six banks (trial-placement)   placement       +118.4   0         -10.5     —         —          8,094.7
-six banks (first-route)       clock tree      -1.0     -1.0      +12.4     —         —          9,599.0
-six banks (first-route)       global route    -5.2     -76.2     -3.2      0         —          9,599.0
-six banks (first-route)       detailed route  —        —         —         —         0          —
-six banks (first-route)       final           +24.9    0         +7.2      —         0          9,625.5
-bypass fix (placement-9bc)    synthesis       —        —         —         —         —          7,137.8
-bypass fix (placement-9bc)    placement       +177.1   0         -10.0     —         —          8,054.6
-bypass fix (cts-9bc)          clock tree      stopped  —         -23.8     —         —          +5.0% hold buffers
-bypass fix (cts-9bc), 40%     clock tree      +22.2    0         -24.4     —         —          9,633.4
-early SRAM clocks (cts-sram)  placement       +157.5   0         -9.8      —         —          8,125.8
-early SRAM clocks (cts-sram)  clock tree      +53.7    0         +4.1      —         —          8,965.8
-early SRAM clocks (f-signoff) global route    +23.5    0         -15.4     0         —          8,965.8
-early SRAM clocks (f-signoff) detailed route  —        —         —         —         0          —
-early SRAM clocks (f-signoff) final           +89.8    0         -3.7      —         0          8,990.1
-early SRAM clocks (f-signoff) sign-off        +92.6    0         -3.65     —         0          8,812.7
-fanout limit (signal-slew)    clock tree      +7.9     0         +1.7      —         —          8,863.2
-all buffers moved (clock-l.)  clock tree      +4.4     0         +6.4      —         —          8,854.5
-closure (closure-signoff)     placement       +153.0   0         -10.1     —         —          8,193.7
-closure (closure-signoff)     clock tree      +8.7     0         +6.5      —         —          8,793.2
-closure (closure-signoff)     global route    +2.1     0         +14.5     0         —          8,927.2
-closure (closure-signoff)     detailed route  —        —         —         —         0          —
-closure (closure-signoff)     final           +13.2    0         +1.8      —         0          8,927.2
-closure (closure-signoff)     repair ECO      +13.2    0         +1.8      —         0          8,927.2
-closure (closure-signoff)     sign-off        +13.2    0         +1.79     —         0          8,749.9
-release base (eco-physical)   sign-off        +13.2    0         +1.79     —         0          8,749.9
-mask ECO (eco-physical)       edit            +13.2    0         -27.5     —         —          +185.0
-mask ECO (eco-physical)       global route    +13.2    0         +0.9      —         —          +329.1
-mask ECO (eco-physical)       detailed route  —        —         —         —         10,154     —
-mask ECO spread (eco-phys.)   global route    +13.2    0         +0.9      —         —          +336.4
-mask ECO spread (eco-phys.)   detailed route  —        —         —         —         0          —
-mask ECO spread (eco-phys.)   route extract.  -199.9   -4,094.3  -0.1      —         0          9,263.7
-mask ECO spread (eco-phys.)   timing repair   +15.4    0         +3.0      —         stopped    —
-mask ECO full reroute (e-p.)  timing repair   +40.3    0         +5.2      —         —          —
-mask ECO full reroute (e-p.)  7_eco extract.  +24.7    0         +3.9      —         0          9,285.6
-mask ECO full reroute (e-p.)  sign-off        +24.7    0         +3.9      —         0          —
-release build (release-1.0)   sign-off        +13.2    0         +1.79     —         0          8,749.9
-mask ECO proof (release-1.0)  edit            -109.9   -7,821.7  -25.1     —         —          +217.1
-mask ECO proof (release-1.0)  global route    +13.2    0         +0.9      —         —          +387.0
-mask ECO proof (release-1.0)  detailed route  —        —         —         —         0          —
-mask ECO proof (release-1.0)  route extract.  -160.3   -6,551.9  -6.8      —         0          9,314.2
-mask ECO proof (release-1.0)  timing repair   +40.3    0         +5.4      —         —          —
-mask ECO proof (release-1.0)  7_eco extract.  +20.1    0         +2.6      —         0          9,338.3
-mask ECO proof (release-1.0)  sign-off        +20.1    0         +3.7      —         0          9,161.0
-============================  ==============  =======  ========  ========  ========  =========  ===========
+=============================  ==============  =======  ========  ========  ========  =========  ==================
+run                            stage           WNS      TNS       hold WNS  overflow  DRC count  area (um2)
+=============================  ==============  =======  ========  ========  ========  =========  ==================
+eight banks (bank-count)       synthesis       —        —         —         —         —          60,817 cells
+six banks (trial-placement)    synthesis       —        —         —         —         —          7,162.8
+six banks (trial-placement)    global place    +136.7   0         -10.5     —         —          8,089.7
+six banks (trial-placement)    placement       +118.4   0         -10.5     —         —          8,094.7
+six banks (first-route)        clock tree      -1.0     -1.0      +12.4     —         —          9,599.0
+six banks (first-route)        global route    -5.2     -76.2     -3.2      0         —          9,599.0
+six banks (first-route)        detailed route  —        —         —         —         0          —
+six banks (first-route)        final           +24.9    0         +7.2      —         0          9,625.5
+bypass fix (placement-9bc)     synthesis       —        —         —         —         —          7,137.8
+bypass fix (placement-9bc)     placement       +177.1   0         -10.0     —         —          8,054.6
+bypass fix (cts-9bc)           clock tree      stopped  —         -23.8     —         —          +5.0% hold buffers
+bypass fix (cts-9bc), 40%      clock tree      +22.2    0         -24.4     —         —          9,633.4
+early SRAM clocks (cts-sram)   placement       +157.5   0         -9.8      —         —          8,125.8
+early SRAM clocks (cts-sram)   clock tree      +53.7    0         +4.1      —         —          8,965.8
+early SRAM clocks (f-signoff)  global route    +23.5    0         -15.4     0         —          8,965.8
+early SRAM clocks (f-signoff)  detailed route  —        —         —         —         0          —
+early SRAM clocks (f-signoff)  final           +89.8    0         -3.7      —         0          8,990.1
+early SRAM clocks (f-signoff)  sign-off        +92.6    0         -3.65     —         0          8,812.7
+fanout limit (signal-slew)     clock tree      +7.9     0         +1.7      —         —          8,863.2
+all buffers moved (clock-l.)   clock tree      +4.4     0         +6.4      —         —          8,854.5
+closure (closure-signoff)      placement       +153.0   0         -10.1     —         —          8,193.7
+closure (closure-signoff)      clock tree      +8.7     0         +6.5      —         —          8,793.2
+closure (closure-signoff)      global route    +2.1     0         +14.5     0         —          8,927.2
+closure (closure-signoff)      detailed route  —        —         —         —         0          —
+closure (closure-signoff)      final           +13.2    0         +1.8      —         0          8,927.2
+closure (closure-signoff)      repair ECO      +13.2    0         +1.8      —         0          8,927.2
+closure (closure-signoff)      sign-off        +13.2    0         +1.79     —         0          8,749.9
+release base (eco-physical)    sign-off        +13.2    0         +1.79     —         0          8,749.9
+mask ECO (eco-physical)        edit            +13.2    0         -27.5     —         —          +185.0
+mask ECO (eco-physical)        global route    +13.2    0         +0.9      —         —          +329.1
+mask ECO (eco-physical)        detailed route  —        —         —         —         10,154     —
+mask ECO spread (eco-phys.)    global route    +13.2    0         +0.9      —         —          +336.4
+mask ECO spread (eco-phys.)    detailed route  —        —         —         —         0          —
+mask ECO spread (eco-phys.)    route extract.  -199.9   -4,094.3  -0.1      —         0          9,263.7
+mask ECO spread (eco-phys.)    timing repair   +15.4    0         +3.0      —         stopped    —
+mask ECO full reroute (e-p.)   timing repair   +40.3    0         +5.2      —         —          —
+mask ECO full reroute (e-p.)   7_eco extract.  +24.7    0         +3.9      —         0          9,285.6
+mask ECO full reroute (e-p.)   sign-off        +24.7    0         +3.9      —         0          —
+release build (release-1.0)    sign-off        +13.2    0         +1.79     —         0          8,749.9
+mask ECO proof (release-1.0)   edit            -109.9   -7,821.7  -25.1     —         —          +217.1
+mask ECO proof (release-1.0)   global route    +13.2    0         +0.9      —         —          +387.0
+mask ECO proof (release-1.0)   detailed route  —        —         —         —         0          —
+mask ECO proof (release-1.0)   route extract.  -160.3   -6,551.9  -6.8      —         0          9,314.2
+mask ECO proof (release-1.0)   timing repair   +40.3    0         +5.4      —         —          —
+mask ECO proof (release-1.0)   7_eco extract.  +20.1    0         +2.6      —         0          9,338.3
+mask ECO proof (release-1.0)   sign-off        +20.1    0         +3.7      —         0          9,161.0
+mask ECO clock (release-1.0)   edit            -109.9   -7,821.7  -25.1     —         —          +217.2
+mask ECO clock (release-1.0)   global route    +13.2    0         +0.1      —         —          +386.2
+mask ECO clock (release-1.0)   detailed route  —        —         —         —         0          —
+mask ECO clock (release-1.0)   route extract.  -197.1   -8,067.9  +1.1      —         0          9,313.4
+mask ECO clock (release-1.0)   timing repair   +29.2    0         +5.2      —         —          —
+mask ECO clock (release-1.0)   7_eco extract.  -31.9    -31.9     +3.7      —         0          9,336.7
+mask ECO clock (release-1.0)   Vt swaps        +5.2     0         +3.3      —         0          9,336.7
+mask ECO clock (release-1.0)   sign-off        +5.2     0         +3.4      —         0          9,159.3
+=============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
 tree. The detailed-route rows are the router's own count at its end (20,720
@@ -81,4 +89,7 @@ ended SIGNOFF FAIL on equivalence, gate-level simulation, power, IR and
 faults (``eco-physical.rst``). The rows of the release build
 (``release-1.0.rst``) read the same way; its ``7_eco`` extraction row is the
 timing stage's database, and its sign-off ended SIGNOFF FAIL on ``faults``
-alone.
+alone. The ``clock`` rows are that build's second ECO database, with the
+mask clock gates on a branch buffer of their own; its ``Vt swaps`` row is
+the flow's report after the threshold-voltage stage, on the database that
+sign-off read.

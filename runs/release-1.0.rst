@@ -1,10 +1,16 @@
 Release build: base and failed-peer mask ECO with the proof of the edit
-======================================================================
+=======================================================================
 
 This build started with ``build/`` linked to an empty folder under
 /var/cache, in a checkout of commit 392b855 that then took the commits below.
 The build folder of the earlier ECO runs did not exist on this machine, so
 every stage of both levels was made again from committed files.
+
+The first ECO database of this build failed sign-off on one check (section
+*Clock slew of the mask clock gates*). The section *Second ECO build* gives
+the ECO stages made again on the same base with the mask clock gates on a
+branch buffer of their own, and the sign-off of that database, which is the
+release's ECO database.
 
 Base design
 -----------
@@ -253,15 +259,184 @@ on the same base build gave ``SIGNOFF PASS agr: 30 passed; not applicable:
 frozen, antenna, rebuilt, levels``. No ``--release`` run of the ECO level was
 made, since its ``--record`` run failed.
 
+Second ECO build: the mask clock gates on a branch buffer
+---------------------------------------------------------
+
+Commit 26eb66c moves the branch buffer into the edit
+(``connect_clocks_and_scan_enable`` in ``eco/edit.tcl``): a
+``BUFx4_ASAP7_75t_L`` named ``eco_mask_clock_buffer`` on the parent net of
+the buffer that the gates had shared, driving a clock net of its own
+(``eco_mask_clock_net``) to the four gates' clock pins, placed and legalized
+with the other new cells. ``make eco-gds ECO_THREADS=14`` then made the three
+ECO stages again on the same base database (the base's stamps were
+unchanged):
+
+.. code-block:: text
+
+   eco: proof of 12923 endpoints in 230 s, 65 unproved
+   eco: proof of 12923 endpoints in 224 s, 0 unproved
+   eco: mask clock gates on eco_mask_clock_net, from clknet_3_7_0_eng_clk_regs beside branch buffer clkbuf_5_29_0_eng_clk_regs above leaf buffer clkbuf_leaf_142_eng_clk_regs
+   eco: 6213 nets rerouted, 56709 keep their wires
+   eco: hold round 1, 9 endpoints below 0 ps, worst -14.7 ps at FF
+   eco: hold round 2, 1 endpoints below 0 ps, worst -3.2 ps at FF
+
+==========================================  ==================================
+figure                                      value
+==========================================  ==================================
+eco-implement, eco-route, eco-timing        1,081 s, 4,143 s, 4,257 s
+global route: setup SS / FF                 +13.2 / +316.6 ps
+global route: hold SS / FF                  +13.7 / +0.1 ps
+global route: cells added / removed /       5,482 / 2,223 / 56 / 20
+resized / moved
+route violations by pass                    27,378, 4,971, 4,042, 347, 86, 9,
+                                            3, 0
+route extraction: setup SS / hold FF        -197.1 / +1.1 ps
+timing repair                               231 slew buffers in 140 nets, 4
+                                            load-splitting buffers, 3 clones,
+                                            6 hold buffers, 218 cells resized
+full reroute, violations by pass            27,601, 5,323, 4,020, 272, 27, 10,
+                                            4, 4, 0
+``7_eco`` extraction: setup SS / hold FF    -31.9 / +3.7 ps
+==========================================  ==================================
+
+The one setup miss was the enable of bank 1's full-queue clock gate
+(``u_full_queue.g_entry[2].u_gate.u_icg/ENA``): from ``merge_row_q[0]`` through
+two data buffers of 34 and 33 loads, a chain of ``OR3x1`` and ``AND3x1`` of the
+full detect, and two edit cells that drive 24.2 fF to the gate's enable at
+178 ps of slew, which costs 83.6 ps of gate setup. The repair's estimate had
+put it at +29.2 ps. A threshold-voltage swap keeps each cell's footprint,
+pins and wires, so commit 5f6ef88 adds a stage for it (``eco/vt_fix.tcl``, run
+by ``make eco-timing`` after the timing stage): it swaps cells of the worst
+path to their SLVT twins, one at a time, and takes a swap back if the worst
+hold slack at FF falls. Flops, clock gates and cells on clock nets are left
+alone. On this database it swapped 41 cells (``OR3x1``, ``AND3x1``,
+``OA211x2``, ``AO21x1`` and one ``BUFx3``), all on that gate's enable cone,
+in 212 s:
+
+.. code-block:: text
+
+   setup at SS -31.9 ps before, 5.2 ps after; hold at FF 4.9 ps before, 4.9 ps after
+   slow   max   worst slack       5.2 ps  total negative slack         0.0 ps
+   fast   min   worst slack       3.3 ps  total negative slack         0.0 ps
+   cells 69097  cell area 9336.7 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 51.9%
+   SLVT cells 7766, 11.2% of cells (at most 35%)
+
+The first line is the stage's own session, which reads the timing stage's
+SPEF only; the report below it reads the constraints as the timing stage
+does, and gave +3.7 ps of hold at FF before the swaps. So the swaps cost
+0.4 ps of hold there.
+
+The first version of that stage extracted parasitics at its start and wrote
+the database after that. ``extract_parasitics`` drops the wires' patches,
+and the sign-off of that database (``make signoff AGR_THREADS=8
+SIGNOFF_FLAGS=--record``, commit 5f6ef88) failed routing, DRC and LVS:
+corner spacing on M2 to M7 (831, 5,181, 1,883, 166, 5 and 3), 14 wires of the
+database missing from the GDS, and 15,821 V1 enclosure markers. Commit
+b15094b writes the database before any extraction; the stage was run again
+from the timing stage's database, and its database is 133.4 MB again, as
+the timing stage's, against 176.5 MB without the patches.
+
+The mask paths (flow report ``7_eco``), two cycles at SS and one at FF:
+
+====  ==============  ==============
+bank  slow max (ps)   fast min (ps)
+====  ==============  ==============
+0     +1,419.1        +133.1
+1     +1,279.0        +97.6
+2     +1,291.4        +128.6
+3     +1,301.4        +107.3
+4     +1,346.0        +121.3
+5     +1,398.2        +117.0
+====  ==============  ==============
+
+The hold wire to the bank hold flops keeps +560.8 ps at SS and +155.6 ps at
+FF. ``runs/layout-eco.png`` is drawn from this database.
+
+Own checks of the second ECO build
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In ``make signoff`` (commit 5f6ef88) and again in ``make handoff
+eco-own-checks`` (commit b15094b) on the database above:
+
+.. code-block:: text
+
+   scan_shift_sim: PASS, 16 chains, 1590 shift cycles
+   xprop_sim: PASS
+   1374 leaf nets, worst clock pin slew 59.6 ps (u_regs.g_mask\[1\].u_mask_gate.u_icg/CLK), worst reach 29.2 um (clknet_3_3_0_u_scoreboard.g_bank\[3\].u_bank.expired_clk)
+   check_targets: PASS
+   check_floorplan: all targets met
+   check_handoff: 13 views of build/handoff pass
+
+The mask clock gates' clock pins pass the 60 ps leaf bound at SS, but by
+0.4 ps. The branch buffer stands where the spread placement put it, at
+(228.96, 86.40) um, 9 to 16 um from the four gates at (216.65 to 223.83,
+71.01 to 78.03) um; the script of commit 8a4a611 placed it at the gates'
+centre, which would shorten that net.
+
+Sign-off of the second ECO build
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make signoff AGR_THREADS=8 SIGNOFF_FLAGS=--record`` (commit 5f6ef88) on the
+first version of the threshold-voltage stage's database gave ``SIGNOFF PASS
+agr: 29 passed`` for the base, unchanged, and failed the ECO level on
+routing, DRC and LVS, as told above. With the stage fixed (commit b15094b),
+``make handoff eco-own-checks`` passed as shown, and two runs of the ECO
+level then ran side by side on the same files, ``signoff run
+signoff/agr_eco.toml -j 7 --record`` and ``signoff run signoff/agr_eco.toml
+-j 7 --release --out build/signoff-release-eco``:
+
+.. code-block:: text
+
+   figures: bench_arrivals_per_cycle=2.94 bench_release_latency_cycles=7 synth_cells=53998 die_area_um2=37036 core_area_um2=35291 cell_area_um2=9159.3 wire_length_um=6.3177e+05 power_mw=76.35 period_ns=1.25 setup_slack_ns=0.005223 hold_slack_ns=0.003404 ...
+   SIGNOFF PASS agr_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS agr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+The first is the ``--record`` run, which wrote ``runs/signoff.csv``; the
+second is the ``--release`` run, whose ``record`` item compared its figures
+with that file as the run beside it had left it. Passed in both: lock,
+placement, size, grid, structure, design, parasitics, electrical, slack,
+corners, frozen, crossings, lvs, coverage, bench, power, equiv, exceptions,
+clocks, constrained, sdc, ir, macros, routing, gatesim, drc (79 of 392
+windows), mutants, rtl, goals and faults, the last with each own check
+failing on its planted input and passing without it. Figures of the
+``--record`` run:
+
+==============================================  ==============================
+figure                                          value
+==============================================  ==============================
+setup slack, func, SS / TT / FF                 +5.2 / +237.1 / +320.1 ps
+hold slack, func, SS / TT / FF                  +19.6 / +12.5 / +3.4 ps
+setup slack, shift, SS                          +857.2 ps
+clock slew at TT, worst                         34.3 ps
+port-register skew, ``eng_clk``, SS             46.4 ps
+``eng_clk`` arrival at the port registers, SS   mean 386.7 ps
+power, workload at TT                           76.4 mW, 63.6 mW of it macros
+static IR drop                                  1.85% (12.9 mV)
+cells added / removed / resized / moved         5,726 / 2,223 / 196 / 35
+standard-cell area, utilization                 9,159.3 um2, 51.9%
+wire length                                     631,771 um
+DRC                                             0 in the sampled windows;
+                                                40,042 markers in 17 rules
+                                                that stock blocks break too
+coverage, mutants                               lines 98.3%, branches 98.0%; 100%
+==============================================  ==============================
+
+The base level's ``--release`` run is the one above (section *Sign-off*):
+the base database has not changed since.
+
 Not done or not checked
 -----------------------
 
-- The ECO level is not signed off, release 1.0 is not cut and ``v1.0`` is
-  not tagged: the four mask clock gates' clock pins stay over the own 60 ps
-  leaf bound at SS, so ``faults`` cannot judge its target check.
 - No single ``make signoff`` ran from an empty folder: the stages ran as the
-  make targets named above, in one checkout that moved forward between them.
-- No ``--release`` run of the ECO level.
+  make targets named above, in one checkout that moved forward between them,
+  and the ECO stages ran twice.
+- The ECO's setup slack at SS (+5.2 ps) rests on 41 threshold-voltage swaps
+  on the routed database, and its hold at FF (+3.4 ps) is under the 4 to
+  6 ps that flat timing in a chip has read worse on this kit.
+- The mask clock gates' clock pins read 59.6 ps at SS against the own 60 ps
+  bound.
 - The proof of the edit compares combinational cones between matched
   registers; registers that synthesis recoded (the post unit's state) and
   sequential behaviour are left to sign-off's ``equiv`` and ``rtl``, which

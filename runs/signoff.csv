@@ -16,17 +16,17 @@ agr,timed_endpoints,47602
 agr,wire_length_um,476553
 agr_eco,bench_arrivals_per_cycle,2.94
 agr_eco,bench_release_latency_cycles,7
-agr_eco,cell_area_um2,9160.96
+agr_eco,cell_area_um2,9159.33
 agr_eco,core_area_um2,35290.6
 agr_eco,die_area_um2,37035.5
 agr_eco,excepted_endpoints,1516
 agr_eco,exceptions,26
-agr_eco,hold_slack_ns,0.003698
+agr_eco,hold_slack_ns,0.003404
 agr_eco,max_delays_ns,1.25
 agr_eco,multicycles,3
 agr_eco,period_ns,1.25
-agr_eco,power_mw,76.3416
-agr_eco,setup_slack_ns,0.020092
+agr_eco,power_mw,76.3503
+agr_eco,setup_slack_ns,0.005223
 agr_eco,synth_cells,53998
 agr_eco,timed_endpoints,47934
-agr_eco,wire_length_um,631591
+agr_eco,wire_length_um,631771
