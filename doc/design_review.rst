@@ -416,9 +416,11 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
      - ECO bench case mask_flood (1,536 rows waiting on one peer, release port
        held, then released, last release within 2,900 cycles); bench case
        deadline_wrap (request port held 2^21 cycles past a deadline), outside
-       CI for its length
-     - mask_flood passes in the ECO bench. deadline_wrap passed when run
-       by hand on the patched sources; sign-off and CI do not run it
+       the sign-off bench and CI for its length, run by ``make eco-long-bench``
+     - mask_flood passes in the ECO bench. deadline_wrap passes in ``make
+       eco-long-bench`` (133 s), which ``make signoff`` runs; the ECO level's
+       sign-off plants a deadline compare on bit 20 for bit 21, which that run
+       refuses
    * - M9
      - A one-tile collective whose members are all masked, with ``req_ready``
        low. All four rows complete at their first scans, the release is sent

@@ -23,8 +23,9 @@ file                        contents
 ``formal.patch``            the bank pipeline model with the mask and the bank's hold,
                             run by ``make eco-model``
 ``tb.patch``                the testbench cases of the mask, folded into the existing
-                            runs, and a ``deadline_wrap`` run that sign-off does not run
-                            (about two minutes, outside CI)
+                            runs, and a ``deadline_wrap`` run too long for the sign-off
+                            bench (about two and a half minutes, outside CI), which
+                            ``make eco-long-bench`` runs
 ``design.json``             the patched design for the sign-off command
 ``agr_eco_func.sdc``        the two-cycle path of the mask, read after the functional SDC
 ``implement.tcl``           the physical ECO on the routed base database, through global

@@ -143,6 +143,13 @@ says = "exceed the ceiling"
 needs = ["build/eco/agr/7_eco.odb", "build/eco/agr/7_eco.spef", "build/eco/agr/reports/synth_size.txt"]
 
 [[fault]]
+name = "eco_deadline_window_halved"
+build = "sh tests/cases/deadline_window_halved.sh build/eco/src"
+command = "make eco-long-bench"
+says = "deadline_wrap FAIL"
+needs = ["build/eco/src/applied"]
+
+[[fault]]
 name = "eco_macro_shifted"
 build = "AGR_CASE_IN=build/eco/agr/7_eco.odb AGR_CASE_OUT=build/eco/agr/7_eco.odb openroad -no_splash -exit -threads 1 tests/cases/macro_shifted.tcl"
 command = "make eco-floorplan-check"

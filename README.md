@@ -123,7 +123,7 @@ hardened block with a gds and no netlist) and `record` in a run that writes
 windows; the other windows were not checked. Each of the project's own
 checks (scan shift, four-state simulation, targets, floorplan check) is
 planted with its bad input from `tests/cases/` as a `[[fault]]` at both
-levels.
+levels, and the ECO bench's long run at the ECO level.
 
 Open:
 
@@ -139,9 +139,19 @@ Open:
   Timing in the chip).
 - The threshold-voltage stage judges hold in its own session, which read
   1.2 ps more hold slack at FF than the flow's report of the same database;
-  its swaps cost 0.4 ps of hold in that report.
-- The ECO bench's `deadline_wrap` run (about two minutes) passed when run by
-  hand on the patched sources; neither sign-off nor CI runs it.
+  its swaps cost 0.4 ps of hold in that report. The cause: the stage reads
+  the constraints before the extraction, and the port budgets count from
+  the mean clock arrival at the time they are read, so the scan inputs' hold
+  budget came from estimated wires. On the release database the stage's
+  reading gave 4.88 ps; the constraints read again with the extraction
+  loaded gave 3.27 ps, at the first flop of a scan chain (`SI`). The stage
+  is not changed in this release: its guard holds hold at FF to its own
+  starting figure, not to the flow's.
+- The ECO bench's `deadline_wrap` run (about two and a half minutes) is
+  outside the sign-off bench's 40-second budget and outside CI. `make
+  eco-long-bench` runs it, `make signoff` includes it, and the ECO level's
+  sign-off plants a bank whose deadline compare takes bit 20 for bit 21
+  (`eco_deadline_window_halved`), which only that run refuses.
 - The rerouting of the nets beside a change in the base's repair ECO
   (`flow/eco.tcl`) has not run on a real change: on the signed-off base it
   finds nothing to repair.
@@ -178,8 +188,9 @@ run side by side.
 | `make eco-sources`, `eco-model`, `eco-synth` | the failed-peer mask ECO's patched copy of the sources, its bank pipeline model and its synthesis, under `build/eco/` |
 | `make eco-implement`, `eco-route`, `eco-timing`, `eco-gds` | the ECO on the base's routed database, through global route and repair, then detailed route and extraction, then timing repair with a new route of every signal net and threshold-voltage swaps on the routed database, and GDS, under `build/eco/agr/` |
 | `make handoff` | the hand-off views of the ECO database in `build/handoff/` and their check; `make handoff-case` shows the check refusing its bad inputs |
+| `make eco-long-bench`, `eco-long-bench-case` | the ECO bench's run too long for the sign-off bench (`deadline_wrap`), and that run refusing a bank whose deadline compare takes bit 20 for bit 21 |
 | `make eco-own-checks`, `eco-floorplan-case` | the own checks on the ECO level, the floorplan check against the base database among them, and that check on its bad input |
-| `make signoff` | every stage of both levels, the hand-off views, the own checks and the sign-off of both levels side by side; fails when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make signoff` | every stage of both levels, the hand-off views, the own checks, the ECO bench's long run and the sign-off of both levels side by side; fails when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
 | `make release` | `signoff run --release` on both levels, on the builds that `make signoff` left |
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys,
