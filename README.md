@@ -145,8 +145,8 @@ Open:
   budget came from estimated wires. On the release database the stage's
   reading gave 4.88 ps; the constraints read again with the extraction
   loaded gave 3.27 ps, at the first flop of a scan chain (`SI`). The stage
-  is not changed in this release: its guard holds hold at FF to its own
-  starting figure, not to the flow's.
+  is not changed in this release: its guard keeps hold slack at FF at or
+  above the stage's own starting figure, not the flow's.
 - The ECO bench's `deadline_wrap` run (about two and a half minutes) is
   outside the sign-off bench's 40-second budget and outside CI. `make
   eco-long-bench` runs it, `make signoff` includes it, and the ECO level's
