@@ -63,6 +63,9 @@ mask ECO clock (release-1.0)   timing repair   +29.2    0         +5.2      — 
 mask ECO clock (release-1.0)   7_eco extract.  -31.9    -31.9     +3.7      —         0          9,336.7
 mask ECO clock (release-1.0)   Vt swaps        +5.2     0         +3.3      —         0          9,336.7
 mask ECO clock (release-1.0)   sign-off        +5.2     0         +3.4      —         0          9,159.3
+empty folder (release-1.0)     base sign-off   +13.2    0         +1.79     —         0          8,749.9
+empty folder (release-1.0)     Vt swaps        +5.2     0         +3.3      —         0          9,336.7
+empty folder (release-1.0)     sign-off        +5.2     0         +3.4      —         0          9,159.3
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -92,4 +95,6 @@ timing stage's database, and its sign-off ended SIGNOFF FAIL on ``faults``
 alone. The ``clock`` rows are that build's second ECO database, with the
 mask clock gates on a branch buffer of their own; its ``Vt swaps`` row is
 the flow's report after the threshold-voltage stage, on the database that
-sign-off read.
+sign-off read. The ``empty folder`` rows are one ``make signoff`` from a fresh clone
+and an empty build folder (section *Release run from an empty build
+folder*), whose stage reports equal those of the rows above.

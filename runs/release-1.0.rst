@@ -12,6 +12,10 @@ the ECO stages made again on the same base with the mask clock gates on a
 branch buffer of their own, and the sign-off of that database, which is the
 release's ECO database.
 
+The section *Release run from an empty build folder* gives one ``make
+signoff`` from a fresh clone and an empty build folder, which made both
+levels again, equal to the databases above, and signed both off.
+
 Base design
 -----------
 
@@ -426,12 +430,101 @@ coverage, mutants                               lines 98.3%, branches 98.0%; 100
 The base level's ``--release`` run is the one above (section *Sign-off*):
 the base database has not changed since.
 
+Release run from an empty build folder
+--------------------------------------
+
+A fresh clone of commit 41a3e9b, with ``build/`` linked to an empty folder
+under /var/cache, ran one command on 2026-12-23 from 07:44 to 12:10 UTC
+(4 h 26 min 32 s of wall time):
+
+.. code-block:: text
+
+   make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record
+
+It made every stage of both levels, the hand-off views, the own checks and
+the sign-off of both levels side by side, and exited 0. Stage times (the
+stages' ``stage_times.txt``):
+
+==========================================  ==================================
+stage                                       seconds
+==========================================  ==================================
+base: synthesis, floorplan, global place    81, 18, 347
+base: placement, clock tree, global route   55, 221, 515
+base: detailed route, final, repair ECO,    4,080, 86, 150, 8
+GDS
+ECO: synthesis, eco-implement, eco-route    78, 1,047, 3,659
+ECO: eco-timing, eco-vt                     3,632, 145
+hand-off Liberty, SS / TT / FF              41, 40, 41
+==========================================  ==================================
+
+Every stage's summary report, the threshold-voltage stage's swap list, the
+mask path report and the DEF of every stage of both levels are equal, byte
+for byte, to those of the earlier release build above; the GDS files are
+not byte-equal and were not compared further (sign-off's DRC and LVS read
+them). The threshold-voltage stage swapped the same 41 cells:
+
+.. code-block:: text
+
+   setup at SS -31.9 ps before, 5.2 ps after; hold at FF 4.9 ps before, 4.9 ps after
+   slow   max   worst slack       5.2 ps  total negative slack         0.0 ps
+   fast   min   worst slack       3.3 ps  total negative slack         0.0 ps
+   cells 69097  cell area 9336.7 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 51.9%
+
+Own checks and sign-off in that run:
+
+.. code-block:: text
+
+   check_handoff: 13 views of build/handoff pass
+   scan_shift_sim: PASS, 16 chains, 1440 shift cycles           (base)
+   xprop_sim: PASS                                              (base)
+   check_targets: PASS                                          (base, worst clock pin 44.9 ps)
+   scan_shift_sim: PASS, 16 chains, 1590 shift cycles           (ECO)
+   xprop_sim: PASS                                              (ECO)
+   check_targets: PASS                                          (ECO, worst clock pin 59.6 ps)
+   check_floorplan: all targets met                             (ECO against the base)
+   SIGNOFF PASS agr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS agr_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The ``--record`` runs left ``runs/signoff.csv`` unchanged. Of the figures in
+the two runs' reports (94 for ``agr``, 100 for ``agr_eco``), all but the
+RTL simulation time equal those of the earlier release build's sign-off runs
+(sections *Sign-off* and *Sign-off of the second ECO build*).
+
+Commit 272149d then added the ECO bench's long run as ``make
+eco-long-bench`` (in ``make signoff``) and its planted fault in the ECO
+level's configuration; e85de37 changed the README only. Neither changes an
+input of any stage. In the same clone, pulled to e85de37, and the same build
+folder:
+
+.. code-block:: text
+
+   make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--release
+
+No stage ran again (make found every stage's inputs unchanged), the
+hand-off check and the own checks passed as above, and ``deadline_wrap``
+passed in 128 s. Its verdicts:
+
+.. code-block:: text
+
+   bench_long: deadline_wrap PASS in 128 s
+   PASS  faults       4 of 4 items passed, 242 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   PASS  faults       5 of 5 items passed, 362 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS agr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+That run took 33 min 57 s. The ECO level's ``faults`` now has five items,
+the planted deadline compare among them; ``record`` compared each level's
+figures with ``runs/signoff.csv``.
+
 Not done or not checked
 -----------------------
 
-- No single ``make signoff`` ran from an empty folder: the stages ran as the
-  make targets named above, in one checkout that moved forward between them,
-  and the ECO stages ran twice.
+- The release run from an empty folder (section *Release run from an empty
+  build folder*) made the stages at commit 41a3e9b; the ``--release`` runs
+  ran at e85de37, on the same build, since no stage input changed between
+  them.
 - The ECO's setup slack at SS (+5.2 ps) rests on 41 threshold-voltage swaps
   on the routed database, and its hold at FF (+3.4 ps) is under the 4 to
   6 ps that flat timing in a chip has read worse on this kit.

@@ -14,8 +14,8 @@ the routed and signed-off base design.
 
 Release 1.0 is tagged `v1.0`: the base design `agr` and the failed-peer
 mask ECO `agr_eco`, which is the database to deliver, each end SIGNOFF PASS
-from the sign-off command in the release build (see Status for what that
-build did and did not do).
+from the sign-off command in one `make signoff` from a fresh clone and an
+empty build folder, and with `--release` (see Status).
 
 ![Routed layout of the ECO database](runs/layout-eco.png)
 
@@ -27,9 +27,11 @@ along the south edge, the control column in the east.
 ## Targets
 
 Figures of the ECO database (`agr_eco`), from the sign-off command's run
-with `--record` in the release build (`runs/release-1.0.rst`, section
-*Second ECO build*, commit b15094b; both modes, SS, TT and FF), unless the
-run column says otherwise. The base design (`agr`) was signed off in the
+with `--record` in the release run from an empty build folder
+(`runs/release-1.0.rst`, section *Release run from an empty build folder*,
+commit 41a3e9b; both modes, SS, TT and FF), unless the run column says
+otherwise; they equal the figures of the earlier release build (section
+*Second ECO build*, commit b15094b). The base design (`agr`) was signed off in the
 same build with the figures of `runs/closure-signoff.rst`.
 
 | target | specification | measured (ECO database) | run |
@@ -57,34 +59,38 @@ typical-only views and are estimates.
 
 ## Status
 
-Signed off at both levels, with the limits below in Open. In the release
-build, `signoff run signoff/agr.toml` gave **SIGNOFF PASS agr** (29 checks
-passed with `--record`, 30 with `--release`), and `signoff run
-signoff/agr_eco.toml` gave **SIGNOFF PASS agr_eco** (30 checks passed with
-`--record`, 31 with `--release`). Release 1.0 is the tag `v1.0`.
+Signed off at both levels, with the limits below in Open. One `make
+signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record`, from a fresh
+clone of commit 41a3e9b with `build/` linked to an empty folder under
+/var/cache, made every stage of the base design and of the ECO to GDS, the
+hand-off views, the own checks and the sign-off of both levels in 4 h 26 min
+(`runs/release-1.0.rst`, section *Release run from an empty build folder*):
+**SIGNOFF PASS agr** (29 checks passed) and **SIGNOFF PASS agr_eco** (30
+checks passed). Every stage's report and DEF equal those of the earlier
+release build, and the sign-off figures equal `runs/signoff.csv`. In the same
+build, `make signoff SIGNOFF_FLAGS=--release` at commit e85de37, whose
+changes since 41a3e9b (the ECO bench's long run and its planted fault, and
+docs) touch no stage input, ran no stage again and
+gave **SIGNOFF PASS agr** (30 checks passed) and **SIGNOFF PASS agr_eco**
+(31 checks passed). Release 1.0 is the tag `v1.0`, on the commit that
+records these runs.
 
-The release build (`runs/release-1.0.rst`) started with `build/` linked to an
-empty folder under /var/cache and rebuilt every stage from committed files,
-as separate make invocations in one checkout: `make eco AGR_THREADS=8` for
-the base (5,842 s, at commit 392b855), then the ECO stages at fourteen
-threads. Its first ECO database failed sign-off on `faults` alone, since the
-mask clock gates' clock pins read up to 69.7 ps of slew at SS over the
-flow's own 60 ps leaf bound. The edit now gives the gates a `BUFx4` branch
-buffer of their own (commit 26eb66c), and `make eco-gds ECO_THREADS=14` made
-the ECO stages again on the same base: edit and global route 1,081 s,
-detailed route 4,143 s, timing repair with a new route of every signal net
-4,257 s. That left one setup miss at SS (-31.9 ps, the enable of a bank
-full queue's clock gate), which a new stage on the routed database fixed by
-threshold-voltage swaps alone (`eco/vt_fix.tcl`, 41 cells to SLVT, +5.2 ps,
-no wire changed). `make signoff AGR_THREADS=8 SIGNOFF_FLAGS=--record` then
-gave SIGNOFF PASS for `agr` again, and failed the ECO level on routing, DRC
-and LVS: the first version of that stage had extracted parasitics before it
-wrote the database, which drops the wires' patches. With that fixed (commit
-b15094b) and the stage run again, the ECO sign-off runs named above ran on
-the ECO database after its GDS, the hand-off views and the own checks were
-made again. So no single `make signoff` ran from an empty folder, as
-release 1.0 asks; each stage that the release's databases come from did run
-from committed files, in the order that make gives.
+How the release's databases came to be: the release build started with
+`build/` linked to an empty folder and rebuilt every stage from committed
+files, as separate make invocations in one checkout: `make eco
+AGR_THREADS=8` for the base (5,842 s, at commit 392b855), then the ECO
+stages at fourteen threads. Its first ECO database failed sign-off on
+`faults` alone, since the mask clock gates' clock pins read up to 69.7 ps of
+slew at SS over the flow's own 60 ps leaf bound. The edit now gives the
+gates a `BUFx4` branch buffer of their own (commit 26eb66c), and `make
+eco-gds ECO_THREADS=14` made the ECO stages again on the same base. That
+left one setup miss at SS (-31.9 ps, the enable of a bank full queue's clock
+gate), which a new stage on the routed database fixed by threshold-voltage
+swaps alone (`eco/vt_fix.tcl`, 41 cells to SLVT, +5.2 ps, no wire changed).
+The first version of that stage extracted parasitics before it wrote the
+database, which drops the wires' patches, and the ECO level then failed
+routing, DRC and LVS; commit b15094b fixed it. The run from an empty folder
+above repeated all of this in one command and gave the same databases.
 
 Closed in the release build:
 
@@ -127,9 +133,6 @@ levels, and the ECO bench's long run at the ECO level.
 
 Open:
 
-- No single `make signoff` has run from an empty build folder with the
-  committed files of the release: the release's stages ran as the separate
-  make invocations named above, and such a run takes about five hours here.
 - The mask clock gates' clock pins pass the flow's 60 ps leaf bound at SS by
   0.4 ps. Their branch buffer stands where the spread placement put it, 9 to
   16 um from the gates; placed at their centre it would have margin.
