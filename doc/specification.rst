@@ -350,6 +350,15 @@ and FF, with 5% OCV on cells and nets and the 10% macro derate. The setup
 uncertainty is 40 ps on ``eng_clk`` and 75 ps on ``hclk``, and the hold
 uncertainty is 8 ps on both.
 
+The block must keep at least 6 ps of hold slack over both modes and every
+corner, on top of the 8 ps of uncertainty. The chip times its two copies
+flat, and on this kit hold inside a block has read 4 to 6 ps worse there
+than in the block alone. A miss inside a copy can only be repaired on this
+block's database, so the margin is kept in the block at the upper end of
+that gap. The flow repairs hold to 10 ps at FF on the routed extraction, and
+the measured gap of flat timing for this block is given in the integration
+notes (section Timing in the chip).
+
 The only crossings are the AHB request FIFO into ``eng_clk``, the response FIFO
 back, and single bits (each side's reset state and the interrupt). Both FIFOs
 use Gray pointers, and each synchronizer is the two-flop wrapper fed straight

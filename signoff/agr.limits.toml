@@ -101,3 +101,11 @@ max = 11
 [[goal]]
 figure = "die_area_um2"
 max = 37035.54
+
+# Hold margin for the chip: the two copies are timed flat in the chip, where
+# hold inside a block has read 4 to 6 ps worse on this kit than in the block
+# alone. Worst hold slack over both modes and every corner, after the 8 ps
+# hold uncertainty, keeps the upper end of that gap.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
