@@ -11,6 +11,8 @@ include flow/flow.mk
 include flow/checks.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/flat.mk
+include flow/hold_probe.mk
 
 # RTL bench, coverage and mutants under the sign-off command
 bench:
@@ -56,7 +58,8 @@ ci-eco: eco-sources
 # Whole sign-off from a clean checkout: every base stage to the repair ECO's
 # GDS, the failed-peer mask ECO on it to its own GDS, and the hand-off views
 # of the ECO database. Then the project's own checks, the ECO bench's long
-# run, and the sign-off command at both levels side by side. Every part runs
+# run, the flat timing of two copies with its check on a bad netlist, and
+# the sign-off command at both levels side by side. Every part runs
 # even when another fails, and the target fails when any does.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, and --release applies the
 # release bars.
@@ -68,6 +71,8 @@ signoff: eco eco-level handoff
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	$(MAKE) --no-print-directory eco-long-bench || status=1; \
+	$(MAKE) --no-print-directory -j2 flat-timing || status=1; \
+	$(MAKE) --no-print-directory flat-timing-case || status=1; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-agr.log 2>&1 & base=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > build/signoff-agr_eco.log 2>&1 & eco=$$!; \
 	wait $$base || status=1; wait $$eco || status=1; \
