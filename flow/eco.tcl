@@ -3,15 +3,17 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_stage $build/6_final.odb
-read_constraints
-dont_use_cells
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set eco_build $::env(AGR_ECO_BUILD)
 file mkdir $eco_build
 
+# The extraction goes in ahead of the constraints, whose port budgets count
+# from the clock arrivals at the time they are read
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+read_constraints
+dont_use_cells
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 remove_fillers
 
 # Cells and nets before the edit
@@ -33,12 +35,22 @@ foreach net [$block getNets] {
 global_route -start_incremental
 source $::env(AGR_ECO_EDIT)
 
+# A swap between threshold-voltage twins keeps the footprint, pins and wires
+proc footprint {master_name} {
+  return [regsub {_ASAP7_75t_(SL|L|R)$} $master_name ""]
+}
+proc kept_in_place {inst} {
+  global before_insts before_places
+  set name [$inst getName]
+  return [expr {[dict exists $before_insts $name]
+    && [footprint [dict get $before_insts $name]] eq [footprint [[$inst getMaster] getName]]
+    && [dict get $before_places $name] eq [list [$inst getLocation] [$inst getOrient]]}]
+}
+
 # Only new, resized and moved cells move
 set locked {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]
-      && [dict get $before_places $name] eq [list [$inst getLocation] [$inst getOrient]]} {
+  if {[kept_in_place $inst]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -64,8 +76,7 @@ set changed {}
 set areas {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName]
-      && [dict get $before_places $name] eq [list [$inst getLocation] [$inst getOrient]]} continue
+  if {[kept_in_place $inst]} continue
   dict set changed $name 1
   set box [$inst getBBox]
   lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
@@ -166,6 +177,25 @@ if {$touched > 0 && [route_changes $eco_build/route_1.log]} {
   }
 }
 
+# Swaps that keep every wire, once the routes are final
+if {[info procs repair_hold_by_swaps] ne ""} {
+  repair_hold_by_swaps $build/reports/7_eco_hold_swaps.txt
+}
+
+# A signal net of two or more pins must have wires
+set open_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    puts "eco: net [$net getName] has no wires"
+    incr open_nets
+  }
+}
+if {$open_nets > 0} {
+  error "eco: $open_nets nets have no wires"
+}
+
 # Fill and results
 set fillers {}
 foreach flavour $vt_flavours {
@@ -183,6 +213,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_build/7_eco.spef
 read_spef -corner slow $eco_build/7_eco.spef
 read_spef -corner fast $eco_build/7_eco.spef
+read_constraints
 set reports $eco_build/reports
 file mkdir $reports
 report_stage 7_eco

@@ -41,16 +41,17 @@ foreach inst [$block getInsts] {
     [expr {$new_y / double($dbu)}] $sinks $worst]
 }
 
-# Slew and hold
+# Slew and setup
 # test_mode is freed for the slew repair alone, as at placement, so that its
 # nets get buffers without opening the reset-bypass paths to timing repair.
 # Only what misses on the routed extraction is repaired. The stages before
 # keep their margins, and any change here costs detailed-route passes over
 # the whole die of 25 to 30 minutes each.
 set slew_margin_eco 0
-set hold_margin_eco 0.0
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin_eco
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin_eco
+
+# Hold by threshold-voltage swaps, after the routes are final (flow/eco.tcl)
+source flow/hold_swaps.tcl

@@ -104,7 +104,7 @@ $(AGR_BUILD)/6_final.gds: $(AGR_BUILD)/6_final.odb
 
 # Repair ECO on the routed database: slew and hold on extracted parasitics
 $(STAMPS)/eco: $(AGR_BUILD)/6_final.odb FORCE
-	@sh flow/stamp.sh $@ $< $(AGR_SDC) flow/eco.tcl flow/eco_repair.tcl $(FLOW_COMMON)
+	@sh flow/stamp.sh $@ $< $(AGR_SDC) flow/eco.tcl flow/eco_repair.tcl flow/hold_swaps.tcl $(FLOW_COMMON)
 
 $(AGR_BUILD)/7_eco.odb: $(STAMPS)/eco
 	@$(TIMED) AGR_ECO_EDIT=flow/eco_repair.tcl AGR_ECO_BUILD=$(AGR_BUILD) $(call RUN,eco,7_eco) && $(call TIME_LOG,eco)
