@@ -937,9 +937,34 @@ proc spread_new_cells {} {
   puts [format "eco: new cells %.1f um from their home on average, %.1f um at most" [expr {$total_distance / max(1, $spread)}] $far_distance]
 }
 
+# The mask clock gates' own buffer goes to the centre of the gates. Where
+# the spread left it, 9 to 16 um from them, their clock pins read 59.6 ps of
+# slew at SS against the 60 ps leaf bound.
+proc centre_mask_clock_buffer {} {
+  global block
+  set buffer [$block findInst eco_mask_clock_buffer]
+  if {$buffer eq "NULL"} return
+  set sum_x 0
+  set sum_y 0
+  set gates 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr gates
+  }
+  if {$gates == 0} {
+    error "eco: the mask clock buffer drives no gate"
+  }
+  $buffer setLocation [expr {$sum_x / $gates}] [expr {$sum_y / $gates}]
+  puts "eco: mask clock buffer at the centre of its $gates gates, [microns [expr {$sum_x / $gates}]] [microns [expr {$sum_y / $gates}]] um"
+}
+
 proc place_new_cells {} {
   global rooms
   spread_new_cells
+  centre_mask_clock_buffer
   dict for {room entry} $rooms {
     odb::dbBlockage_destroy [lindex $entry 0]
   }

@@ -8,12 +8,14 @@ set base_stage [expr {[info exists ::env(AGR_ECO_BASE)] ? $::env(AGR_ECO_BASE) :
 set eco_synth [expr {[info exists ::env(AGR_ECO_SYNTH)] ? $::env(AGR_ECO_SYNTH) : "build/eco/agr/1_synth.v"}]
 set keep_pattern [expr {[info exists ::env(AGR_ECO_KEEP)] ? $::env(AGR_ECO_KEEP) : ""}]
 
+# The extraction goes in ahead of the constraints, whose port budgets count
+# from the clock arrivals at the time they are read
 load_stage $build/$base_stage.odb
+read_spef -corner slow $build/$base_stage.spef
+read_spef -corner fast $build/$base_stage.spef
 read_constraints
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-read_spef -corner slow $build/$base_stage.spef
-read_spef -corner fast $build/$base_stage.spef
 remove_fillers
 
 set block [ord::get_db_block]

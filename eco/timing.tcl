@@ -12,13 +12,15 @@ set eco_build $::env(AGR_ECO_BUILD)
 set reports $eco_build/reports
 file mkdir $reports
 
+# The extraction goes in ahead of the constraints, whose port budgets count
+# from the clock arrivals at the time they are read
 load_stage $eco_build/6_eco_route.odb
+read_spef -corner slow $eco_build/6_eco_route.spef
+read_spef -corner fast $eco_build/6_eco_route.spef
 read_constraints
 read_sdc eco/agr_eco_func.sdc
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-read_spef -corner slow $eco_build/6_eco_route.spef
-read_spef -corner fast $eco_build/6_eco_route.spef
 remove_fillers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -42,11 +44,12 @@ proc unchanged {inst} {
 # their routes. Nets that the repair adds or changes lose their extracted
 # parasitics and are estimated without wire (EST-0027: the kit has no wire
 # load model), so the margins are wider than the first run's 10 ps of slew,
-# 15 ps of setup and 3 ps of hold. test_mode is freed for the slew repair
-# alone, as in the base.
+# 15 ps of setup and 3 ps of hold. Hold aims at 10 ps, over the 6 ps that
+# the specification keeps for flat timing in the chip. test_mode is freed
+# for the slew repair alone, as in the base.
 set slew_margin_repair 20
 set setup_margin_repair 40.0
-set hold_margin_repair 5.0
+set hold_margin_repair 10.0
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin_repair
@@ -158,12 +161,12 @@ write_def $eco_build/7_eco.def
 write_verilog $eco_build/7_eco.v
 
 # Extracted timing at both corners, with the ECO's constraints
-read_constraints 0
-read_sdc eco/agr_eco_func.sdc
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $eco_build/7_eco.spef
 read_spef -corner slow $eco_build/7_eco.spef
 read_spef -corner fast $eco_build/7_eco.spef
+read_constraints 0
+read_sdc eco/agr_eco_func.sdc
 report_stage 7_eco
 report_budget_paths $reports/7_eco_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt

@@ -6,10 +6,8 @@
 # its SLVT twin keeps its footprint, pins and wires, so no cell moves and no
 # net is routed again. Only combinational cells and data buffers of a missed
 # path are swapped, never a flop, a clock gate or a cell on a clock net, and
-# a swap is taken back when the worst hold slack at FF, as this session reads
-# it, falls below its value before the stage. The stage's own report reads
-# hold as the timing stage's does, and there it fell from 3.7 to 3.3 ps on
-# that database, where this session read 4.9 ps before and after. The extraction is written again, and the stage's reports
+# a swap is taken back when the worst hold slack at FF falls below its value
+# before the stage. The extraction is written again, and the stage's reports
 # are the flow's report 7_eco. Run by make eco-timing after eco/timing.tcl;
 # on a database that meets the target it changes nothing.
 source flow/setup.tcl
@@ -24,15 +22,19 @@ set max_swaps 60
 
 # Functional constraints with scan_en held at 0, as sign-off's functional mode
 load_stage $eco_build/7_eco.odb
-read_constraints 0
-read_sdc eco/agr_eco_func.sdc
-dont_use_cells
 # The timing stage's extraction. No extraction runs before write_db, since
 # extract_parasitics drops the wires' patches from the database: a first
 # version of this stage extracted at its start, and sign-off then found
 # thousands of corner-spacing and via-enclosure errors in its GDS.
 read_spef -corner slow $eco_build/7_eco.spef
 read_spef -corner fast $eco_build/7_eco.spef
+# The constraints come after the extraction, since their port budgets count
+# from the clock arrivals at the time they are read. Read before it, the
+# scan inputs' hold budget came from estimated wires, and the stage read
+# 4.9 ps of hold at FF where the flow's report read 3.3 ps.
+read_constraints 0
+read_sdc eco/agr_eco_func.sdc
+dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -139,16 +141,22 @@ dict for {name masters} $swapped {
 }
 close $handle
 
-if {[dict size $swapped] > 0} {
+# Hold to 8 ps at FF in both modes, by swaps that keep every wire
+source flow/hold_swaps.tcl
+unset_case_analysis [get_ports scan_en]
+set hold_swaps [repair_hold_by_swaps $reports/7_eco_hold_swaps.txt]
+set_case_analysis 0 [get_ports scan_en]
+
+if {[dict size $swapped] > 0 || $hold_swaps > 0} {
   write_db $eco_build/7_eco.odb
   write_def $eco_build/7_eco.def
   write_verilog $eco_build/7_eco.v
-  read_constraints 0
-  read_sdc eco/agr_eco_func.sdc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $eco_build/7_eco.spef
   read_spef -corner slow $eco_build/7_eco.spef
   read_spef -corner fast $eco_build/7_eco.spef
+  read_constraints 0
+  read_sdc eco/agr_eco_func.sdc
   report_stage 7_eco
   report_budget_paths $reports/7_eco_paths.txt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
