@@ -355,9 +355,12 @@ corner, on top of the 8 ps of uncertainty. The chip times its two copies
 flat, and on this kit hold inside a block has read 4 to 6 ps worse there
 than in the block alone. A miss inside a copy can only be repaired on this
 block's database, so the margin is kept in the block at the upper end of
-that gap. The flow repairs hold to 10 ps at FF on the routed extraction, and
-the measured gap of flat timing for this block is given in the integration
-notes (section Timing in the chip).
+that gap. The base design's repair on the routed database brings hold at FF
+to 8 ps, in both modes, by threshold-voltage swaps that keep every wire. The
+ECO's timing stage repairs hold to 10 ps on its own estimate before its
+route, and its threshold-voltage stage then swaps to 8 ps at FF on the routed
+extraction in the same way. The measured gap of flat timing for this block is
+given in the integration notes (section Timing in the chip).
 
 The only crossings are the AHB request FIFO into ``eng_clk``, the response FIFO
 back, and single bits (each side's reset state and the interrupt). Both FIFOs

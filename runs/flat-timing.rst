@@ -3,7 +3,7 @@ Flat timing of two copies against the block alone
 
 The chip carries two copies of ``agr`` and times them flat, and the closing
 notes of the sign-off tool for ASAP7 say that hold inside a block has read 4
-to 6 ps worse there than in the block alone. We measured this for our block
+to 6 ps worse there than in the block alone. This record measures it for the block
 on the release 1.0 hand-off views (release commit 8ed8de7, views built from
 an empty folder at commit 41a3e9b), read where the release build left them.
 

@@ -96,8 +96,8 @@ endpoint within 6 ps there. The 15 SRAM endpoints within 10 ps are all write
 data of the descriptor SRAM.
 
 Shift mode adds nothing below 6 ps. Its first SI pins read more slack than
-in functional mode (+4.99 ps and +8.83 ps on chain 5), which we did not
-trace further.
+in functional mode (+4.99 ps and +8.83 ps on chain 5), which was not
+traced further.
 
 Unchecked and weak points
 -------------------------
