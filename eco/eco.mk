@@ -111,17 +111,19 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-timing
 # the timing stage's inputs or its own change, and after any new timing
 # stage's database; the marker's date records its end.
 $(ECO_STAGE_STAMPS)/eco-vt: $(ECO_STAGE_STAMPS)/eco-timing FORCE
-	@sh flow/stamp.sh $@ $(ECO_STAGE_STAMPS)/eco-timing eco/vt_fix.tcl flow/hold_swaps.tcl eco/mask_paths.tcl \
-	  eco/agr_eco_func.sdc $(AGR_SDC) $(FLOW_COMMON)
+	@sh flow/stamp.sh $@ $(ECO_STAGE_STAMPS)/eco-timing eco/vt_fix.tcl flow/hold_swaps.tcl flow/hold_shift.tcl \
+	  flow/reports.tcl eco/mask_paths.tcl eco/agr_eco_func.sdc $(AGR_SDC) constraints/agr_shift.sdc $(FLOW_COMMON)
 
 $(ECO_BUILD)/7_eco.vt: $(ECO_STAGE_STAMPS)/eco-vt $(ECO_BUILD)/7_eco.odb
 	@start=$$(date +%s); \
 	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) \
 	  $(ECO_OPENROAD) eco/vt_fix.tcl > $(ECO_LOGS)/7_eco_vt.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_eco_vt.log; exit 1; }; \
+	$(call HOLD_SHIFT,$(ECO_BUILD),0,eco/agr_eco_func.sdc,1,$(ECO_THREADS)); \
 	echo "eco-vt $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
 	@head -1 $(ECO_BUILD)/reports/7_eco_vt_swaps.txt
 	@head -1 $(ECO_BUILD)/reports/7_eco_hold_swaps.txt
+	@sed -n '1p;$$p' $(ECO_BUILD)/reports/7_eco_hold_shift_swaps.txt
 	@cat $(ECO_BUILD)/reports/7_eco_summary.txt
 	@touch $@
 

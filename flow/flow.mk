@@ -104,10 +104,22 @@ $(AGR_BUILD)/6_final.gds: $(AGR_BUILD)/6_final.odb
 
 # Repair ECO on the routed database: slew and hold on extracted parasitics
 $(STAMPS)/eco: $(AGR_BUILD)/6_final.odb FORCE
-	@sh flow/stamp.sh $@ $< $(AGR_SDC) flow/eco.tcl flow/eco_repair.tcl flow/hold_swaps.tcl $(FLOW_COMMON)
+	@sh flow/stamp.sh $@ $< $(AGR_SDC) constraints/agr_shift.sdc flow/eco.tcl flow/eco_repair.tcl \
+	  flow/hold_swaps.tcl flow/hold_shift.tcl flow/reports.tcl $(FLOW_COMMON)
+
+# Hold in the shift mode on a finished 7_eco (flow/hold_shift.tcl): the
+# build folder, 1 when the level's report frees scan_en, a further
+# functional SDC, and 1 for the ECO's mask path report
+HOLD_SHIFT = for phase in shift check; do \
+	  AGR_THREADS=$(5) AGR_HOLD_PHASE=$$phase AGR_HOLD_BUILD=$(1) AGR_HOLD_FREE_SCAN=$(2) AGR_HOLD_EXTRA_SDC=$(3) AGR_HOLD_MASK_PATHS=$(4) \
+	    openroad -no_splash -exit -threads $(5) flow/hold_shift.tcl > $(1)/logs/7_eco_hold_$$phase.log 2>&1 \
+	    || { tail -20 $(1)/logs/7_eco_hold_$$phase.log; exit 1; }; \
+	done
 
 $(AGR_BUILD)/7_eco.odb: $(STAMPS)/eco
-	@$(TIMED) AGR_ECO_EDIT=flow/eco_repair.tcl AGR_ECO_BUILD=$(AGR_BUILD) $(call RUN,eco,7_eco) && $(call TIME_LOG,eco)
+	@$(TIMED) AGR_ECO_EDIT=flow/eco_repair.tcl AGR_ECO_BUILD=$(AGR_BUILD) $(call RUN,eco,7_eco) \
+	  && $(call HOLD_SHIFT,$(AGR_BUILD),1,,0,$(AGR_THREADS)) && $(call TIME_LOG,eco)
+	@tail -1 $(AGR_BUILD)/reports/7_eco_hold_shift_swaps.txt
 
 $(AGR_BUILD)/7_eco.gds: $(AGR_BUILD)/7_eco.odb flow/gds.py
 	@$(TIMED) klayout -zz -r flow/gds.py -rd build=$(AGR_BUILD) -rd stage=7_eco > $(LOGS)/7_gds.log 2>&1 && $(call TIME_LOG,eco-gds)

@@ -81,7 +81,9 @@ proc hold_swap_clock_buffers {flop} {
   return $buffers
 }
 
-proc repair_hold_by_swaps {report {hold_target 8.0} {setup_floor 5.0} {max_swaps 400}} {
+# steps names the kinds of swap to try: data (data-path cells), capture
+# (the capture flop) and clock (the clock buffers and gates above it).
+proc repair_hold_by_swaps {report {hold_target 8.0} {setup_floor 5.0} {max_swaps 400} {steps {data capture clock}}} {
   set setup_before [sta::worst_slack -scene slow -max]
   set hold_before [sta::worst_slack -scene fast -min]
   set setup_floor [expr {max(0.0, min($setup_floor, $setup_before))}]
@@ -114,15 +116,19 @@ proc repair_hold_by_swaps {report {hold_target 8.0} {setup_floor 5.0} {max_swaps
       set cell [get_cells -quiet -of_objects $pin]
       if {[llength $cell] != 1} continue
       set inst [sta::sta_to_db_inst $cell]
-      if {$inst ne "NULL" && $inst ne "" && [hold_swap_data_cell $inst]} {
+      if {"data" in $steps && $inst ne "NULL" && $inst ne "" && [hold_swap_data_cell $inst]} {
         lappend candidates [list $inst slower]
       }
     }
     set capture [sta::sta_to_db_inst [get_cells -of_objects $end_pin]]
     if {$capture ne "NULL" && $capture ne "" && [regexp {^(SDF|DFF)} [[$capture getMaster] getName]]} {
-      lappend candidates [list $capture faster] [list $capture slower]
-      foreach buffer [hold_swap_clock_buffers $capture] {
-        lappend candidates [list $buffer faster]
+      if {"capture" in $steps} {
+        lappend candidates [list $capture faster] [list $capture slower]
+      }
+      if {"clock" in $steps} {
+        foreach buffer [hold_swap_clock_buffers $capture] {
+          lappend candidates [list $buffer faster]
+        }
       }
     }
 
