@@ -202,15 +202,50 @@ be timed flat, with the chip's netlist and the block's netlist for both copies, 
 ``read_spef -path`` for each copy at each corner. The copies share one layout,
 so both read the same SPEF.
 
-Hold needs margin there. On this kit, hold inside a block has read 4 to 6 ps
-worse in flat timing of a top than in the block alone (the sign-off tool's
-closing notes for ASAP7).
+Hold needs margin there. The sign-off tool's closing notes for ASAP7 say
+that hold inside a block has read 4 to 6 ps worse in flat timing of a top
+than in the block alone. The specification keeps 6 ps of hold slack over
+both modes and every corner, on top of the 8 ps hold uncertainty
+(specification, section *Clocks*).
 
-The block's worst hold slack at FF is +3.4 ps in the ECO database (+1.8 ps in
-the base design's closure run), less than that margin. Flat timing in the chip can therefore show hold misses of a few ps
-inside both copies. How many endpoints lie within 6 ps of a miss has not been
-measured. A miss inside a copy can be repaired only on the block's database,
-which then gives new views for both copies. Hold on the boundary paths depends
+The gap was measured for this block (run record *Flat timing of two copies
+against the block alone*, on the release 1.0 hand-off views): a timing
+harness with the two copies on the chip-side clock and reset pins, each copy
+with ``read_spef -path``, FF for hold and SS for setup, each endpoint inside
+a copy compared with the same endpoint in the block alone. Hold inside a
+copy read at most 1.34 ps worse flat (func; 1.18 ps in shift), and setup at
+most 3.04 ps. All 43 hold endpoints that moved by more than 0.5 ps are in
+``hclk``, whose port feeds two buffers in each copy, so the launch and
+capture clocks part at the port and CRPR gives no credit for the doubled
+load at the port. No ``eng_clk`` endpoint moved by 0.5 ps. The harness has
+no chip clock tree ahead of the copies, so a chip tree with its own OCV and
+source slew adds to these figures. ``make flat-timing`` repeats the
+measurement on the views that ``make handoff`` builds, and its check fails
+on a hold miss inside either copy.
+
+Hold at FF, worst over both modes, by level:
+
+==============================  ==================  ============================
+level                           hold slack at FF    run
+==============================  ==================  ============================
+base, release 1.0 (8ed8de7)     +1.8 ps             sign-off, release run
+ECO, release 1.0 (8ed8de7)      +3.4 ps             sign-off, release run
+base, commit bd744ad            +8.1 ps (shift)     sign-off ``--release``, record *Release 1.1*
+ECO, commit bd744ad             not signed off      —
+==============================  ==================  ============================
+
+On the release 1.0 databases, 8 hold endpoints of the base and 5 of the ECO
+database lay within 6 ps at FF in the functional mode (run record *Hold
+endpoints at FF by class*). On the base of the release 1.1 work, after the
+swaps of its repair ECO, none lay within 8 ps in either mode, as that probe
+counts them; it leaves the shift mode's 805 SRAM bypass registers untimed,
+and sign-off's shift timing found 5 of them within 6 ps before the shift
+swaps (run record *Release 1.1: hold margin for flat timing in the chip*).
+
+Against the measured gap of 1.34 ps, the margin at 6 ps leaves 4.7 ps for the
+chip's own clock tree. A miss inside a copy can be repaired only on the
+block's database, which then gives new views for both copies.
+Hold on the boundary paths depends
 on how the chip's clock meets the block's port registers (see the table).
 The chip times and repairs those in its own netlist.
 

@@ -1,0 +1,214 @@
+Release 1.1: hold margin for flat timing in the chip
+====================================================
+
+The chip carries two copies of the block and times them flat, and a hold
+miss inside a copy can only be repaired on this block's database. Release
+1.0 kept +1.8 ps of hold slack at FF in the base design and +3.4 ps in the
+ECO database. The specification's limits now hold both levels to at least
+6 ps of hold slack over both modes and every corner (``hold_slack_ns``,
+specification, section *Clocks*), and this record gives how the flow came to
+meet it and what it cost.
+
+Measured first
+--------------
+
+Two probes ran on the release 1.0 databases before the flow changed:
+
+- Hold endpoints at FF by class (``make hold-probe``, run record *Hold
+  endpoints at FF by class*). Below 6 ps: 8 endpoints of the base design and
+  5 of the ECO database in functional mode. The worst endpoint at both levels
+  is the SI pin of scan chain 5's first flop,
+  ``u_scoreboard.u_crossbar.g_bank[0].g_port[1].u_queue.g_entry[3].entry_q[3]``,
+  fed from ``scan_in[5]`` (+1.47 ps base, +3.27 ps ECO).
+- Flat timing of two copies in a timing harness against the block alone
+  (``make flat-timing``, run record *Flat timing of two copies against the
+  block alone*). Hold inside a copy read at most 1.34 ps worse flat (43
+  endpoints moved by more than 0.5 ps, all in ``hclk``, whose port feeds two
+  buffers whose split CRPR cannot credit), setup at most 3.04 ps. No
+  ``eng_clk`` endpoint moved by 0.5 ps. The measured gap is below the 6 ps
+  that the specification keeps, so the project's target check keeps the
+  specification's figure.
+
+Base design: hold repair on the routed database
+-----------------------------------------------
+
+The base's repair ECO (``flow/eco.tcl``) repairs on the routed extraction,
+with the extraction read ahead of the constraints, since the port budgets
+count from the clock arrivals at the time the SDC is read. Three ways of
+repairing hold to the margin were run; the third stands.
+
+1. Hold buffers by ``repair_timing -hold`` to 10 ps, then the stage's
+   reroute of the changed nets and their neighbours. The repair added 57
+   buffers, and 764 nets were routed again, 650 of them beside a change.
+   The detailed route read 2,642 violations after pass 0 and 1,487 after
+   pass 1, then stopped on DRT-1231 (no access point) at
+   ``u_request_fifo.g_entry[4].entry_q[19]/SE``, a pin that no change
+   touched, after about 42 minutes. The stage's retry cleared that pin's net
+   and routed again: 4,139 and 2,974 violations, then DRT-1231 at
+   ``u_scoreboard.g_ingress[0].u_ingress.hold_q[100]/SE`` and
+   ``u_regs.g_slot[60].remaining_q[0]/D``. The stage stopped after about 96
+   minutes. Each pass over the die took about 18 minutes at eight threads
+   and 26 GB of memory.
+2. Threshold-voltage swaps inside the repair's incremental global-route
+   window. ``global_route -end_incremental`` dropped the wires of every net
+   of a swapped cell: the final report read -10.1 ps of hold and 22 nets
+   had no wires. The stage now stops on any signal net without wires.
+3. Threshold-voltage swaps after the route (``flow/hold_swaps.tcl``). A cell
+   swapped for its twin of another flavour keeps its footprint, pins and
+   wires, so nothing is routed again and the repair reads the parasitics
+   that sign-off extracts. For each endpoint under 8 ps at FF, worst first,
+   with ``scan_en`` free so that both modes' paths count: a slower twin of a
+   data-path cell, the launch flop included; then the capture flop in
+   another flavour; then a faster twin of the clock buffers and gates of the
+   three levels above the capture flop. A swap is taken back when setup at
+   SS falls below 5 ps (or below its starting figure), when the endpoint
+   gains nothing, or when the worst hold slack falls.
+
+   ``make eco AGR_THREADS=8`` on the closure run's routed database (137 s):
+   hold at FF +1.5 to +8.2 ps, setup at SS +13.2 ps unchanged, 32 swaps: 21
+   launch flops ``SDFHx1`` LVT to RVT, 8 ``BUFx2`` input buffers LVT to RVT,
+   and above chain 5's first flop two ``BUFx12`` clock buffers LVT to SLVT
+   and one ``ICGx2`` RVT to LVT. No cell or wire was added; 65,594 cells,
+   8,927.2 um2, utilization 50.8%, SLVT 10.3% of cells.
+
+The neighbour reroute of the base's repair ECO therefore still has not
+completed on a real change, and it is not what closes hold.
+
+ECO level
+---------
+
+- The timing stage (``eco/timing.tcl``) repairs hold to 10 ps on its own
+  estimate, in place of 5 ps, and reads the extraction ahead of the
+  constraints at its start and after its final extraction. Its route of
+  every signal net after the repair is unchanged.
+- The threshold-voltage stage (``eco/vt_fix.tcl``) reads the extraction
+  ahead of the constraints, so that its hold guard reads what the flow's
+  report and sign-off read; in release 1.0 it read 4.9 ps where the report
+  read 3.3 ps. After its setup swaps it runs the same hold swaps as the base,
+  to 8 ps at FF with ``scan_en`` free.
+- The implement stage reads the base's extraction ahead of the constraints.
+- The mask clock gates' branch buffer, ``eco_mask_clock_buffer``, goes to
+  the centre of its four gates after the spread placement (it stood 9 to
+  16 um away, and the gates' clock pins read 59.6 ps at SS against the
+  flow's 60 ps leaf bound).
+
+Release run from an empty build folder
+--------------------------------------
+
+A fresh clone of commit 3127cf2, with ``build/`` linked to an empty folder
+under /var/cache, started one command at 21:55 UTC on 2026-12-23:
+
+.. code-block:: text
+
+   make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record
+
+Base stage times (``stage_times.txt``): synthesis 120 s, floorplan 31,
+global place 532, placement 72, clock tree 334, global route 699, detailed
+route 6,160, final 107, repair ECO 219, GDS 10. A CI check of the same commit
+and the hold probe ran beside it for part of that time, so the times are
+longer than release 1.0's (detailed route 4,367 s there). Every report
+before the repair ECO equals release 1.0's: the detailed route read 19,935
+and 2,631 violations after its first two passes, and the final report gives
+setup +13.2 ps at SS, hold +1.8 ps at FF, 65,594 cells and 8,927.2 um2. The
+repair ECO made the same 32 swaps as above, to +8.2 ps.
+
+While the ECO stages ran, ``signoff run signoff/agr.toml -j 6 --release``
+on that base gave
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=8749.9 ... power_mw=76.177 period_ns=1.25 setup_slack_ns=0.013178 hold_slack_ns=0.003427 ...
+   SIGNOFF FAIL agr (not signed off): 29 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels
+
+with ``fail hold_slack_ns: 0.003427 (at least 0.006)``. Hold at FF was
++8.2 ps in the functional mode and +3.4 ps in the shift mode, where 5
+endpoints lay below 6 ps, all of them ``wb_word_q`` of bank 1 from its
+deadline SRAM's ``bypass_q``:
+
+.. code-block:: text
+
+   u_scoreboard.g_bank[1].u_bank.u_deadline_ram.bypass_q[8]/CLK   0.2095 (launch clock at FF)
+   u_scoreboard.g_bank[1].u_bank.wb_word_q[8]/D                   0.2690 (data arrival)
+   u_scoreboard.g_bank[1].u_bank.wb_word_q[8]/CLK                 0.2672 (capture clock)
+   clock uncertainty 0.0080, CRPR -0.0148, library hold time 0.0052
+   slack (MET)                                                    0.0034
+
+Cause. The kit's clock gate conditions its clock arcs with ``when :
+"(ENA) + (!ENA * SE)"``. In the shift mode ``test_mode`` holds the SRAM
+bypass gates' ENA at 1, and OpenSTA then passes no clock edge through them,
+so every flow session, and the hold probe, left the 805 bypass registers
+untimed in the shift mode. The sign-off command reads the kit's sequential
+libraries without that condition and times them. The repair swaps of the
+functional mode never saw these paths.
+
+Fix (commit bd744ad, ``flow/hold_shift.tcl``). After each level's last
+repair, a session reads copies of the kit's sequential libraries, written
+under the build folder, without that condition on the clock gates' arcs, and
+the shift constraints, and swaps data-path cells (the launch flop included)
+to a slower twin until hold at FF reaches 8 ps. A second session reads the
+kit's libraries and the level's functional constraints, takes swaps back,
+last first, while setup at SS falls below min(5 ps, its figure before) or
+hold at FF below min(8 ps, its figure before), and writes the level's
+reports. The base's repair ECO stage and the ECO's threshold-voltage stage
+run both sessions.
+
+Base at commit bd744ad. A fresh clone of bd744ad took a copy of the base
+folder of the build above, and ``make eco AGR_THREADS=8`` ran the repair
+ECO again (394 s with both new sessions), since the content stamps of every
+earlier stage were equal. The shift session swapped the launch flops
+``bypass_q`` [8, 2, 12, 14, 13, 11, 15, 7, 3, 10] of bank 1's deadline SRAM
+from ``SDFHx1`` LVT to RVT: hold at FF in the shift mode +3.4 to +8.1 ps.
+The functional session kept all 10 (setup at SS +13.2 ps, hold at FF
++8.2 ps). ``signoff run signoff/agr.toml -j 6 --release --out
+build/signoff-release`` on it:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 329 s
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_arrivals_per_cycle=2.94 bench_release_latency_cycles=7 synth_cells=53214 die_area_um2=37036 core_area_um2=35291 cell_area_um2=8749.9 wire_length_um=4.7655e+05 power_mw=76.177 period_ns=1.25 setup_slack_ns=0.013178 hold_slack_ns=0.008062 timed_endpoints=47602 exceptions=24 excepted_endpoints=388 max_delays_ns=1.25
+   SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Worst hold slack by mode and corner in that run: functional +8.2 ps at FF,
++15.6 ps at TT, +21.7 ps at SS; shift +8.1 ps at FF, +15.6 ps at TT,
++21.7 ps at SS.
+
+ECO level. @@ECO@@
+
+Cost
+----
+
+Base design, release 1.0 (commit 8ed8de7, release run) against commit
+bd744ad (the run above); sign-off figures unless marked as the flow's.
+
+=================================================  ===============  ===============
+figure                                             release 1.0      bd744ad
+=================================================  ===============  ===============
+hold slack at FF, worst of both modes              +1.79 ps         +8.06 ps
+setup slack at SS                                  +13.18 ps        +13.18 ps
+hold buffers added after the route                 0                0
+threshold-voltage swaps after the route            0                42 (32 + 10)
+cells (flow)                                       65,594           65,594
+standard-cell area (sign-off; flow)                8,749.9 um2;     8,749.9 um2;
+                                                   8,927.2 um2      8,927.2 um2
+utilization (flow)                                 50.8%            50.8%
+SLVT cells (flow)                                  6,773 (10.3%)    6,775 (10.3%)
+power at TT, bench workload                        76.177 mW        76.177 mW
+=================================================  ===============  ===============
+
+A twin keeps its footprint, so area and utilization do not move. Leakage
+moves with the 42 swaps, below the third decimal of the power figure.
+
+Not done
+--------
+
+- Margin earlier in the flow (a hold target at global route, chain order,
+  where hold buffers go) was not tried. The swaps after the route reach the
+  margin without a new wire, and the earlier stages were left as they were
+  in release 1.0, so the databases before the repair ECO are those of 1.0.
+- The harness of the flat run has no chip clock tree (run record *Flat
+  timing of two copies against the block alone*, section *Not checked*).
+- In shift mode, clock gates held at 1 pass no edge in OpenSTA, so the probe
+  and the repair do not count 805 bypass registers there (run record *Hold
+  endpoints at FF by class*).

@@ -12,10 +12,14 @@ taken out of service as arrived, so that tiles complete without them. The block
 is built flat in ASAP7 at 800 MHz with 16 SRAM macros, and the mask is an ECO on
 the routed and signed-off base design.
 
-Release 1.0 is tagged `v1.0`: the base design `agr` and the failed-peer
-mask ECO `agr_eco`, which is the database to deliver, each end SIGNOFF PASS
-from the sign-off command in one `make signoff` from a fresh clone and an
-empty build folder, and with `--release` (see Status).
+Releases are named by their commit. Release 1.0 is commit 8ed8de7: the
+base design `agr` and the failed-peer mask ECO `agr_eco`, which is the
+database to deliver, each ended SIGNOFF PASS from the sign-off command in one
+`make signoff` from a fresh clone and an empty build folder, and with
+`--release`, under the limits of that commit (see Status). Release 1.1, which
+adds the specification's hold margin of 6 ps for flat timing in the chip,
+is not cut yet: the base design meets the margin at commit bd744ad, and the
+ECO level has not been signed off under it (see Status).
 
 ![Routed layout of the ECO database](runs/layout-eco.png)
 
@@ -38,6 +42,8 @@ same build with the figures of `runs/closure-signoff.rst`.
 |---|---|---|---|
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +5.2 ps (func), +857.2 ps (shift at 100 MHz) | sign-off run |
 | hold at FF | >= 0 | +3.4 ps (func and shift) | sign-off run |
+| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | ECO database of 1.0: +3.4 ps, a miss under this goal; base design at commit bd744ad: +8.06 ps | sign-off run; base: sign-off `--release` at bd744ad (run record *Release 1.1: hold margin for flat timing in the chip*) |
+| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.34 ps (func, FF; 1.18 ps in shift), setup 3.04 ps at SS, all in `hclk` | `make flat-timing` on the 1.0 hand-off views (run record *Flat timing of two copies against the block alone*) |
 | clock slew at TT | <= 60 ps | 34.3 ps; at SS the flow's own leaf bound of 60 ps holds, worst 59.6 ps at a mask clock gate | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
 | port-register skew, eng_clk | <= 62.5 ps | 46 ps at SS | sign-off run |
@@ -58,6 +64,37 @@ Timing, power and IR figures that involve the SRAMs rest on their
 typical-only views and are estimates.
 
 ## Status
+
+Release 1.1 (hold margin) is not cut. The specification's limits gained the
+goal `hold_slack_ns` >= 6 ps (specification, section *Clocks*), which both
+levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
+*Release 1.1: hold margin for flat timing in the chip*):
+
+- The base's repair ECO brings hold at FF to 8 ps by threshold-voltage swaps
+  on the routed database, with no cell or wire added (`flow/hold_swaps.tcl`,
+  commit 003711e). Hold buffers with the neighbour reroute were tried first
+  and stopped twice on DRT-1231 at pins no change touched.
+- The ECO's timing stage repairs hold to 10 ps before its route, and its
+  threshold-voltage stage swaps to 8 ps at FF and reads the extraction ahead
+  of the constraints; the mask clock gates' branch buffer stands at their
+  centre (commit 3127cf2).
+- A fresh clone of 3127cf2 with an empty build folder ran `make signoff`;
+  its base ended SIGNOFF FAIL agr on `goals` alone (hold +3.4 ps in the
+  shift mode). The flow's sessions had left the SRAM bypass registers
+  untimed in the shift mode, where the kit's clock gate passes no edge with
+  ENA held at 1; sign-off times them. Commit bd744ad adds a shift-mode swap
+  session at both levels (`flow/hold_shift.tcl`).
+- **Base design at commit bd744ad: SIGNOFF PASS agr with `--release`** (30
+  checks passed, hold +8.06 ps, setup +13.18 ps). The repair ECO was made
+  again on the base stages of the 3127cf2 run, whose content stamps were
+  unchanged; this was not one `make signoff` from an empty folder.
+- The ECO level has not been signed off under the new goal. @@ECO_STATUS@@
+- Not done for the release: one `make signoff` from a fresh clone and an
+  empty build folder at one commit, `--release` at both levels on it, and
+  `runs/signoff.csv` from it. `runs/signoff.csv` still holds release 1.0's
+  figures.
+
+Release 1.0:
 
 Signed off at both levels, with the limits below in Open. One `make
 signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record`, from a fresh
@@ -133,31 +170,31 @@ levels, and the ECO bench's long run at the ECO level.
 
 Open:
 
-- The mask clock gates' clock pins pass the flow's 60 ps leaf bound at SS by
-  0.4 ps. Their branch buffer stands where the spread placement put it, 9 to
-  16 um from the gates; placed at their centre it would have margin.
-- Setup at SS has +5.2 ps of slack in the ECO database, and hold at FF
-  +3.4 ps (+1.8 ps in the base), less than the 4 to 6 ps that flat
-  timing in a chip has read worse on this kit (integration notes, section
-  Timing in the chip).
-- The threshold-voltage stage judges hold in its own session, which read
-  1.2 ps more hold slack at FF than the flow's report of the same database;
-  its swaps cost 0.4 ps of hold in that report. The cause: the stage reads
-  the constraints before the extraction, and the port budgets count from
-  the mean clock arrival at the time they are read, so the scan inputs' hold
-  budget came from estimated wires. On the release database the stage's
-  reading gave 4.88 ps; the constraints read again with the extraction
-  loaded gave 3.27 ps, at the first flop of a scan chain (`SI`). The stage
-  is not changed in this release: its guard keeps hold slack at FF at or
-  above the stage's own starting figure, not the flow's.
+- Release 1.0's ECO database misses the new hold goal (+3.4 ps). The ECO
+  stages with the changes above have not yet produced a signed-off database
+  (see Status). In release 1.0 the mask clock gates' clock pins passed the
+  flow's 60 ps leaf bound at SS by 0.4 ps; their branch buffer now goes to
+  the gates' centre, and the figure on the new database is not recorded.
+- Setup at SS has +5.2 ps of slack in release 1.0's ECO database, and
+  flat timing of two copies lost up to 3.04 ps of setup at SS (in `hclk`
+  paths with hundreds of ps to spare; the worst `eng_clk` endpoint lost
+  0.43 ps).
+- The hold probe (`make hold-probe`) leaves the SRAM bypass registers
+  untimed in the shift mode, for the same clock-gate condition that
+  `flow/hold_shift.tcl` removes in its own session.
+- The timing harness of `make flat-timing` has no chip clock tree, and it
+  times no path from or to a port.
+- The gap measured by `make flat-timing` (1.34 ps) is on the 1.0 hand-off
+  views; it has not been measured on a 1.1 database.
 - The ECO bench's `deadline_wrap` run (about two and a half minutes) is
   outside the sign-off bench's 40-second budget and outside CI. `make
   eco-long-bench` runs it, `make signoff` includes it, and the ECO level's
   sign-off plants a bank whose deadline compare takes bit 20 for bit 21
   (`eco_deadline_window_halved`), which only that run refuses.
 - The rerouting of the nets beside a change in the base's repair ECO
-  (`flow/eco.tcl`) has not run on a real change: on the signed-off base it
-  finds nothing to repair.
+  (`flow/eco.tcl`) has not completed on a real change: with 57 hold
+  buffers it stopped twice on DRT-1231, at pins that no change touched, and
+  hold is now repaired by swaps that reroute nothing.
 - A bank's forced scan with nothing to write comes 65 or 66 cycles after the
   last one between arrivals that write back (specification, section Scans);
   the bench asserts the 64-cycle period only under a flood of stale records.
@@ -194,6 +231,8 @@ run side by side.
 | `make eco-long-bench`, `eco-long-bench-case` | the ECO bench's run too long for the sign-off bench (`deadline_wrap`), and that run refusing a bank whose deadline compare takes bit 20 for bit 21 |
 | `make eco-own-checks`, `eco-floorplan-case` | the own checks on the ECO level, the floorplan check against the base database among them, and that check on its bad input |
 | `make signoff` | every stage of both levels, the hand-off views, the own checks, the ECO bench's long run and the sign-off of both levels side by side; fails when any fails (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `--release` applies the release bars) |
+| `make flat-timing`, `flat-timing-case` | two copies of the hand-off views in a timing harness against the block alone, at FF (hold) and SS (setup) in both modes, with a check that no hold miss lies inside either copy; the case shows the check refusing a netlist with a hold buffer bypassed |
+| `make hold-probe` | hold endpoints at FF by class on both levels in both modes (`PROBE_ROOT`, `PROBE_OUT`) |
 | `make release` | `signoff run --release` on both levels, on the builds that `make signoff` left |
 
 Tools: the installed `signoff` command (the project's sign-off), Yosys,
