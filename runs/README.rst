@@ -66,6 +66,11 @@ mask ECO clock (release-1.0)   sign-off        +5.2     0         +3.4      — 
 empty folder (release-1.0)     base sign-off   +13.2    0         +1.79     —         0          8,749.9
 empty folder (release-1.0)     Vt swaps        +5.2     0         +3.3      —         0          9,336.7
 empty folder (release-1.0)     sign-off        +5.2     0         +3.4      —         0          9,159.3
+1.1 work, 3127cf2 (rel.-1.1)   repair ECO      +13.2    0         +8.2      —         0          8,927.2
+1.1 work, 3127cf2 (rel.-1.1)   base sign-off   +13.2    0         +3.43     —         0          8,749.9
+1.1 work, bd744ad (rel.-1.1)   repair ECO      +13.2    0         +8.2      —         0          8,927.2
+1.1 work, bd744ad (rel.-1.1)   base sign-off   +13.2    0         +8.06     —         0          8,749.9
+1.1 work, 3127cf2 (rel.-1.1)   ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -98,3 +103,29 @@ the flow's report after the threshold-voltage stage, on the database that
 sign-off read. The ``empty folder`` rows are one ``make signoff`` from a fresh clone
 and an empty build folder (section *Release run from an empty build
 folder*), whose stage reports equal those of the rows above.
+
+The ``1.1 work`` rows are from the run record ``release-1.1.rst``: the
+repair ECO rows are the flow's report, which reads the functional mode with
+``scan_en`` free; the base sign-off rows are ``signoff run --release``, whose
+hold figure is the worst of both modes (+3.43 ps at 3127cf2 was the shift
+mode's SRAM bypass registers, which the flow's sessions did not time). The
+ECO route row is the flow's report on the route stage's extraction of the
+ECO at 3127cf2, before its timing stage.
+
+Releases
+--------
+
+Each release is named by its commit; a tag, where one exists, is an
+addition.
+
+=======  =========  ==========================================================
+release  commit     what ran
+=======  =========  ==========================================================
+1.0      8ed8de7    one ``make signoff`` from a fresh clone and an empty build
+                    folder at 41a3e9b (SIGNOFF PASS agr and agr_eco), then
+                    ``--release`` at both levels at e85de37
+                    (``release-1.0.rst``)
+1.1      not cut    base signed off with the hold goal at bd744ad
+                    (``--release``); the ECO level not yet signed off under
+                    it (``release-1.1.rst``)
+=======  =========  ==========================================================

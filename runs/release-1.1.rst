@@ -152,6 +152,13 @@ hold at FF below min(8 ps, its figure before), and writes the level's
 reports. The base's repair ECO stage and the ECO's threshold-voltage stage
 run both sessions.
 
+The functional session's guard was seen taking a swap back once: on a copy
+of the base after the shift session, the hold buffer ``hold8977``
+(``BUFx2``, on the functional mode's worst hold path at FF, +8.2 ps) was
+swapped to its SLVT twin and listed as an eleventh shift swap. The session
+read hold below its 8 ps floor, took that swap back, and ended with hold
++8.2 ps, setup +13.2 ps, 10 swaps kept and 1 taken back.
+
 Base at commit bd744ad. A fresh clone of bd744ad took a copy of the base
 folder of the build above, and ``make eco AGR_THREADS=8`` ran the repair
 ECO again (394 s with both new sessions), since the content stamps of every
@@ -174,7 +181,27 @@ Worst hold slack by mode and corner in that run: functional +8.2 ps at FF,
 +15.6 ps at TT, +21.7 ps at SS; shift +8.1 ps at FF, +15.6 ps at TT,
 +21.7 ps at SS.
 
-ECO level. @@ECO@@
+ECO level. The ECO stages of the 3127cf2 run are its
+only figures so far, and they predate the shift session:
+
+- ``eco-implement`` (1,704 s): the proof left the same 65 endpoints
+  unproved in its first round as in release 1.0 and proved every endpoint
+  after the structural copies; the branch buffer went to the centre of its
+  four gates, at (219.645, 74.655) um.
+- ``eco-route`` (5,112 s at fourteen threads, beside the base's sign-off):
+  27,104, 4,945, 3,461, 195, 1 and 0 violations by pass. Its extraction:
+  setup -198.9 ps at SS (TNS -8,306.8 ps, the full detect copies' paths
+  that the timing stage repairs, as in release 1.0), hold +6.6 ps at FF
+  (+1.1 ps in release 1.0), 68,873 cells, 9,317.1 um2, utilization 51.9%;
+  mask paths +1,221.7 ps or more at SS and +111.7 ps or more at FF; one
+  slew miss of 3.55 ps at ``eco_cell_6928/D``, which the timing stage
+  repairs.
+- The target check's clock part (``scripts/check_targets.tcl``,
+  ``CHECK_PARTS=clocks``) on that route database: worst clock pin slew at
+  SS 45.5 ps over 1,374 leaf nets, at a bank clock gate, so every mask clock
+  gate's pin reads less (59.6 ps in release 1.0); ``eng_clk`` port-register
+  skew 47.5 ps against 62.5 ps.
+@@ECO_TIMING@@
 
 Cost
 ----
