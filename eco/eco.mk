@@ -111,7 +111,7 @@ $(ECO_BUILD)/7_eco.odb: $(ECO_STAGE_STAMPS)/eco-timing
 # the timing stage's inputs or its own change, and after any new timing
 # stage's database; the marker's date records its end.
 $(ECO_STAGE_STAMPS)/eco-vt: $(ECO_STAGE_STAMPS)/eco-timing FORCE
-	@sh flow/stamp.sh $@ $(ECO_STAGE_STAMPS)/eco-timing eco/vt_fix.tcl flow/hold_swaps.tcl flow/hold_shift.tcl \
+	@sh flow/stamp.sh $@ $(ECO_STAGE_STAMPS)/eco-timing eco/vt_fix.tcl flow/hold_swaps.tcl flow/hold_shift.tcl flow/shift_views.tcl \
 	  flow/reports.tcl eco/mask_paths.tcl eco/agr_eco_func.sdc $(AGR_SDC) constraints/agr_shift.sdc $(FLOW_COMMON)
 
 $(ECO_BUILD)/7_eco.vt: $(ECO_STAGE_STAMPS)/eco-vt $(ECO_BUILD)/7_eco.odb

@@ -105,7 +105,7 @@ $(AGR_BUILD)/6_final.gds: $(AGR_BUILD)/6_final.odb
 # Repair ECO on the routed database: slew and hold on extracted parasitics
 $(STAMPS)/eco: $(AGR_BUILD)/6_final.odb FORCE
 	@sh flow/stamp.sh $@ $< $(AGR_SDC) constraints/agr_shift.sdc flow/eco.tcl flow/eco_repair.tcl \
-	  flow/hold_swaps.tcl flow/hold_shift.tcl flow/reports.tcl $(FLOW_COMMON)
+	  flow/hold_swaps.tcl flow/hold_shift.tcl flow/shift_views.tcl flow/reports.tcl $(FLOW_COMMON)
 
 # Hold in the shift mode on a finished 7_eco (flow/hold_shift.tcl): the
 # build folder, 1 when the level's report frees scan_en, a further

@@ -31,6 +31,7 @@
 source flow/setup.tcl
 source flow/reports.tcl
 source flow/hold_swaps.tcl
+source flow/shift_views.tcl
 set ::clock_tree_built 1
 
 set phase $::env(AGR_HOLD_PHASE)
@@ -45,46 +46,6 @@ if {$phase ni {shift check}} {
   error "hold_shift: AGR_HOLD_PHASE must be shift or check, not $phase"
 }
 
-# The kit's sequential libraries with the clock gates' arcs unconditioned,
-# as copies under the build folder
-proc ungated_sequential_library {source target} {
-  set handle [open $source r]
-  set text [read $handle]
-  close $handle
-  set condition {when : "(ENA) + (!ENA * SE)";}
-  set count [regsub -all -line "^\\s*[string map {( \\( ) \\) + \\+ * \\* ! \\!} $condition]\\s*$" $text "" text]
-  if {$count == 0} {
-    error "hold_shift: no clock gate condition found in $source"
-  }
-  file mkdir [file dirname $target]
-  set handle [open $target w]
-  puts -nonewline $handle $text
-  close $handle
-  return $count
-}
-
-proc read_shift_timing_views {} {
-  global lib_dir vt_flavours macro_masters stage_build
-  define_corners slow fast
-  foreach {corner code} {slow SS fast FF} {
-    foreach flavour $vt_flavours {
-      set vt ${flavour}VT
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${code}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${code}_nldm_220122.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${code}_nldm_211120.lib.gz
-      read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${code}_nldm_211120.lib.gz
-      set name asap7sc7p5t_SEQ_${vt}_${code}_nldm_220123.lib
-      set copy $stage_build/liberty/$name
-      set count [ungated_sequential_library $lib_dir/$name $copy]
-      puts "hold_shift: $name, $count clock gate arc conditions left out"
-      read_liberty -corner $corner $copy
-    }
-    foreach macro $macro_masters {
-      read_liberty -corner $corner $lib_dir/$macro.lib
-    }
-  }
-}
-
 proc read_stage_parasitics {} {
   global stage_build
   read_spef -corner slow $stage_build/7_eco.spef
@@ -93,7 +54,7 @@ proc read_stage_parasitics {} {
 
 if {$phase eq "shift"} {
   read_db $stage_build/7_eco.odb
-  read_shift_timing_views
+  read_shift_timing_views $stage_build/liberty
   set_parasitic_models
   # The extraction ahead of the constraints, whose port budgets count from
   # the clock arrivals at the time they are read

@@ -102,7 +102,8 @@ traced further.
 Unchecked and weak points
 -------------------------
 
-- Shift mode, clock gates. The kit's ICG passes no rising edge in OpenSTA
+- Shift mode, clock gates (release 1.0 runs above; the probe now reads the
+  clock gates unconditioned, next section). The kit's ICG passes no rising edge in OpenSTA
   while its ENA or SE is held at 1, and as read, the shift constraints left
   7,920 registers of the base without a clock arrival. The probe sets SE to
   0 on the 274 gates (278 in the ECO) whose SE is held at 1, and leaves
@@ -117,3 +118,28 @@ Unchecked and weak points
   base, the first SI of chain 5 reads +1.47 ps here and +2.0 ps in
   sign-off's functional report at FF.
 - Only the FF corner was probed. TT and SS were not.
+
+Base of the release 1.1 work, shift mode with the clock gates unconditioned
+---------------------------------------------------------------------------
+
+Sign-off reads the kit's sequential libraries without the condition
+``(ENA) + (!ENA * SE)`` on the clock gates' clock arcs, so it times the SRAM
+bypass registers in the shift mode, which this probe left out (above). The
+probe's shift mode now reads copies of those libraries without the
+condition (``flow/shift_views.tcl``) and forces no gate. On the base design
+at commit bd744ad (run record *Release 1.1: hold margin for flat timing in
+the chip*), one session at four threads:
+
+.. code-block:: text
+
+   hold endpoints at FF, base database, shift mode
+   23776 endpoints timed
+   0 registers without a clock arrival, not counted
+   all classes                          23776     0     0     0     0    42
+   +8.06  u_scoreboard bank 1   u_scoreboard.g_bank[1].u_bank.expired_tag_q[12]$_DFF_P_/D from u_scoreboard.g_bank[1].u_bank.u_deadline_ram.bypass_q[29]$_DFF_P_/QN
+
+No endpoint lies below 8 ps, and the worst, +8.06 ps, equals sign-off's
+shift-mode hold at FF on the same database (+8.062 ps). The same session on
+the functional mode of that base's earlier repair (commit 3127cf2, before
+the shift swaps) gave 0 endpoints below 8 ps as well, worst +8.15 ps. The
+ECO level was not probed at 1.1.

@@ -26,7 +26,16 @@ foreach path [list $database $parasitics $chain_file {*}$constraints] {
 # The SDC sets each port budget from the mean clock arrival at the time it
 # is read, so the SPEF must be loaded first or the budgets come from
 # estimated wires.
-load_stage $database
+# The shift mode reads the sequential libraries without the clock gates'
+# arc condition, as sign-off does (flow/shift_views.tcl)
+if {$mode eq "shift"} {
+  source flow/shift_views.tcl
+  read_db $database
+  read_shift_timing_views [file dirname $report_file]/liberty
+  set_parasitic_models
+} else {
+  load_stage $database
+}
 read_spef -corner slow $parasitics
 read_spef -corner fast $parasitics
 
@@ -41,28 +50,13 @@ proc plain_name {object} {
   return [string map {\\ {}} [get_full_name $object]]
 }
 
-# Clock gates held open in shift
-# The kit's ICG passes no rising edge in OpenSTA when ENA or SE is held at
-# 1, since a falling-only arc's condition then disables its default arc, and
-# 7,920 registers of the release base were left untimed in shift. Each gate whose SE is held at
-# 1 gets SE at 0 instead, so the clock passes on the default arc, and the
-# gate's own enable check is left out of the count. A gate whose ENA is
-# held at 1 stays shut, and its registers are reported as untimed.
+# Clock gates in shift
+# With the kit's libraries, the clock gate passes no rising edge in OpenSTA
+# when ENA or SE is held at 1 (a falling-only arc's condition then disables
+# its default arc), and 7,920 registers of the release 1.0 base were left
+# untimed in shift. The shift mode therefore reads the sequential libraries
+# without that condition, as sign-off does, and no gate is forced.
 set forced_gates {}
-if {$mode eq "shift"} {
-  set held {}
-  foreach gate [get_cells -filter "ref_name =~ ICG*" *] {
-    set test_enable [get_pins -of_objects $gate -filter "name==SE"]
-    if {[sta::pin_sim_logic_value $test_enable] eq "1"} {
-      lappend held $test_enable
-      dict set forced_gates [plain_name $gate] 1
-    }
-  }
-  # One call, since each call propagates the constants again
-  if {[llength $held] > 0} {
-    set_case_analysis 0 $held
-  }
-}
 
 # First flop of each chain
 proc db_name {name} {

@@ -179,9 +179,6 @@ Open:
   flat timing of two copies lost up to 3.04 ps of setup at SS (in `hclk`
   paths with hundreds of ps to spare; the worst `eng_clk` endpoint lost
   0.43 ps).
-- The hold probe (`make hold-probe`) leaves the SRAM bypass registers
-  untimed in the shift mode, for the same clock-gate condition that
-  `flow/hold_shift.tcl` removes in its own session.
 - The timing harness of `make flat-timing` has no chip clock tree, and it
   times no path from or to a port.
 - The gap measured by `make flat-timing` (1.34 ps) is on the 1.0 hand-off
