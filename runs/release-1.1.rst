@@ -201,7 +201,16 @@ only figures so far, and they predate the shift session:
   SS 45.5 ps over 1,374 leaf nets, at a bank clock gate, so every mask clock
   gate's pin reads less (59.6 ps in release 1.0); ``eng_clk`` port-register
   skew 47.5 ps against 62.5 ps.
-@@ECO_TIMING@@
+- ``eco-timing``, repair on its own estimate with hold aimed at 10 ps:
+  166 slew buffers in 103 nets and 13 resized; for setup 4 load-splitting
+  buffers, 169 resized (102 of them to another flavour), 5 pin swaps and
+  4 clones; 37 hold buffers for 40 endpoints; 211 cells added and 144
+  resized in all. Every signal net (63,676) was then cleared and routed
+  again: 27,796 violations after the first pass. @@ECO_LATE@@
+
+The threshold-voltage stage of this run is that of commit 3127cf2, without
+the shift session. No ECO database of this release's work has been signed
+off, and the ECO level has no figure under the hold goal yet.
 
 Cost
 ----

@@ -88,7 +88,11 @@ levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
   checks passed, hold +8.06 ps, setup +13.18 ps). The repair ECO was made
   again on the base stages of the 3127cf2 run, whose content stamps were
   unchanged; this was not one `make signoff` from an empty folder.
-- The ECO level has not been signed off under the new goal. @@ECO_STATUS@@
+- The ECO level has not been signed off under the new goal. Its stages
+  at 3127cf2 ran on that run's base through the timing stage's route (route
+  extraction: hold +6.6 ps at FF; worst clock pin slew 45.5 ps at SS, where
+  the mask clock gates read 59.6 ps in release 1.0); they predate the shift
+  session, and the ECO stages must run again on the bd744ad base.
 - Not done for the release: one `make signoff` from a fresh clone and an
   empty build folder at one commit, `--release` at both levels on it, and
   `runs/signoff.csv` from it. `runs/signoff.csv` still holds release 1.0's
