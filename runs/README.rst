@@ -71,6 +71,7 @@ empty folder (release-1.0)     sign-off        +5.2     0         +3.4      — 
 1.1 work, bd744ad (rel.-1.1)   repair ECO      +13.2    0         +8.2      —         0          8,927.2
 1.1 work, bd744ad (rel.-1.1)   base sign-off   +13.2    0         +8.06     —         0          8,749.9
 1.1 work, 3127cf2 (rel.-1.1)   ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
+1.1 work, 3127cf2 (rel.-1.1)   7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -110,7 +111,8 @@ repair ECO rows are the flow's report, which reads the functional mode with
 hold figure is the worst of both modes (+3.43 ps at 3127cf2 was the shift
 mode's SRAM bypass registers, which the flow's sessions did not time). The
 ECO route row is the flow's report on the route stage's extraction of the
-ECO at 3127cf2, before its timing stage.
+ECO at 3127cf2, before its timing stage, and the ``7_eco`` row the
+timing stage's extraction, before the threshold-voltage stage.
 
 Releases
 --------

@@ -206,7 +206,15 @@ only figures so far, and they predate the shift session:
   buffers, 169 resized (102 of them to another flavour), 5 pin swaps and
   4 clones; 37 hold buffers for 40 endpoints; 211 cells added and 144
   resized in all. Every signal net (63,676) was then cleared and routed
-  again: 27,796 violations after the first pass. @@ECO_LATE@@
+  again: 27,796 violations after the first pass. The route then read 5,237, 3,924, 161, 14, 1 and 0 violations. The
+  flow's report on the timing stage's extraction (7_eco, before the
+  threshold-voltage stage): setup +0.3 ps at SS, hold +8.9 ps at FF
+  (functional, ``scan_en`` held), no slew, capacitance or fanout
+  violation, 69,084 cells, 9,336.8 um2, utilization 51.9%, SLVT 11.0%; mask
+  paths +1,241.0 ps or more at SS and +93.1 ps or more at FF. Setup kept
+  only 0.3 ps after the hold repair to 10 ps (+20.1 ps at this point in
+  release 1.0). The threshold-voltage stage was still running at the end of
+  the session, so its figures and the shift mode's are not recorded.
 
 The threshold-voltage stage of this run is that of commit 3127cf2, without
 the shift session. No ECO database of this release's work has been signed
