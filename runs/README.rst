@@ -72,6 +72,7 @@ empty folder (release-1.0)     sign-off        +5.2     0         +3.4      — 
 1.1 work, bd744ad (rel.-1.1)   base sign-off   +13.2    0         +8.06     —         0          8,749.9
 1.1 work, 3127cf2 (rel.-1.1)   ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
 1.1 work, 3127cf2 (rel.-1.1)   7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
+1.1 work, 3127cf2 (rel.-1.1)   Vt swaps        +10.4    0         +8.9      —         0          9,336.8
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock

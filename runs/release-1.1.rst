@@ -213,11 +213,16 @@ only figures so far, and they predate the shift session:
   violation, 69,084 cells, 9,336.8 um2, utilization 51.9%, SLVT 11.0%; mask
   paths +1,241.0 ps or more at SS and +93.1 ps or more at FF. Setup kept
   only 0.3 ps after the hold repair to 10 ps (+20.1 ps at this point in
-  release 1.0). The threshold-voltage stage was still running at the end of
-  the session, so its figures and the shift mode's are not recorded.
+  release 1.0).
+- ``eco-vt`` (192 s): one setup swap (``eco_cell_5424``, ``AND2x2`` RVT
+  to SLVT), setup at SS +0.3 to +10.4 ps; the hold swaps found no endpoint
+  under 8 ps (0 swaps). The flow's report after the stage: setup +10.4 ps
+  at SS, hold +8.9 ps at FF in the functional mode, 69,084 cells,
+  9,336.8 um2, SLVT 11.0%.
 
 The threshold-voltage stage of this run is that of commit 3127cf2, without
-the shift session. No ECO database of this release's work has been signed
+the shift session, so the shift mode's hold on this database, which
+sign-off would read, is not known. No ECO database of this release's work has been signed
 off, and the ECO level has no figure under the hold goal yet.
 
 Cost

@@ -89,8 +89,8 @@ levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
   again on the base stages of the 3127cf2 run, whose content stamps were
   unchanged; this was not one `make signoff` from an empty folder.
 - The ECO level has not been signed off under the new goal. Its stages
-  at 3127cf2 ran on that run's base through the timing stage (flow report:
-  setup +0.3 ps at SS, hold +8.9 ps at FF in the functional mode; worst
+  at 3127cf2 ran on that run's base through the threshold-voltage stage (flow
+  report: setup +10.4 ps at SS, hold +8.9 ps at FF in the functional mode; worst
   clock pin slew 45.5 ps at SS on the route database, where the mask clock
   gates read 59.6 ps in release 1.0); they predate the shift
   session, and the ECO stages must run again on the bd744ad base.
