@@ -258,6 +258,9 @@ Not done
   in release 1.0, so the databases before the repair ECO are those of 1.0.
 - The harness of the flat run has no chip clock tree (run record *Flat
   timing of two copies against the block alone*, section *Not checked*).
-- In shift mode, clock gates held at 1 pass no edge in OpenSTA, so the probe
-  and the repair do not count 805 bypass registers there (run record *Hold
-  endpoints at FF by class*).
+- The kit's clock gates, held at 1 in the shift mode, pass no edge in
+  OpenSTA with the kit's libraries. The repair (commit bd744ad) and the hold
+  probe (commit 77d91de) read copies of the sequential libraries without
+  that condition in the shift mode; the probe's excerpt of release 1.0 (run
+  record *Hold endpoints at FF by class*) was taken before that and leaves
+  the 805 bypass registers out of its shift-mode counts.
