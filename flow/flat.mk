@@ -45,7 +45,7 @@ $(FLAT_OUT)/harness_%.spef: $(FLAT_VIEWS)/agr_%.spef scripts/flat_harness.py
 # One OpenSTA session: $(1) top, $(2) mode, $(3) corner, $(4) result,
 # $(5) SDC, $(6) list of endpoints whose paths are reported
 flat_session = mkdir -p $(FLAT_OUT)/logs; \
-  FLAT_TOP=$(1) FLAT_CORNER=$$(echo $(3) | tr a-z A-Z) FLAT_RESULT=$(4) FLAT_SDC=$(5) $(if $(6),FLAT_PATHS=$(6)) \
+  FLAT_TOP=$(1) FLAT_MODE=$(2) FLAT_CORNER=$$(echo $(3) | tr a-z A-Z) FLAT_RESULT=$(4) FLAT_SDC=$(5) $(if $(6),FLAT_PATHS=$(6)) \
   FLAT_NETLIST=$(FLAT_VIEWS)/agr.v FLAT_SPEF=$(FLAT_VIEWS)/agr_$(3).spef FLAT_HARNESS=$(FLAT_OUT)/agr_timing_harness.v \
   FLAT_HARNESS_SPEF=$(FLAT_OUT)/harness_$(3).spef FLOW_HOME=$(FLOW_HOME) \
   sta -no_splash -exit scripts/flat_timing.tcl > $(FLAT_OUT)/logs/$(notdir $(4:.txt=.log)) 2>&1 \
@@ -54,11 +54,11 @@ flat_session = mkdir -p $(FLAT_OUT)/logs; \
 
 # Sessions of one mode at one corner: $(1) mode, $(2) corner
 define flat_runs
-$(FLAT_OUT)/alone_$(1)_$(2).txt: $(FLAT_VIEWS)/agr.v $(FLAT_VIEWS)/agr_$(2).spef $(FLAT_VIEWS)/agr_$(1).sdc scripts/flat_timing.tcl
+$(FLAT_OUT)/alone_$(1)_$(2).txt: $(FLAT_VIEWS)/agr.v $(FLAT_VIEWS)/agr_$(2).spef $(FLAT_VIEWS)/agr_$(1).sdc scripts/flat_timing.tcl flow/shift_views.tcl
 	@$$(call flat_session,agr,$(1),$(2),$$@,$(FLAT_VIEWS)/agr_$(1).sdc)
 
 $(FLAT_OUT)/flat_$(1)_$(2).txt: $(FLAT_OUT)/agr_timing_harness.v $(FLAT_OUT)/harness_$(1).sdc $(FLAT_OUT)/harness_$(2).spef \
-  $(FLAT_VIEWS)/agr_$(2).spef scripts/flat_timing.tcl
+  $(FLAT_VIEWS)/agr_$(2).spef scripts/flat_timing.tcl flow/shift_views.tcl
 	@$$(call flat_session,agr_timing_harness,$(1),$(2),$$@,$(FLAT_OUT)/harness_$(1).sdc)
 
 $(FLAT_OUT)/compare_$(1)_$(2).txt: $(FLAT_OUT)/alone_$(1)_$(2).txt $(FLAT_OUT)/flat_$(1)_$(2).txt scripts/flat_compare.py

@@ -8,13 +8,33 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 # Cell views of this corner
 # Only one corner is loaded, because with two in a session the latencies of
 # the slow and the fast corner mix. The macros have only their typical view.
+# In the shift mode the sequential libraries are copies without the clock
+# gates' arc condition (flow/shift_views.tcl), since with the kit's own the
+# SRAM bypass gates, whose ENA test_mode holds at 1, pass no clock edge and
+# their registers go untimed; the sign-off command times them. Each session
+# writes its copies to a folder of its own.
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+  error "flat_timing: mode $mode is neither func nor shift"
+}
+if {$mode eq "shift"} {
+  source flow/shift_views.tcl
+  set ungated_dir [file rootname $result]_libs
+}
 foreach flavour $vt_flavours {
   set vt ${flavour}VT
   read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
   read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  set name asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  if {$mode eq "shift"} {
+    set count [ungated_sequential_library $lib_dir/$name $ungated_dir/$name]
+    puts "flat_timing: $name, $count clock gate arc conditions left out"
+    read_liberty $ungated_dir/$name
+  } else {
+    read_liberty $lib_dir/$name
+  }
 }
 set handle [open $::env(FLAT_NETLIST) r]
 set macro_masters [lsort -unique [regexp -all -inline {fakeram\w*} [read $handle]]]
