@@ -79,7 +79,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 FLAT_CASE = $(FLAT_OUT)/cases/flat_hold_buffer_bypassed
 
 flat-timing-case: $(FLAT_OUT)/flat_func_ff.txt
-	@sh tests/cases/flat_hold_buffer_bypassed.sh $(FLAT_VIEWS) $(FLAT_OUT)/flat_func_ff_worst.txt $(FLAT_CASE)/views
+	@sh tests/cases/flat_hold_buffer_bypassed.sh $(FLAT_VIEWS) $(FLAT_OUT)/flat_func_ff_hold_buffer.txt $(FLAT_CASE)/views
 	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-check FLAT_VIEWS=$(FLAT_CASE)/views FLAT_OUT=$(FLAT_CASE) FLAT_MODES=func \
 	  > $(FLAT_CASE)/check.log 2>&1; then \
 	  cat $(FLAT_CASE)/check.log; echo "flat-timing-case: the bypassed hold buffer passed"; exit 1; \

@@ -108,6 +108,19 @@ if {[info exists ::env(FLAT_PATHS)]} {
 report_checks -path_delay $side -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 2 \
   -group_path_count 3 > [file rootname $result]_worst.txt
 
+# Worst hold paths through a hold buffer, from which the flat check's bad
+# input takes the buffer that it bypasses (tests/cases). Hold is repaired to
+# the margin by threshold-voltage swaps, so the worst paths need not pass a
+# hold buffer.
+if {$side eq "min"} {
+  set buffers [get_pins -quiet -hierarchical hold*/Y]
+  if {[llength $buffers] == 0} {
+    error "flat_timing: no hold buffer output pin in $top"
+  }
+  report_checks -path_delay min -through $buffers -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 2 -group_path_count 3 > [file rootname $result]_hold_buffer.txt
+}
+
 # Every endpoint's worst path, in ps
 # Launch is the clock arrival at the startpoint and capture that at the
 # endpoint's register, so that a gap splits into clock and data parts.

@@ -1,12 +1,13 @@
 #!/bin/sh
-# Usage: flat_hold_buffer_bypassed.sh VIEWS_DIR WORST_PATHS CASE_DIR
+# Usage: flat_hold_buffer_bypassed.sh VIEWS_DIR HOLD_BUFFER_PATHS CASE_DIR
 # The hand-off views with one hold buffer taken out of the netlist: the first
-# hold buffer on the worst hold paths that the flat timing reported at FF.
+# hold buffer on the worst hold paths through a hold buffer that the flat
+# timing reported at FF.
 # Its loads move to its input net. The other views are linked unchanged, so
 # the buffer's nets keep their old parasitics.
 set -e
 views=$(cd "$1" && pwd)
-worst=$2
+paths=$2
 case_dir=$3
 rm -rf "$case_dir"
 mkdir -p "$case_dir"
@@ -20,8 +21,8 @@ found=$(awk '
   /^Endpoint:/ { endpoint = $2 }
   $NF ~ /^\(BUF/ && $(NF - 1) ~ /\/hold[0-9]+\/Y$/ { buffer = $(NF - 1) }
   /data arrival time/ && buffer != "" { print buffer, endpoint; exit }
-' "$worst")
-[ -n "$found" ] || { echo "flat_hold_buffer_bypassed: no hold buffer on the paths of $worst"; exit 1; }
+' "$paths")
+[ -n "$found" ] || { echo "flat_hold_buffer_bypassed: no hold buffer on the paths of $paths"; exit 1; }
 buffer=$(echo "$found" | cut -d' ' -f1 | sed 's|^[^/]*/||; s|/Y$||')
 endpoint=$(echo "$found" | cut -d' ' -f2 | sed 's|^[^/]*/||')
 
