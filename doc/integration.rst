@@ -221,7 +221,14 @@ load at the port. No ``eng_clk`` endpoint moved by 0.5 ps. The harness has
 no chip clock tree ahead of the copies, so a chip tree with its own OCV and
 source slew adds to these figures. ``make flat-timing`` repeats the
 measurement on the views that ``make handoff`` builds, and its check fails
-on a hold miss inside either copy.
+on a hold miss inside either copy. On the hand-off views of the ECO database
+built at commit 594f92c (run record *Release 1.1: hold margin for flat
+timing in the chip*, section *Flat timing on the release views*) the gap was
+1.32 ps for hold at FF in both modes and 3.11 ps for setup at SS, again all
+in ``hclk``, with no hold miss inside either copy (worst +8.79 ps
+functional, +8.02 ps shift). There the shift mode reads the sequential
+libraries without the clock gates' arc condition, so the SRAM bypass
+registers are timed; the 1.0 figures above leave them out.
 
 Hold at FF, worst over both modes, by level:
 
@@ -231,18 +238,21 @@ level                           hold slack at FF    run
 base, release 1.0 (8ed8de7)     +1.8 ps             sign-off, release run
 ECO, release 1.0 (8ed8de7)      +3.4 ps             sign-off, release run
 base, commit bd744ad            +8.1 ps (shift)     sign-off ``--release``, record *Release 1.1*
-ECO, commit bd744ad             not signed off      —
+base, commit 594f92c build      +8.1 ps (shift)     sign-off ``--record``, record *Release 1.1*
+ECO, commit 594f92c build       +8.0 ps (shift)     sign-off ``--record``, record *Release 1.1*
 ==============================  ==================  ============================
 
 On the release 1.0 databases, 8 hold endpoints of the base and 5 of the ECO
 database lay within 6 ps at FF in the functional mode (run record *Hold
 endpoints at FF by class*). On the base of the release 1.1 work, after the
 swaps of its repair ECO, none lay within 8 ps in either mode, as that probe
-counts them; it leaves the shift mode's 805 SRAM bypass registers untimed,
-and sign-off's shift timing found 5 of them within 6 ps before the shift
-swaps (run record *Release 1.1: hold margin for flat timing in the chip*).
+counted them then; it left the shift mode's 805 SRAM bypass registers
+untimed, and sign-off's shift timing found 5 of them within 6 ps before the
+shift swaps (run record *Release 1.1: hold margin for flat timing in the
+chip*). The probe now times them, and on the bd744ad base its worst, +8.06
+ps, equals sign-off's.
 
-Against the measured gap of 1.34 ps, the margin at 6 ps leaves 4.7 ps for the
+Against the measured gap of 1.32 ps, the margin at 6 ps leaves 4.7 ps for the
 chip's own clock tree. A miss inside a copy can be repaired only on the
 block's database, which then gives new views for both copies.
 Hold on the boundary paths depends

@@ -73,6 +73,11 @@ empty folder (release-1.0)     sign-off        +5.2     0         +3.4      — 
 1.1 work, 3127cf2 (rel.-1.1)   ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
 1.1 work, 3127cf2 (rel.-1.1)   7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
 1.1 work, 3127cf2 (rel.-1.1)   Vt swaps        +10.4    0         +8.9      —         0          9,336.8
+1.1 work, 594f92c (rel.-1.1)   base sign-off   +13.2    0         +8.06     —         0          8,749.9
+1.1 work, 594f92c (rel.-1.1)   ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
+1.1 work, 594f92c (rel.-1.1)   7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
+1.1 work, 594f92c (rel.-1.1)   Vt swaps        +10.4    0         +8.9      —         0          9,336.8
+1.1 work, 594f92c (rel.-1.1)   sign-off        +10.4    0         +8.02     —         0          9,159.4
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -113,7 +118,11 @@ hold figure is the worst of both modes (+3.43 ps at 3127cf2 was the shift
 mode's SRAM bypass registers, which the flow's sessions did not time). The
 ECO route row is the flow's report on the route stage's extraction of the
 ECO at 3127cf2, before its timing stage, and the ``7_eco`` row the
-timing stage's extraction, before the threshold-voltage stage.
+timing stage's extraction, before the threshold-voltage stage. The
+594f92c rows are the build of section *Both levels at commit 594f92c*, on
+the base of the 3127cf2 run with the repair ECO made again; their sign-off
+rows are ``signoff run --record`` (hold the worst of both modes, +8.02 ps
+the ECO database's shift mode after its two shift swaps).
 
 Releases
 --------
@@ -128,7 +137,9 @@ release  commit     what ran
                     folder at 41a3e9b (SIGNOFF PASS agr and agr_eco), then
                     ``--release`` at both levels at e85de37
                     (``release-1.0.rst``)
-1.1      not cut    base signed off with the hold goal at bd744ad
-                    (``--release``); the ECO level not yet signed off under
-                    it (``release-1.1.rst``)
+1.1      not cut    both levels signed off with the hold goal on a build of
+                    594f92c (``--record`` and ``--release``) that reused the
+                    base stages of the 3127cf2 run from an empty folder; one
+                    ``make signoff`` from an empty folder at one commit not
+                    run yet (``release-1.1.rst``)
 =======  =========  ==========================================================

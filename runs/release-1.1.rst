@@ -222,8 +222,126 @@ only figures so far, and they predate the shift session:
 
 The threshold-voltage stage of this run is that of commit 3127cf2, without
 the shift session, so the shift mode's hold on this database, which
-sign-off would read, is not known. No ECO database of this release's work has been signed
-off, and the ECO level has no figure under the hold goal yet.
+sign-off would read, is not known. The section below has the ECO stages on
+the bd744ad base.
+
+Both levels at commit 594f92c
+-----------------------------
+
+The clone of the base at bd744ad (above) was brought to commit 594f92c,
+whose changes since bd744ad are the hold probe's shift views (shared by the
+repair, ``flow/shift_views.tcl``) and docs, and at 03:52 UTC on 2026-12-24
+one command ran in it, alone on the machine:
+
+.. code-block:: text
+
+   make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record
+
+This is not a run from an empty build folder: the base stages through the
+final report are those of the 3127cf2 run, which began empty, and their
+content stamps were unchanged.
+
+- Base repair ECO, made again since ``flow/shift_views.tcl`` is among its
+  inputs (394 s for the first stage run, 543 s here with the GDS): the same
+  32 functional swaps and the same 10 shift swaps as at bd744ad, shift hold
+  at FF +3.4 to +8.1 ps, functional +13.2 ps setup and +8.2 ps hold.
+- ECO stages, stage times (``stage_times.txt``): synthesis 140 s,
+  implement 1,654, route 5,226, timing 5,435; the threshold-voltage stage
+  with both shift sessions about 4 minutes. Every report of the implement
+  and route stages equals the 3127cf2 run's (``diff`` of each report file):
+  the route read 27,104, 4,945, 3,461, 195, 1 and 0 violations. The timing
+  stage made the same repair (166 slew buffers, 169 resized, 37 hold
+  buffers; 211 cells added and 144 resized) and routed every signal net
+  again: 27,796, 5,237, 3,924, 161, 14, 1 and 0 violations; its report read
+  setup +0.3 ps at SS and hold +8.9 ps at FF.
+- Threshold-voltage stage: one setup swap (``eco_cell_5424``, ``AND2x2``
+  RVT to SLVT), setup +0.3 to +10.4 ps at SS, no functional hold swap
+  (+8.9 ps). The shift session read +6.6 ps at FF in the shift mode and
+  swapped two launch flops of bank 1's deadline SRAM, ``bypass_q[29]`` and
+  ``bypass_q[31]`` (``SDFHx1`` LVT to RVT; their endpoints
+  ``expired_tag_q[12]`` and ``[14]`` from +6.6 and +7.9 to +12.9 and
+  +14.5 ps): +8.0 ps. The functional session kept both (setup +10.4 ps,
+  hold +8.9 ps).
+- The own checks passed at both levels (scan shift 16 chains, four-state
+  simulation, targets, floorplan against the base). The targets check on
+  the ECO database: worst clock pin slew at SS 44.9 ps over 1,374 leaf nets
+  (a count SRAM's clock pin; the mask clock gates read less), ``eng_clk``
+  port flops within 47.6 ps of the mean (limit 62.5), SLVT 12.1% of logic
+  cells. The ECO bench's long run passed (``deadline_wrap``, 167 s).
+- ``make flat-timing`` ran on this build's hand-off views and its check
+  passed in both modes (section *Flat timing on the release views* below).
+  ``flat-timing-case`` then stopped: its bad input took the hold buffer from
+  the worst FF paths, and on this database none of them passes a hold
+  buffer, since hold is repaired by swaps. The command therefore ended with
+  status 2 although both sign-off runs passed. Commit 2055c2a takes the
+  buffer from the worst paths through a hold buffer; on the same views the
+  case bypassed ``hold9436`` and the check refused it (-0.84 ps inside both
+  copies).
+- Sign-off with ``--record``, both levels side by side (``runs/signoff.csv``
+  is this run's):
+
+.. code-block:: text
+
+   figures: ... synth_cells=53214 ... cell_area_um2=8749.9 wire_length_um=4.7655e+05 power_mw=76.177 period_ns=1.25 setup_slack_ns=0.013178 hold_slack_ns=0.008062 ...
+   SIGNOFF PASS agr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   figures: ... synth_cells=53998 ... cell_area_um2=9159.4 wire_length_um=6.321e+05 power_mw=76.343 period_ns=1.25 setup_slack_ns=0.010401 hold_slack_ns=0.008016 ... multicycles=3
+   SIGNOFF PASS agr_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+ECO database by mode and corner (sign-off's slack figures, ps):
+
+=========  ==========  ==========  ==========
+mode       setup SS    hold FF     hold TT
+=========  ==========  ==========  ==========
+func       +10.4       +8.9        +18.4
+shift      +861.0      +8.0        +16.3
+=========  ==========  ==========  ==========
+
+Its other sign-off figures: clock slew at TT 32.5 ps, port skew 47.6 ps,
+IR drop 1.85% (12.9 mV, VSS), DRC 0 on 79 of 392 windows, utilization
+51.9%, 5,713 cells added, 2,223 removed and 125 resized against the base,
+lines 98.3% and branches 98.0% covered, mutants 100%.
+
+Release checks. ``signoff run signoff/agr.toml -j 7 --release --out
+build/signoff-release`` and ``signoff run signoff/agr_eco.toml -j 7
+--release --out build/signoff-release-eco``, side by side on the same
+build:
+
+.. code-block:: text
+
+   SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS agr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+with the same figures as the ``--record`` runs (hold 0.00806 and 0.008016,
+setup 0.013178 and 0.010401 ns).
+
+Flat timing on the release views
+--------------------------------
+
+``make flat-timing`` on the hand-off views of the 594f92c build (the ECO
+database), two copies in the timing harness against the block alone, gap
+as flat minus alone in ps. The functional rows are from the run inside
+``make signoff``; the shift rows from ``make flat-timing FLAT_MODES=shift``
+at commit 893bd6e on the same views, whose shift mode reads the sequential
+libraries without the clock gates' arc condition (the run inside ``make
+signoff`` timed 7,434 endpoints of a copy in shift, the bypass registers
+left out, worst +11.67 ps).
+
+==================  =========  ===========  ==========  =========  ===============
+mode, corner        endpoints  worst alone  worst flat  worst gap  moved > 0.5 ps
+==================  =========  ===========  ==========  =========  ===============
+func, FF (hold)     22,953     +8.88        +8.79       -1.32      43 (0 over 2)
+func, SS (setup)    22,957     +10.40       +9.97       -3.11      13 (12 over 2)
+shift, FF (hold)    22,916     +8.02        +8.02       -1.32      43 (0 over 2)
+shift, SS (setup)   22,921     +861.00      +861.00     -3.11      13 (12 over 2)
+==================  =========  ===========  ==========  =========  ===============
+
+Every endpoint that moved by more than 0.5 ps is in ``hclk``, as on the 1.0
+views: the worst hold gap is at ``u_link.u_engine_sync.stage1_q[2]/SI``
+(capture clock 8.48 ps later in the harness, launch 7.15 ps), the worst
+setup gap at ``u_ahb.u_rdata_gate.u_icg/ENA``. The check found no hold miss
+inside either copy in either mode (worst +8.79 ps func, +8.02 ps shift,
+both copies). The gap, 1.32 ps, lies inside the 6 ps margin; the harness
+has no chip clock tree and no path from or to a port.
 
 Cost
 ----
@@ -244,6 +362,21 @@ standard-cell area (sign-off; flow)                8,749.9 um2;     8,749.9 um2;
 utilization (flow)                                 50.8%            50.8%
 SLVT cells (flow)                                  6,773 (10.3%)    6,775 (10.3%)
 power at TT, bench workload                        76.177 mW        76.177 mW
+=================================================  ===============  ===============
+
+ECO database, release 1.0 (release run) against the 594f92c build.
+
+=================================================  ===============  ===============
+figure                                             release 1.0      594f92c
+=================================================  ===============  ===============
+hold slack at FF, worst of both modes              +3.40 ps         +8.02 ps
+setup slack at SS                                  +5.22 ps         +10.40 ps
+hold buffers of the timing stage                   6                37
+threshold-voltage swaps after the route            41               1 setup, 2 shift
+standard-cell area (sign-off)                      9,159.3 um2      9,159.4 um2
+utilization (sign-off)                             51.9%            51.9%
+wire length (sign-off)                             631,771 um       632,096 um
+power at TT, bench workload                        76.350 mW        76.343 mW
 =================================================  ===============  ===============
 
 A twin keeps its footprint, so area and utilization do not move. Leakage

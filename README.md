@@ -18,8 +18,11 @@ database to deliver, each ended SIGNOFF PASS from the sign-off command in one
 `make signoff` from a fresh clone and an empty build folder, and with
 `--release`, under the limits of that commit (see Status). Release 1.1, which
 adds the specification's hold margin of 6 ps for flat timing in the chip,
-is not cut yet: the base design meets the margin at commit bd744ad, and the
-ECO level has not been signed off under it (see Status).
+is not cut yet. Both levels ended SIGNOFF PASS under the margin, with
+`--record` and with `--release`, on a build of commit 594f92c; that build
+reused the base stages of an earlier run from an empty folder, and the one
+`make signoff` from a fresh clone and an empty folder at one commit has not
+run yet (see Status).
 
 ![Routed layout of the ECO database](runs/layout-eco.png)
 
@@ -31,34 +34,34 @@ along the south edge, the control column in the east.
 ## Targets
 
 Figures of the ECO database (`agr_eco`), from the sign-off command's run
-with `--record` in the release run from an empty build folder
-(`runs/release-1.0.rst`, section *Release run from an empty build folder*,
-commit 41a3e9b; both modes, SS, TT and FF), unless the run column says
-otherwise; they equal the figures of the earlier release build (section
-*Second ECO build*, commit b15094b). The base design (`agr`) was signed off in the
-same build with the figures of `runs/closure-signoff.rst`.
+with `--record` in the build of commit 594f92c (run record *Release 1.1:
+hold margin for flat timing in the chip*, section *Both levels at commit
+594f92c*; both modes, SS, TT and FF), unless the run column says otherwise.
+`runs/signoff.csv` is that run's. The base design (`agr`) passed in the same
+build: setup +13.2 ps at SS, hold +8.06 ps at FF. Release 1.0's figures are
+in `runs/release-1.0.rst`.
 
 | target | specification | measured (ECO database) | run |
 |---|---|---|---|
-| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +5.2 ps (func), +857.2 ps (shift at 100 MHz) | sign-off run |
-| hold at FF | >= 0 | +3.4 ps (func and shift) | sign-off run |
-| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | ECO database of 1.0: +3.4 ps, a miss under this goal; base design at commit bd744ad: +8.06 ps | sign-off run; base: sign-off `--release` at bd744ad (run record *Release 1.1: hold margin for flat timing in the chip*) |
-| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.34 ps (func, FF; 1.18 ps in shift), setup 3.04 ps at SS, all in `hclk` | `make flat-timing` on the 1.0 hand-off views (run record *Flat timing of two copies against the block alone*) |
-| clock slew at TT | <= 60 ps | 34.3 ps; at SS the flow's own leaf bound of 60 ps holds, worst 59.6 ps at a mask clock gate | sign-off run; `make eco-targets-check` |
+| engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +10.4 ps (func), +861.0 ps (shift at 100 MHz) | sign-off run |
+| hold at FF | >= 0 | +8.9 ps (func), +8.0 ps (shift) | sign-off run |
+| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` and `--release` |
+| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` on the 594f92c hand-off views, shift mode at commit 893bd6e (run record *Release 1.1*, section *Flat timing on the release views*) |
+| clock slew at TT | <= 60 ps | 32.5 ps; at SS the flow's own leaf bound of 60 ps holds, worst 44.9 ps at a count SRAM's clock pin | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
-| port-register skew, eng_clk | <= 62.5 ps | 46 ps at SS | sign-off run |
+| port-register skew, eng_clk | <= 62.5 ps | 47.6 ps at SS | sign-off run |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, sign-off run |
 | records per cycle, 64-member groups | >= 2.85 (six banks) | 2.94 | bench `workload`, sign-off run |
 | die area, frozen outline | <= 37,035.54 um2 | 37,035.53 um2 (272.16 x 136.08 um), pins and pin order as the base | sign-off run (`frozen`) |
 | synthesized cells | about 48,000, locked ceiling 96,000 | 49,870 (103.9%) without buffers and ties | `make eco-synth` |
 | utilization | 52% starting | 51.9% routed | sign-off run |
-| SLVT share | <= 35% of cells | 11.2% | flow report `7_eco` |
-| mask path, register to each bank's full detect | two cycles, >= 100 ps (review row M1) | +1,279.0 to +1,419.1 ps at SS; hold +97.6 to +133.1 ps at FF | flow report `7_eco` |
+| SLVT share | <= 35% of cells | 11.0% | flow report `7_eco` |
+| mask path, register to each bank's full detect | two cycles, >= 100 ps (review row M1) | +1,251.1 to +1,411.5 ps at SS; hold +93.1 to +130.1 ps at FF | flow report `7_eco` |
 | signal layers | M2 to M7, M8 and M9 for power | M2 to M7 | flow settings, floorplan check |
-| static IR drop | <= 3% per rail | 1.85% (12.9 mV) at 76.4 mW, bump feed points | sign-off run |
+| static IR drop | <= 3% per rail | 1.85% (12.9 mV) at 76.3 mW, bump feed points | sign-off run |
 | DRC, LVS | kit deck clean; pins on their nets | DRC 0 (79 of 392 windows), LVS pass | sign-off run |
 | mutants, coverage | sign-off bars | 100% and 100% of control; lines 98.3%, branches 98.0% | sign-off run |
-| ECO size | room kept in the bank channels and beside the register block | 5,726 cells added, 2,223 removed, 196 resized, 35 moved | sign-off run |
+| ECO size | room kept in the bank channels and beside the register block | 5,713 cells added, 2,223 removed, 125 resized | sign-off run |
 
 Timing, power and IR figures that involve the SRAMs rest on their
 typical-only views and are estimates.
@@ -78,26 +81,32 @@ levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
   threshold-voltage stage swaps to 8 ps at FF and reads the extraction ahead
   of the constraints; the mask clock gates' branch buffer stands at their
   centre (commit 3127cf2).
-- A fresh clone of 3127cf2 with an empty build folder ran `make signoff`;
-  its base ended SIGNOFF FAIL agr on `goals` alone (hold +3.4 ps in the
-  shift mode). The flow's sessions had left the SRAM bypass registers
-  untimed in the shift mode, where the kit's clock gate passes no edge with
-  ENA held at 1; sign-off times them. Commit bd744ad adds a shift-mode swap
-  session at both levels (`flow/hold_shift.tcl`).
-- **Base design at commit bd744ad: SIGNOFF PASS agr with `--release`** (30
-  checks passed, hold +8.06 ps, setup +13.18 ps). The repair ECO was made
-  again on the base stages of the 3127cf2 run, whose content stamps were
-  unchanged; this was not one `make signoff` from an empty folder.
-- The ECO level has not been signed off under the new goal. Its stages
-  at 3127cf2 ran on that run's base through the threshold-voltage stage (flow
-  report: setup +10.4 ps at SS, hold +8.9 ps at FF in the functional mode; worst
-  clock pin slew 45.5 ps at SS on the route database, where the mask clock
-  gates read 59.6 ps in release 1.0); they predate the shift
-  session, and the ECO stages must run again on the bd744ad base.
+- The kit's clock gate passes no edge in OpenSTA with ENA held at 1, so the
+  flow's sessions left the SRAM bypass registers untimed in the shift mode,
+  where sign-off times them (the base of a fresh 3127cf2 run ended SIGNOFF
+  FAIL agr on `goals` alone, +3.4 ps in shift). Commit bd744ad adds a
+  shift-mode swap session at both levels (`flow/hold_shift.tcl`); the hold
+  probe (77d91de) and the flat timing (893bd6e) read the same views.
+- **Both levels signed off under the goal on a build of commit 594f92c**:
+  `make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record` gave
+  SIGNOFF PASS agr (29 passed; hold +8.06 ps, setup +13.18 ps) and SIGNOFF
+  PASS agr_eco (30 passed; hold +8.02 ps, setup +10.40 ps), and `signoff
+  run --release` on the same build gave SIGNOFF PASS agr (30 passed) and SIGNOFF PASS agr_eco (31 passed). The ECO stages,
+  the hand-off views, the own checks and both sign-off runs were made in that
+  command; the base stages through the final report were those of the 3127cf2
+  run from an empty folder, whose content stamps were unchanged, and the
+  base's repair ECO was made again.
+- That command ended with status 2: its flat-timing check passed, but the
+  check's bad input (`flat-timing-case`) found no hold buffer on the worst
+  paths, which swaps now repair. Commit 2055c2a takes the buffer from the
+  worst paths through a hold buffer, and on the same views the check refused
+  it.
 - Not done for the release: one `make signoff` from a fresh clone and an
-  empty build folder at one commit, `--release` at both levels on it, and
-  `runs/signoff.csv` from it. `runs/signoff.csv` still holds release 1.0's
-  figures.
+  empty build folder at one commit. The measured times add up to about
+  6 h 50 min for it: the base stages through the final report took 2 h 14
+  min in the 3127cf2 run, and the command in the 594f92c build took 4 h 38
+  min (repair ECO, ECO stages 3 h 32 min, hand-off views, own checks, flat
+  timing and sign-off).
 
 Release 1.0:
 
@@ -175,19 +184,16 @@ levels, and the ECO bench's long run at the ECO level.
 
 Open:
 
-- Release 1.0's ECO database misses the new hold goal (+3.4 ps). The ECO
-  stages with the changes above have not yet produced a signed-off database
-  (see Status). In release 1.0 the mask clock gates' clock pins passed the
-  flow's 60 ps leaf bound at SS by 0.4 ps; their branch buffer now goes to
-  the gates' centre, and the figure on the new database is not recorded.
-- Setup at SS has +5.2 ps of slack in release 1.0's ECO database, and
-  flat timing of two copies lost up to 3.04 ps of setup at SS (in `hclk`
-  paths with hundreds of ps to spare; the worst `eng_clk` endpoint lost
-  0.43 ps).
+- Release 1.0's ECO database misses the new hold goal (+3.4 ps); the
+  594f92c build's meets it (+8.02 ps), but release 1.1 is not cut (see
+  Status).
+- Setup at SS has +10.4 ps of slack in the 594f92c ECO database, and flat
+  timing of two copies lost up to 3.11 ps of setup at SS, in `hclk` paths
+  (run record *Release 1.1*, section *Flat timing on the release views*).
 - The timing harness of `make flat-timing` has no chip clock tree, and it
   times no path from or to a port.
-- The gap measured by `make flat-timing` (1.34 ps) is on the 1.0 hand-off
-  views; it has not been measured on a 1.1 database.
+- Hold is repaired to the margin by swaps after the route; margin earlier
+  in the flow (a hold target at global route, chain order) was not tried.
 - The ECO bench's `deadline_wrap` run (about two and a half minutes) is
   outside the sign-off bench's 40-second budget and outside CI. `make
   eco-long-bench` runs it, `make signoff` includes it, and the ECO level's
