@@ -250,7 +250,12 @@ counted them then; it left the shift mode's 805 SRAM bypass registers
 untimed, and sign-off's shift timing found 5 of them within 6 ps before the
 shift swaps (run record *Release 1.1: hold margin for flat timing in the
 chip*). The probe now times them, and on the bd744ad base its worst, +8.06
-ps, equals sign-off's.
+ps, equals sign-off's. On both levels of the 594f92c build, in both modes
+and with the bypass registers counted, no hold endpoint lies within 6 ps at
+FF; within 10 ps lie 36 (functional) and 42 (shift) endpoints of the base
+and 4 and 6 of the ECO database, the one to deliver (run record *Hold
+endpoints at FF by class*, section *Release 1.1 databases, both levels and
+modes*).
 
 Against the measured gap of 1.32 ps, the margin at 6 ps leaves 4.7 ps for the
 chip's own clock tree. A miss inside a copy can be repaired only on the

@@ -141,5 +141,54 @@ the chip*), one session at four threads:
 No endpoint lies below 8 ps, and the worst, +8.06 ps, equals sign-off's
 shift-mode hold at FF on the same database (+8.062 ps). The same session on
 the functional mode of that base's earlier repair (commit 3127cf2, before
-the shift swaps) gave 0 endpoints below 8 ps as well, worst +8.15 ps. The
-ECO level was not probed at 1.1.
+the shift swaps) gave 0 endpoints below 8 ps as well, worst +8.15 ps.
+
+Release 1.1 databases, both levels and modes
+--------------------------------------------
+
+The same probe, at commit b8acca7, on the databases of the build of commit
+594f92c whose sign-off passed at both levels under the hold goal (run record
+*Release 1.1: hold margin for flat timing in the chip*, section *Both levels
+at commit 594f92c*): the base's repair ECO ``7_eco`` and the ECO level's
+``7_eco`` after its threshold-voltage stage.
+
+.. code-block:: text
+
+   make -j2 hold-probe PROBE_ROOT=/var/cache/boracite-agr/build-1.1b \
+     PROBE_OUT=/var/cache/boracite-agr/probe-1.1c PROBE_THREADS=3
+
+The four sessions took 2 min 24 s, two at a time at three threads. Both
+modes now time the SRAM bypass registers: 23,776 endpoints in the base's
+shift mode against 21,676 in the 1.0 run above. Endpoints below 0, 2, 4, 6
+and 10 ps, for the classes with any below 10 ps; no class has one below
+6 ps:
+
+================================  ===============  ===============  ===============  ===============
+class                             base, func       base, shift      ECO, func        ECO, shift
+================================  ===============  ===============  ===============  ===============
+scan chain first flops (SI)       0  0  0  0  5    0  0  0  0  5    0  0  0  0  0    0  0  0  0  0
+scoreboard bank 1                 0  0  0  0  8    0  0  0  0  12   0  0  0  0  0    0  0  0  0  1
+scoreboard bank 2                 0  0  0  0  1    0  0  0  0  2    0  0  0  0  0    0  0  0  0  0
+scoreboard bank 3                 0  0  0  0  0    0  0  0  0  1    0  0  0  0  0    0  0  0  0  0
+scoreboard bank 4                 0  0  0  0  1    0  0  0  0  1    0  0  0  0  0    0  0  0  0  0
+scoreboard outside the banks      0  0  0  0  8    0  0  0  0  8    0  0  0  0  0    0  0  0  0  0
+``u_regs``                        0  0  0  0  0    0  0  0  0  0    0  0  0  0  2    0  0  0  0  2
+``u_post``                        0  0  0  0  0    0  0  0  0  0    0  0  0  0  0    0  0  0  0  1
+input ports                       0  0  0  0  1    0  0  0  0  1    0  0  0  0  0    0  0  0  0  0
+SRAM macro pins                   0  0  0  0  12   0  0  0  0  12   0  0  0  0  2    0  0  0  0  2
+failed-peer mask                  —                —                0  0  0  0  0    0  0  0  0  0
+all classes                       0  0  0  0  36   0  0  0  0  42   0  0  0  0  4    0  0  0  0  6
+endpoints timed                   23,813           23,776           23,979           23,942
+worst (ps)                        +8.15            +8.06            +8.88            +8.02
+================================  ===============  ===============  ===============  ===============
+
+The worst endpoints: in the base, functional, the ingress register
+``u_scoreboard.g_ingress[3].u_ingress.send_data_q[8]`` (from its own
+``hold_q[18]``), and in shift bank 1's ``expired_tag_q[12]`` from the
+deadline SRAM's ``bypass_q[29]``; in the ECO, functional, the mask register
+``u_regs.g_mask[2].mask_q[7]`` from ``command_data_q[7]``, and in shift bank
+1's ``expired_tag_q[13]`` from ``bypass_q[30]``. Each level's worst over both
+modes is the shift one, and equals its sign-off hold figure of that build
+(+8.062 ps for ``agr``, +8.016 ps for ``agr_eco``). The mask's own paths
+keep +131 ps (functional) and +143 ps (shift). As in the 1.0 run, only FF
+was probed, on the flow's SPEF.
