@@ -588,7 +588,7 @@ SLVT cells                             at most 35%   9.9% at placement
 =====================================  ============  ========================================
 
 The placement figures are those of the flow at commit e9a1a9e
-(``runs/cts-sram.rst``).
+(run record *Clock tree with early SRAM clocks (commit e9a1a9e)*).
 
 RTL freeze and the frozen outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -85,11 +85,11 @@ tree. The detailed-route rows are the router's own count at its end (20,720
 and 18,958 after its first pass). The final rows are the flow's own report on
 extracted parasitics. The sign-off rows are the sign-off command's, whose cell
 area leaves out fillers, decaps and taps; ``f-signoff`` stands for
-``first-signoff.rst``. Rows before the final stage read their slack
+the run record *First whole sign-off run (routed database of commit e9a1a9e)*. Rows before the final stage read their slack
 with ``scan_en`` free, as the repair stages do, so their worst paths can be
 shift paths that sign-off does not time in the functional mode; the global-route row of the closure run is
-after its repair. ``clock-l.`` stands for ``clock-leaves.rst``, and the
-hold record is ``hold-margin.rst``. The mask ECO's rows read the new and
+after its repair. ``clock-l.`` stands for the run record *Clock leaves beside their registers*, and the
+hold record is *Hold: measured margin and fewer hold buffers*. The mask ECO's rows read the new and
 rerouted nets on global-route estimates and every other net on its base
 extraction; their area is the change in standard-cell area, and the edit row
 is before repair. Its detailed-route row is the count after the router's
@@ -101,8 +101,8 @@ incremental route, which stopped twice on DRT-1231. The full-reroute rows are th
 run (commit d6c7b3e): the repair's estimate, the flow's report on the
 extraction of ``7_eco``, and the sign-off command's slack, in a run that
 ended SIGNOFF FAIL on equivalence, gate-level simulation, power, IR and
-faults (``eco-physical.rst``). The rows of the release build
-(``release-1.0.rst``) read the same way; its ``7_eco`` extraction row is the
+faults (run record *Failed-peer mask ECO on the routed base design, and the release run*). The rows of the release build
+(run record *Release build: base and failed-peer mask ECO with the proof of the edit*) read the same way; its ``7_eco`` extraction row is the
 timing stage's database, and its sign-off ended SIGNOFF FAIL on ``faults``
 alone. The ``clock`` rows are that build's second ECO database, with the
 mask clock gates on a branch buffer of their own; its ``Vt swaps`` row is
@@ -111,7 +111,7 @@ sign-off read. The ``empty folder`` rows are one ``make signoff`` from a fresh c
 and an empty build folder (section *Release run from an empty build
 folder*), whose stage reports equal those of the rows above.
 
-The ``1.1 work`` rows are from the run record ``release-1.1.rst``: the
+The ``1.1 work`` rows are from the run record *Release 1.1: hold margin for flat timing in the chip*: the
 repair ECO rows are the flow's report, which reads the functional mode with
 ``scan_en`` free; the base sign-off rows are ``signoff run --release``, whose
 hold figure is the worst of both modes (+3.43 ps at 3127cf2 was the shift
@@ -136,10 +136,10 @@ release  commit     what ran
 1.0      8ed8de7    one ``make signoff`` from a fresh clone and an empty build
                     folder at 41a3e9b (SIGNOFF PASS agr and agr_eco), then
                     ``--release`` at both levels at e85de37
-                    (``release-1.0.rst``)
+                    (run record *Release build: base and failed-peer mask ECO with the proof of the edit*)
 1.1      not cut    both levels signed off with the hold goal on a build of
                     594f92c (``--record`` and ``--release``) that reused the
                     base stages of the 3127cf2 run from an empty folder; one
                     ``make signoff`` from an empty folder at one commit not
-                    run yet (``release-1.1.rst``)
+                    run yet (run record *Release 1.1: hold margin for flat timing in the chip*)
 =======  =========  ==========================================================

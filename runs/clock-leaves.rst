@@ -2,7 +2,7 @@ Clock leaves beside their registers
 ===================================
 
 Bank 2's arm registers read 74.6 ps of clock slew at TT in the first whole
-sign-off run, against 60 ps (``first-signoff.rst``):
+sign-off run, against 60 ps (run record *First whole sign-off run (routed database of commit e9a1a9e)*):
 
 .. code-block:: text
 
@@ -85,7 +85,7 @@ insertion delay changes.
 Result
 ------
 
-On the database rebuilt from an empty build folder (``closure-signoff.rst``)
+On the database rebuilt from an empty build folder (run record *Closure run: make signoff from an empty build folder (commit 2c5b221)*)
 the tree step moved 65 leaf buffers and split 11 leaves, and the target check
 passed after the tree and again on the repair ECO's database:
 

@@ -9,7 +9,7 @@ project's own checks and the whole sign-off in both modes at SS, TT and FF.
 While the detailed route ran, the checkout was moved forward to commit
 684fb4b. Its changes reach no stage before the ECO (every content stamp is
 the same at both commits): the repair ECO's margins went to zero
-(``eco-attempt.rst``), the stage reports gained the merge path to any
+(run record *Repair ECO on the routed database: stopped in detailed route*), the stage reports gained the merge path to any
 endpoint, and the ECO's sources were added under ``eco/``.
 
 Stage times at eight threads:

@@ -1,7 +1,7 @@
 Clock tree after the bypass fix (commit 9bc308c): hold repair runs out of buffers
 ==================================================================================
 
-``make cts`` on the placement of ``placement-9bc.rst``, six threads, stopped
+``make cts`` on the placement of the run record *Placement after the bypass fix (commit 9bc308c)*, six threads, stopped
 in hold repair:
 
 .. code-block:: text
@@ -11,7 +11,7 @@ in hold repair:
        final |       0 |   11946 |            0 |    +5.0% | -23.815 | -7770.393 | u_scoreboard.g_bank[0].u_bank.u_deadline_ram.genblk1.g_256x32.u_macro/wd_in[7]
    [ERROR RSZ-0060] Max buffer count reached.
 
-The run before the fix (``first-route.rst``) had already needed 10,482 hold
+The run before the fix (run record *First clock tree, route and GDS (netlist before the bypass fix)*) had already needed 10,482 hold
 buffers (+6.2% of area) for 7,562 endpoints; with the bypass registers now
 clocked in functional mode, their scan paths join the hold checks and the
 repair passes the resizer's buffer limit. The worst endpoints are scan inputs

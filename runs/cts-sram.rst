@@ -8,7 +8,7 @@ slack +157.5 ps at SS).
 Diagnosis
 ---------
 
-On the tree of the first route (``first-route.rst``), read at SS with
+On the tree of the first route (run record *First clock tree, route and GDS (netlist before the bypass fix)*), read at SS with
 parasitics estimated from placement, the registers of ``eng_clk`` were
 clocked at 422 to 440 ps (tenth to ninetieth percentile, mean 427 ps), but
 the SRAM clock pins, hung on the nearest register leaf, at 432 to 503 ps:
@@ -16,7 +16,7 @@ the leaf's buffer drives the 25 fF SRAM pin at the end of a long wire. The
 fakeram views ask 50 ps of hold at every input, and with ideal clocks at
 placement the SRAM data inputs had only -10 to +18 ps of hold slack at FF.
 So every late SRAM clock turned into a chain of hold buffers on each data
-and address bit (911 data and 118 address endpoints in ``cts-9bc.rst``). The
+and address bit (911 data and 118 address endpoints in the run record *Clock tree after the bypass fix (commit 9bc308c): hold repair runs out of buffers*). The
 same inputs had 200 ps or more of setup slack at SS, and the SRAM outputs
 350 ps or more, so the clocks can move early.
 
@@ -52,7 +52,7 @@ Result
    fast   min   worst slack       4.1 ps  total negative slack         0.0 ps
    cells 66815  cell area 8965.8 um2  macro area 8987.5 um2  core 35290.6 um2  utilization 50.9%
 
-Against ``cts-9bc.rst`` (SRAMs on the nearest leaf): 4,392 hold endpoints
+Against the run record *Clock tree after the bypass fix (commit 9bc308c): hold repair runs out of buffers* (SRAMs on the nearest leaf): 4,392 hold endpoints
 instead of 8,118, 6,157 hold buffers instead of 16,291, setup +53.7 ps
 instead of +22.2 ps, and hold met (+4.1 ps after legalization, the repair
 aiming at 8 ps) instead of -24.4 ps. The SRAM bypass registers' scan paths

@@ -2,7 +2,7 @@ Repair ECO on the routed database: stopped in detailed route
 ============================================================
 
 ``make eco`` (commit 807ee03, eight threads) on the routed database of
-``first-signoff.rst``, to clear the three misses of that run.
+the run record *First whole sign-off run (routed database of commit e9a1a9e)*, to clear the three misses of that run.
 
 The edit did what it was written for. The clock step moved the two leaf
 buffers of bank 2's arm registers, the only leaf nets over 60 ps at SS:
@@ -70,7 +70,7 @@ The repair stage now aims at zero for slew and hold, so that it changes only
 what misses on the routed extraction, since any change costs passes of the
 router over the whole die. On the rebuilt routed database it found nothing
 to change, wrote the database through fill, extraction and GDS in 151 s, and
-that database is the one signed off (``closure-signoff.rst``):
+that database is the one signed off (run record *Closure run: make signoff from an empty build folder (commit 2c5b221)*):
 
 .. code-block:: text
 

@@ -5,7 +5,7 @@ The release run started from a fresh clone of commit b6232e5 with ``build/``
 linked to an empty folder under /var/cache. ``make eco AGR_THREADS=8`` rebuilt
 the base design from synthesis to the repair ECO's GDS in 1 h 36 min (detailed
 route 4,568 s, the rest under 20 minutes). Its routed DEF and final netlist
-have the same sha256 as the closure run's (``closure-signoff.rst``), so the
+have the same sha256 as the closure run's (run record *Closure run: make signoff from an empty build folder (commit 2c5b221)*), so the
 base that the ECO starts from is the signed-off one.
 
 The checkout then moved forward, one commit at a time, while the run went on:

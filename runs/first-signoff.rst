@@ -1,7 +1,7 @@
 First whole sign-off run (routed database of commit e9a1a9e)
 =============================================================
 
-The clock tree of ``cts-sram.rst`` went on through ``make route`` and ``make
+The clock tree of the run record *Clock tree with early SRAM clocks (commit e9a1a9e)* went on through ``make route`` and ``make
 final`` at eight threads. Global route had no overflow on any layer (18.1% of
 the resource used), and repair on its parasitics added 333 hold buffers. The
 detailed route went from 18,958 violations after its first pass to 0 in
@@ -64,7 +64,7 @@ extracted parasitics, and only the touched nets are routed again.
 Second whole run, with the misses pending
 -----------------------------------------
 
-The first attempt at the repair ECO stopped (``eco-attempt.rst``), so the
+The first attempt at the repair ECO stopped (run record *Repair ECO on the routed database: stopped in detailed route*), so the
 three misses went into ``signoff/pending`` with their figures and causes, and
 the same command ran again on the same database (six cores, 1,522 s). Every
 figure came out as in the first run, and the verdict is:

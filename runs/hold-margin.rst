@@ -2,7 +2,7 @@ Hold: measured margin and fewer hold buffers
 ============================================
 
 The first whole sign-off run missed hold at FF on three D inputs of bank 2's
-arm registers, by at most 3.65 ps (``first-signoff.rst``):
+arm registers, by at most 3.65 ps (run record *First whole sign-off run (routed database of commit e9a1a9e)*):
 
 .. code-block:: text
 
@@ -22,7 +22,7 @@ put between +8 and +40 ps, which its repair leaves alone, the routed figure
 was lower by up to 15.4 ps, 11.4 ps at the worst thousandth and 6.2 ps at
 the worst hundredth. The worst of them are ingress send registers and bank 2's
 arm registers, whose clock came over the long leaf wire of
-``clock-leaves.rst``. The repair aimed at +8 ps, so any endpoint that it
+the run record *Clock leaves beside their registers*. The repair aimed at +8 ps, so any endpoint that it
 brought to just above +8 ps could end below zero.
 
 Hold buffers were about a tenth of the cells: 6,157 after the tree. Tracing

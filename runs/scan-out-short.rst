@@ -1,7 +1,7 @@
 Sign-off trial on the first routed database: a second driver on each scan_out
 ==============================================================================
 
-The first routed database (``first-route.rst``, netlist before the bypass
+The first routed database (run record *First clock tree, route and GDS (netlist before the bypass fix)*, netlist before the bypass
 fix) was given to ``signoff run`` for the checks not run on it before, four
 cores, with its own synthesized netlist as the reference (``--only``: gate
 simulation, size, equivalence, RTL match, structure, crossings, power, IR,

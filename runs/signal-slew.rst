@@ -2,7 +2,7 @@ Signal slew: margins from the measured estimate
 ===============================================
 
 The first whole sign-off run found 22 pins on 5 signal nets over the 320 ps
-slew limit at SS, worst 339.7 ps (``first-signoff.rst``):
+slew limit at SS, worst 339.7 ps (run record *First whole sign-off run (routed database of commit e9a1a9e)*):
 
 .. code-block:: text
 

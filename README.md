@@ -24,12 +24,16 @@ reused the base stages of an earlier run from an empty folder, and the one
 `make signoff` from a fresh clone and an empty folder at one commit has not
 run yet (see Status).
 
-![Routed layout of the ECO database](runs/layout-eco.png)
+![Routed layout of the ECO database](runs/layout-eco-1.1.png)
 
-The picture is the ECO database of the release build
-(`runs/release-1.0.rst`; cells only, wires left out): macros in grey, each
-bank's logic in its own colour with its crossbar queues, the arrival ingress
-along the south edge, the control column in the east.
+The picture is the ECO database `7_eco` of the build of commit 594f92c (run
+record *Release 1.1: hold margin for flat timing in the chip*), drawn by
+`openroad -python flow/layout_picture.py` (cells only, wires left out):
+macros in dark grey, each bank's logic in its own colour with its crossbar
+queues, cells whose name carries no unit (such as clock tree, repair and ECO cells)
+in light grey, the arrival ingress along the south edge, the control column
+in the east. Release 1.0's ECO database is
+`runs/layout-eco.png`.
 
 ## Targets
 
@@ -39,7 +43,7 @@ hold margin for flat timing in the chip*, section *Both levels at commit
 594f92c*; both modes, SS, TT and FF), unless the run column says otherwise.
 `runs/signoff.csv` is that run's. The base design (`agr`) passed in the same
 build: setup +13.2 ps at SS, hold +8.06 ps at FF. Release 1.0's figures are
-in `runs/release-1.0.rst`.
+in the run record *Release build: base and failed-peer mask ECO with the proof of the edit*.
 
 | target | specification | measured (ECO database) | run |
 |---|---|---|---|
@@ -115,7 +119,7 @@ signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record`, from a fresh
 clone of commit 41a3e9b with `build/` linked to an empty folder under
 /var/cache, made every stage of the base design and of the ECO to GDS, the
 hand-off views, the own checks and the sign-off of both levels in 4 h 26 min
-(`runs/release-1.0.rst`, section *Release run from an empty build folder*):
+(run record *Release build: base and failed-peer mask ECO with the proof of the edit*, section *Release run from an empty build folder*):
 **SIGNOFF PASS agr** (29 checks passed) and **SIGNOFF PASS agr_eco** (30
 checks passed). Every stage's report and DEF equal those of the earlier
 release build, and the sign-off figures equal `runs/signoff.csv`. In the same
@@ -160,16 +164,16 @@ Closed in the release build:
 - The last setup miss of the ECO's route, by threshold-voltage swaps on the
   routed database.
 
-The base design was closed earlier (`runs/closure-signoff.rst`): the three
+The base design was closed earlier (run record *Closure run: make signoff from an empty build folder (commit 2c5b221)*): the three
 misses of its first whole run were fixed where they arose, each in a run
-record (`runs/clock-leaves.rst`, `runs/hold-margin.rst`,
-`runs/signal-slew.rst`). RTL freeze is declared at commit 9bc308c; one RTL
+record (*Clock leaves beside their registers*, *Hold: measured margin and fewer
+hold buffers* and *Signal slew: margins from the measured estimate*). RTL freeze is declared at commit 9bc308c; one RTL
 change followed, with its reason: a bench check of the forced scan's period
 under continuous demand failed, and the bank's hold-off count now runs
 through the scan's own merge (commit 4a9814b). The outline frozen there
 stays: a die of 272.16 x 136.08 um (37,035.5 um2) and a core of 267.84 x
 131.76 um (35,290.6 um2). The failed-peer mask's specification, review
-(rows M1 to M9 in `doc/design_review.rst`), RTL, reference model, bank
+(rows M1 to M9 in *boracite-agr design review*), RTL, reference model, bank
 pipeline model and bench are patches in `eco/`, applied to a copy by make.
 
 Sign-off reports as not applicable, with its own reasons: `frozen` for the
@@ -211,7 +215,7 @@ Open:
 - The ECO's cells are 5,700 or so against the plan's 1,022: the copies of
   cones that synthesis rebuilt around the mask, their repair buffers, and the
   structural copies after the proof; most stand outside the rooms, beside
-  their endpoints (`runs/release-1.0.rst`).
+  their endpoints (run record *Release build: base and failed-peer mask ECO with the proof of the edit*).
 
 ## Building and testing
 
