@@ -137,9 +137,9 @@ release  commit     what ran
                     folder at 41a3e9b (SIGNOFF PASS agr and agr_eco), then
                     ``--release`` at both levels at e85de37
                     (run record *Release build: base and failed-peer mask ECO with the proof of the edit*)
-1.1      not cut    both levels signed off with the hold goal on a build of
-                    594f92c (``--record`` and ``--release``) that reused the
-                    base stages of the 3127cf2 run from an empty folder; one
-                    ``make signoff`` from an empty folder at one commit not
-                    run yet (run record *Release 1.1: hold margin for flat timing in the chip*)
+1.1      not cut    one ``make signoff`` from a fresh clone and an empty build
+                    folder at b8acca7: SIGNOFF PASS agr and agr_eco with
+                    ``--record``; ``--release`` PASS at agr, the agr_eco run
+                    killed for memory and to be run again (run record
+                    *Release 1.1: hold margin for flat timing in the chip*)
 =======  =========  ==========================================================

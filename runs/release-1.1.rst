@@ -314,6 +314,64 @@ build:
 with the same figures as the ``--record`` runs (hold 0.00806 and 0.008016,
 setup 0.013178 and 0.010401 ns).
 
+Run from an empty build folder at commit b8acca7
+------------------------------------------------
+
+A fresh clone of commit b8acca7, with ``build/`` linked to an empty folder
+under /var/cache, started one command at 10:27 UTC on 2026-12-24:
+
+.. code-block:: text
+
+   make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record
+
+Beside it ran the hold probe (2 min 24 s, 10:40 UTC), a CI check of a docs
+commit at ``nice 19`` (869 s, from 11:00 UTC), and from 15:04 UTC the two
+``--release`` runs below.
+
+- Base stage times (``stage_times.txt``): synthesis 77 s, floorplan 20,
+  global place 389, placement 59, clock tree 242, global route 543,
+  detailed route 4,758, final 89, repair ECO 289, GDS 9.
+- ECO stage times: synthesis 79 s, implement 1,125, route 3,564, timing
+  3,856, threshold-voltage stage with both shift sessions 376. These are
+  shorter than in the 594f92c build (route 5,226 and timing 5,435 s), where
+  other runs shared the machine.
+- Every report of the base (49 files) and of the ECO level (24 files), and
+  the DEF and netlist of each stage from floorplan to ``7_eco`` at both
+  levels, equal those of the 594f92c build (``cmp``). The SPEF files differ
+  only in their ``*DATE`` line.
+- The own checks passed at both levels; the ECO bench's long run passed
+  (``deadline_wrap``, 187 s). ``make flat-timing`` gave the figures of the
+  next section to the hundredth of a ps, and its check passed in both
+  modes.
+- Sign-off with ``--record``, both levels side by side:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=8749.9 wire_length_um=4.7655e+05 power_mw=76.177 period_ns=1.25 setup_slack_ns=0.013178 hold_slack_ns=0.008062 ...
+   SIGNOFF PASS agr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   figures: ... cell_area_um2=9159.4 wire_length_um=6.321e+05 power_mw=76.343 period_ns=1.25 setup_slack_ns=0.010401 hold_slack_ns=0.008016 ... multicycles=3
+   SIGNOFF PASS agr_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The command ended at 16:02 UTC with status 0, after 5 h 35 min;
+``flat-timing-case`` bypassed ``hold9436`` and the check refused it.
+``runs/signoff.csv`` as the run wrote it equals the committed file.
+
+Release checks. ``signoff run signoff/agr.toml -j 7 --release --out
+build/signoff-release`` and ``signoff run signoff/agr_eco.toml -j 7
+--release --out build/signoff-release-eco`` were started side by side at
+15:04 UTC, while the command above was still in its flat timing and then
+in its own two sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+The ``agr_eco`` run was killed by the kernel's out-of-memory killer at
+about 15:40 UTC (6.96 GB resident, with four sign-off runs on the machine),
+after its bench, LVS and macros checks had passed; it gave no verdict. It is
+to be run again alone on the same build. Until it passes, release 1.1 is
+not cut.
+
 Flat timing on the release views
 --------------------------------
 

@@ -18,11 +18,11 @@ database to deliver, each ended SIGNOFF PASS from the sign-off command in one
 `make signoff` from a fresh clone and an empty build folder, and with
 `--release`, under the limits of that commit (see Status). Release 1.1, which
 adds the specification's hold margin of 6 ps for flat timing in the chip,
-is not cut yet. Both levels ended SIGNOFF PASS under the margin, with
-`--record` and with `--release`, on a build of commit 594f92c; that build
-reused the base stages of an earlier run from an empty folder, and the one
-`make signoff` from a fresh clone and an empty folder at one commit has not
-run yet (see Status).
+is not cut yet: one `make signoff` from a fresh clone and an empty folder at
+commit b8acca7 ended SIGNOFF PASS at both levels, and `--release` passed at
+`agr`, but the `--release` run at `agr_eco` on that build gave no verdict
+(see Status). On a build of commit 594f92c, with the same databases, both
+levels also passed `--release`.
 
 ![Routed layout of the ECO database](runs/layout-eco-1.1.png)
 
@@ -105,12 +105,20 @@ levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
   paths, which swaps now repair. Commit 2055c2a takes the buffer from the
   worst paths through a hold buffer, and on the same views the check refused
   it.
-- Not done for the release: one `make signoff` from a fresh clone and an
-  empty build folder at one commit. The measured times add up to about
-  6 h 50 min for it: the base stages through the final report took 2 h 14
-  min in the 3127cf2 run, and the command in the 594f92c build took 4 h 38
-  min (repair ECO, ECO stages 3 h 32 min, hand-off views, own checks, flat
-  timing and sign-off).
+- **One `make signoff` from a fresh clone and an empty build folder at
+  commit b8acca7** (10:27 UTC on 2026-12-24, run record *Release 1.1: hold
+  margin for flat timing in the chip*, section *Run from an empty build
+  folder at commit b8acca7*) rebuilt every stage of both levels; every
+  stage's report, DEF and netlist equal those of the 594f92c build, and the
+  flat timing gave the same figures. SIGNOFF PASS agr (29 passed) with
+  `--record`,
+  and SIGNOFF PASS agr_eco (30 passed; hold +8.02 ps, setup +10.40 ps). The
+  command ended with status 0 after 5 h 35 min, and `runs/signoff.csv` as it
+  wrote it equals the committed file.
+- `--release` on that build: SIGNOFF PASS agr (30 passed). The `agr_eco`
+  run was killed by the out-of-memory killer (four sign-off runs at once)
+  and gave no verdict; it has to run again, alone, before release 1.1 is
+  cut at b8acca7.
 
 Release 1.0:
 
