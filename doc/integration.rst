@@ -240,6 +240,8 @@ ECO, release 1.0 (8ed8de7)      +3.4 ps             sign-off, release run
 base, commit bd744ad            +8.1 ps (shift)     sign-off ``--release``, record *Release 1.1*
 base, commit 594f92c build      +8.1 ps (shift)     sign-off ``--record``, record *Release 1.1*
 ECO, commit 594f92c build       +8.0 ps (shift)     sign-off ``--record``, record *Release 1.1*
+base, release 1.1 (b8acca7)     +8.1 ps (shift)     sign-off ``--record`` and ``--release``, record *Release 1.1*
+ECO, release 1.1 (b8acca7)      +8.0 ps (shift)     sign-off ``--record`` and ``--release``, record *Release 1.1*
 ==============================  ==================  ============================
 
 On the release 1.0 databases, 8 hold endpoints of the base and 5 of the ECO

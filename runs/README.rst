@@ -78,6 +78,8 @@ empty folder (release-1.0)     sign-off        +5.2     0         +3.4      — 
 1.1 work, 594f92c (rel.-1.1)   7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
 1.1 work, 594f92c (rel.-1.1)   Vt swaps        +10.4    0         +8.9      —         0          9,336.8
 1.1 work, 594f92c (rel.-1.1)   sign-off        +10.4    0         +8.02     —         0          9,159.4
+release b8acca7 (rel.-1.1)     base sign-off   +13.2    0         +8.06     —         0          8,749.9
+release b8acca7 (rel.-1.1)     sign-off        +10.4    0         +8.02     —         0          9,159.4
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -122,7 +124,10 @@ timing stage's extraction, before the threshold-voltage stage. The
 594f92c rows are the build of section *Both levels at commit 594f92c*, on
 the base of the 3127cf2 run with the repair ECO made again; their sign-off
 rows are ``signoff run --record`` (hold the worst of both modes, +8.02 ps
-the ECO database's shift mode after its two shift swaps).
+the ECO database's shift mode after its two shift swaps). The ``release b8acca7`` rows are the
+sign-off command's ``--record`` runs inside the ``make signoff`` from an empty
+build folder at b8acca7 (section *Run from an empty build folder at commit
+b8acca7*), the commit of release 1.1.
 
 Releases
 --------
@@ -137,9 +142,10 @@ release  commit     what ran
                     folder at 41a3e9b (SIGNOFF PASS agr and agr_eco), then
                     ``--release`` at both levels at e85de37
                     (run record *Release build: base and failed-peer mask ECO with the proof of the edit*)
-1.1      not cut    one ``make signoff`` from a fresh clone and an empty build
-                    folder at b8acca7: SIGNOFF PASS agr and agr_eco with
-                    ``--record``; ``--release`` PASS at agr, the agr_eco run
-                    killed for memory and to be run again (run record
-                    *Release 1.1: hold margin for flat timing in the chip*)
+1.1      b8acca7    one ``make signoff`` from a fresh clone and an empty build
+                    folder at b8acca7 (SIGNOFF PASS agr and agr_eco with
+                    ``--record``), then ``--release`` at both levels on that
+                    build (SIGNOFF PASS agr, 30; SIGNOFF PASS agr_eco, 31)
+                    (run record *Release 1.1: hold margin for flat timing in
+                    the chip*)
 =======  =========  ==========================================================

@@ -368,9 +368,22 @@ in its own two sign-off runs:
 
 The ``agr_eco`` run was killed by the kernel's out-of-memory killer at
 about 15:40 UTC (6.96 GB resident, with four sign-off runs on the machine),
-after its bench, LVS and macros checks had passed; it gave no verdict. It is
-to be run again alone on the same build. Until it passes, release 1.1 is
-not cut.
+after its bench, LVS and macros checks had passed; it gave no verdict.
+The same command ran again alone on the same build from 16:19 to 16:58 UTC
+(38 min, seven threads):
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 513 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... cell_area_um2=9159.4 wire_length_um=6.321e+05 power_mw=76.343 period_ns=1.25 setup_slack_ns=0.010401 hold_slack_ns=0.008016 ... multicycles=3
+   SIGNOFF PASS agr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its figures equal those of the ``--record`` run. With this, release 1.1 is
+commit b8acca7: both levels signed off under the hold goal in one ``make
+signoff`` from an empty build folder, and ``--release`` passed at both. The
+commits after b8acca7 change documents, run records and the layout picture
+only, no input of a stage.
 
 Flat timing on the release views
 --------------------------------

@@ -12,22 +12,20 @@ taken out of service as arrived, so that tiles complete without them. The block
 is built flat in ASAP7 at 800 MHz with 16 SRAM macros, and the mask is an ECO on
 the routed and signed-off base design.
 
-Releases are named by their commit. Release 1.0 is commit 8ed8de7: the
+Releases are named by their commit. Release 1.1 is commit b8acca7: the
 base design `agr` and the failed-peer mask ECO `agr_eco`, which is the
-database to deliver, each ended SIGNOFF PASS from the sign-off command in one
-`make signoff` from a fresh clone and an empty build folder, and with
-`--release`, under the limits of that commit (see Status). Release 1.1, which
-adds the specification's hold margin of 6 ps for flat timing in the chip,
-is not cut yet: one `make signoff` from a fresh clone and an empty folder at
-commit b8acca7 ended SIGNOFF PASS at both levels, and `--release` passed at
-`agr`, but the `--release` run at `agr_eco` on that build gave no verdict
-(see Status). On a build of commit 594f92c, with the same databases, both
-levels also passed `--release`.
+database to deliver, under the specification's hold margin of 6 ps for flat
+timing in the chip. One `make signoff` from a fresh clone of that commit and
+an empty build folder ended SIGNOFF PASS at both levels, and `--release` on
+that build passed at both levels (see Status). The commits after it change
+documents and run records only. Release 1.0 is commit 8ed8de7, signed off
+the same way under the limits of that commit.
 
 ![Routed layout of the ECO database](runs/layout-eco-1.1.png)
 
-The picture is the ECO database `7_eco` of the build of commit 594f92c (run
-record *Release 1.1: hold margin for flat timing in the chip*), drawn by
+The picture is the ECO database `7_eco` of the build of commit 594f92c, whose
+DEF equals that of the release 1.1 run (run record *Release 1.1: hold
+margin for flat timing in the chip*), drawn by
 `openroad -python flow/layout_picture.py` (cells only, wires left out):
 macros in dark grey, each bank's logic in its own colour with its crossbar
 queues, cells whose name carries no unit (such as clock tree, repair and ECO cells)
@@ -37,20 +35,24 @@ in the east. Release 1.0's ECO database is
 
 ## Targets
 
-Figures of the ECO database (`agr_eco`), from the sign-off command's run
-with `--record` in the build of commit 594f92c (run record *Release 1.1:
-hold margin for flat timing in the chip*, section *Both levels at commit
-594f92c*; both modes, SS, TT and FF), unless the run column says otherwise.
-`runs/signoff.csv` is that run's. The base design (`agr`) passed in the same
-build: setup +13.2 ps at SS, hold +8.06 ps at FF. Release 1.0's figures are
-in the run record *Release build: base and failed-peer mask ECO with the proof of the edit*.
+Figures of the ECO database (`agr_eco`) of release 1.1, from the sign-off
+command's run with `--record` inside the `make signoff` from an empty build
+folder at commit b8acca7 (run record *Release 1.1: hold margin for flat
+timing in the chip*, section *Run from an empty build folder at commit
+b8acca7*; both modes, SS, TT and FF), unless the run column says otherwise.
+`runs/signoff.csv` is that run's; it equals the file that the build of
+commit 594f92c wrote, since every stage's report, DEF and netlist of the two
+builds are equal. The base design (`agr`) passed in the same run: setup
++13.2 ps at SS, hold +8.06 ps at FF. Release 1.0's figures are in the run
+record *Release build: base and failed-peer mask ECO with the proof of the
+edit*.
 
 | target | specification | measured (ECO database) | run |
 |---|---|---|---|
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +10.4 ps (func), +861.0 ps (shift at 100 MHz) | sign-off run |
 | hold at FF | >= 0 | +8.9 ps (func), +8.0 ps (shift) | sign-off run |
 | hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` and `--release` |
-| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` on the 594f92c hand-off views, shift mode at commit 893bd6e (run record *Release 1.1*, section *Flat timing on the release views*) |
+| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the b8acca7 run (functional mode; the same figures as on the 594f92c hand-off views), shift mode at commit 893bd6e on the 594f92c views (run record *Release 1.1*, section *Flat timing on the release views*) |
 | clock slew at TT | <= 60 ps | 32.5 ps; at SS the flow's own leaf bound of 60 ps holds, worst 44.9 ps at a count SRAM's clock pin | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
 | port-register skew, eng_clk | <= 62.5 ps | 47.6 ps at SS | sign-off run |
@@ -72,10 +74,11 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.1 (hold margin) is not cut. The specification's limits gained the
-goal `hold_slack_ns` >= 6 ps (specification, section *Clocks*), which both
-levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
-*Release 1.1: hold margin for flat timing in the chip*):
+Release 1.1 (hold margin) is signed off at both levels, at commit b8acca7.
+The specification's limits gained the goal `hold_slack_ns` >= 6 ps
+(specification, section *Clocks*), which both levels of release 1.0 miss
+(+1.8 and +3.4 ps). Work toward it (run record *Release 1.1: hold margin
+for flat timing in the chip*):
 
 - The base's repair ECO brings hold at FF to 8 ps by threshold-voltage swaps
   on the routed database, with no cell or wire added (`flow/hold_swaps.tcl`,
@@ -115,10 +118,11 @@ levels of release 1.0 miss (+1.8 and +3.4 ps). Work since then (run record
   and SIGNOFF PASS agr_eco (30 passed; hold +8.02 ps, setup +10.40 ps). The
   command ended with status 0 after 5 h 35 min, and `runs/signoff.csv` as it
   wrote it equals the committed file.
-- `--release` on that build: SIGNOFF PASS agr (30 passed). The `agr_eco`
-  run was killed by the out-of-memory killer (four sign-off runs at once)
-  and gave no verdict; it has to run again, alone, before release 1.1 is
-  cut at b8acca7.
+- `--release` on that build: **SIGNOFF PASS agr** (30 passed) and
+  **SIGNOFF PASS agr_eco** (31 passed; hold +8.02 ps, setup +10.40 ps,
+  76.343 mW). The first `agr_eco` run with `--release` was killed by the
+  out-of-memory killer (four sign-off runs at once) and gave no verdict; it
+  ran again alone on the same build, with seven threads, in 38 min.
 
 Release 1.0:
 
@@ -135,7 +139,7 @@ build, `make signoff SIGNOFF_FLAGS=--release` at commit e85de37, whose
 changes since 41a3e9b (the ECO bench's long run and its planted fault, and
 docs) touch no stage input, ran no stage again and
 gave **SIGNOFF PASS agr** (30 checks passed) and **SIGNOFF PASS agr_eco**
-(31 checks passed). Release 1.0 is the tag `v1.0`, on the commit that
+(31 checks passed). Release 1.0 is commit 8ed8de7, the commit that
 records these runs.
 
 How the release's databases came to be: the release build started with
@@ -196,10 +200,9 @@ levels, and the ECO bench's long run at the ECO level.
 
 Open:
 
-- Release 1.0's ECO database misses the new hold goal (+3.4 ps); the
-  594f92c build's meets it (+8.02 ps), but release 1.1 is not cut (see
-  Status).
-- Setup at SS has +10.4 ps of slack in the 594f92c ECO database, and flat
+- Release 1.0's databases miss the new hold goal (+1.8 and +3.4 ps);
+  release 1.1 replaces them.
+- Setup at SS has +10.4 ps of slack in the release 1.1 ECO database, and flat
   timing of two copies lost up to 3.11 ps of setup at SS, in `hclk` paths
   (run record *Release 1.1*, section *Flat timing on the release views*).
 - The timing harness of `make flat-timing` has no chip clock tree, and it
