@@ -1,11 +1,8 @@
 # Timing repair of the routed failed-peer mask ECO, into 7_eco
-# The route of every signal net on the ECO's guides (eco/route.tcl) took
-# setup at SS from +13.2 ps at global route to -199.9 ps, on the bank full
-# detect into the full queue's clock gate enables, whose copies stand where
-# the spread placement put them, and left slew 12.6 ps over the limit on a
-# few new nets and hold at FF 0.1 ps short on the mask flops. Repair runs on
-# the route's extraction; only new, resized and moved cells move, and every
-# signal net is then routed again on its guide.
+# Repair works on the route's extraction. Every net that kept its base wires
+# through the ECO's route is dont_touch, so only the patch's nets and cells
+# are sized or buffered; only new, resized and moved cells move, and only
+# the nets whose pins changed are routed again.
 source flow/setup.tcl
 set ::clock_tree_built 1
 set eco_build $::env(AGR_ECO_BUILD)
@@ -50,6 +47,13 @@ proc unchanged {inst} {
 set slew_margin_repair 20
 set setup_margin_repair 40.0
 set hold_margin_repair 10.0
+set kept_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[string match eco_* [$net getName]]} continue
+  $net setDoNotTouch 1
+  lappend kept_nets $net
+}
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin_repair
@@ -75,12 +79,9 @@ check_placement -verbose
 # stopped on congestion (GRT-0232).
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
 
-# Every signal net loses its wires and is routed again on its guide. The
-# repair's incremental global route gives new guides to the nets it changed;
-# every other net keeps the guide that its route followed. Routing only the
-# changed nets and the nets beside them (2,890 nets) stopped twice on
-# DRT-1231 at pins the repair had not touched, whose access the old wires
-# held; the route of every net on the spread placement never met it.
+# Nets whose pins changed, or whose cells moved or were resized, lose their
+# wires and are routed again on the repair's guides; every other net keeps
+# its wires
 set changed {}
 foreach inst [$block getInsts] {
   if {![unchanged $inst]} {
@@ -89,11 +90,22 @@ foreach inst [$block getInsts] {
 }
 set touched 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set redo 1
+    }
+  }
+  if {$redo} {
     odb::dbWire_destroy [$net getWire]
     incr touched
   }
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 0
 }
 set added 0
 set resized 0
@@ -105,7 +117,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: timing repair added $added cells and resized $resized, [dict size $changed] cells new, resized or moved; $touched nets cleared and routed again"
+puts "eco: timing repair added $added cells and resized $resized, [dict size $changed] cells new, resized or moved; $touched nets routed again"
 
 # A net of two or more pins without a guide would be left open by the router
 set unguided 0
