@@ -139,9 +139,11 @@ addition.
 release  commit     what ran
 =======  =========  ==========================================================
 1.0      8ed8de7    one ``make signoff`` from a fresh clone and an empty build
-                    folder at 41a3e9b (SIGNOFF PASS agr and agr_eco), then
-                    ``--release`` at both levels at e85de37
-                    (run record *Release build: base and failed-peer mask ECO with the proof of the edit*)
+                    folder at 41a3e9b (SIGNOFF PASS agr, 29; SIGNOFF PASS
+                    agr_eco, 30), then ``--release`` at both levels at e85de37
+                    (SIGNOFF PASS agr, 30; SIGNOFF PASS agr_eco, 31)
+                    (run record *Release build: base and failed-peer mask ECO
+                    with the proof of the edit*)
 1.1      b8acca7    one ``make signoff`` from a fresh clone and an empty build
                     folder at b8acca7 (SIGNOFF PASS agr and agr_eco with
                     ``--record``), then ``--release`` at both levels on that
@@ -149,3 +151,119 @@ release  commit     what ran
                     (run record *Release 1.1: hold margin for flat timing in
                     the chip*)
 =======  =========  ==========================================================
+
+Base design before release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The base design was closed in the run record *Closure run: make signoff
+from an empty build folder (commit 2c5b221)*. The three misses of its first
+whole run were fixed where they arose, each in a run record of its own
+(*Clock leaves beside their registers*, *Hold: measured margin and fewer
+hold buffers* and *Signal slew: margins from the measured estimate*).
+
+Release 1.0
+~~~~~~~~~~~
+
+The release build started with ``build/`` linked to an empty folder and
+rebuilt every stage from committed files, as separate make invocations in
+one checkout. ``make eco AGR_THREADS=8`` made the base (5,842 s, at commit
+392b855), and the ECO stages followed at fourteen threads. The first ECO
+database failed sign-off on ``faults`` alone, because the mask clock gates'
+clock pins read up to 69.7 ps of slew at SS, over the flow's own 60 ps leaf
+bound. The edit now gives the gates a ``BUFx4`` branch buffer of their own
+(commit 26eb66c), and ``make eco-gds ECO_THREADS=14`` made the ECO stages
+again on the same base. That left one setup miss at SS (-31.9 ps, at the
+enable of a bank full queue's clock gate). A new stage on the routed
+database fixed it by threshold-voltage swaps alone (``eco/vt_fix.tcl``, 41
+cells to SLVT, +5.2 ps, no wire changed). The first version of that stage
+extracted parasitics before it wrote the database, which drops the wires'
+patches, and the ECO level then failed routing, DRC and LVS. Commit b15094b
+fixed it.
+
+One ``make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record``
+from a fresh clone of commit 41a3e9b, with ``build/`` linked to an empty
+folder, then repeated all of this in 4 h 26 min and gave the same databases
+(section *Release run from an empty build folder* of the record). It made
+every stage of both levels to GDS, the hand-off views, the own checks and
+the sign-off of both levels. Every stage's report and DEF equal those of
+the earlier release build, and the sign-off figures equal
+``runs/signoff.csv``. In the same build, ``make signoff
+SIGNOFF_FLAGS=--release`` at commit e85de37 ran no stage again, since the
+changes since 41a3e9b (the ECO bench's long run and its planted fault, and
+docs) touch no stage input. Its verdicts are in the table above. Release
+1.0 is commit 8ed8de7, the commit that records these runs.
+
+The release build closed three items:
+
+- The ECO's final netlist matches the patched RTL. The edit had decided by
+  random simulation (4,096 patterns) whether a cone changed, which missed
+  changes that show only where a wide compare matches (63 slot busy flags
+  and the response FIFO's error bit). Every endpoint is now proved in Yosys
+  against the patched synthesis, and an unproved one takes a structural copy
+  of its cone (``eco/prove.tcl``). The proof left exactly those 65 endpoints
+  unproved after the simulated check had passed them, and proved all 12,923
+  after the copies.
+- Clock slew at the mask. The four clock gates are ``ICGx5`` in place of
+  ``ICGx2`` (the 64 mask flops read 80.3 ps at SS before), and they hang on
+  a ``BUFx4`` of their own (their own clock pins read 69.7 ps at SS before,
+  59.6 ps now).
+- The last setup miss of the ECO's route, by threshold-voltage swaps on the
+  routed database.
+
+The layout picture of release 1.0's ECO database is ``layout-eco.png``
+beside this file.
+
+Release 1.1
+~~~~~~~~~~~
+
+The specification's limits gained the goal ``hold_slack_ns`` >= 6 ps
+(specification, section *Clocks*), which both levels of release 1.0 miss
+(+1.8 and +3.4 ps). The run record *Release 1.1: hold margin for flat
+timing in the chip* gives the work toward it.
+
+- The base's repair ECO brings hold at FF to 8 ps by threshold-voltage
+  swaps on the routed database, with no cell or wire added
+  (``flow/hold_swaps.tcl``, commit 003711e). Hold buffers with the neighbour
+  reroute were tried first and stopped twice on DRT-1231 at pins no change
+  touched.
+- The ECO's timing stage repairs hold to 10 ps before its route, and its
+  threshold-voltage stage swaps to 8 ps at FF and reads the extraction ahead
+  of the constraints. The mask clock gates' branch buffer stands at their
+  centre (commit 3127cf2).
+- The kit's clock gate passes no edge in OpenSTA with ENA held at 1, so the
+  flow's sessions left the SRAM bypass registers untimed in the shift mode,
+  where sign-off times them. The base of a fresh 3127cf2 run ended SIGNOFF
+  FAIL agr on ``goals`` alone (+3.4 ps in shift). Commit bd744ad adds a
+  shift-mode swap session at both levels (``flow/hold_shift.tcl``), and the
+  hold probe (77d91de) and the flat timing (893bd6e) read the same views.
+- Both levels were signed off under the goal on a build of commit 594f92c.
+  ``make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record`` gave
+  SIGNOFF PASS agr (29 passed, hold +8.06 ps, setup +13.18 ps) and SIGNOFF
+  PASS agr_eco (30 passed, hold +8.02 ps, setup +10.40 ps), and ``signoff
+  run --release`` on the same build gave SIGNOFF PASS agr (30 passed) and
+  SIGNOFF PASS agr_eco (31 passed). The ECO stages, the hand-off views, the
+  own checks and both sign-off runs were made in that command. The base
+  stages through the final report were those of the 3127cf2 run from an
+  empty folder, whose content stamps were unchanged, and the base's repair
+  ECO was made again.
+- That command ended with status 2. Its flat-timing check passed, but the
+  check's bad input (``flat-timing-case``) found no hold buffer on the worst
+  paths, which swaps now repair. Commit 2055c2a takes the buffer from the
+  worst paths through a hold buffer, and on the same views the check refused
+  it.
+- One ``make signoff`` from a fresh clone and an empty build folder at
+  commit b8acca7 (section *Run from an empty build folder at commit
+  b8acca7* of the record) rebuilt every stage of both levels. Every stage's
+  report, DEF and netlist equal those of the 594f92c build, and the flat
+  timing gave the same figures. It gave SIGNOFF PASS agr (29 passed) and
+  SIGNOFF PASS agr_eco (30 passed, hold +8.02 ps, setup +10.40 ps) with
+  ``--record``. The command ended with status 0 after 5 h 35 min, and
+  ``runs/signoff.csv`` as it wrote it equals the committed file.
+- ``--release`` on that build gave SIGNOFF PASS agr (30 passed) and SIGNOFF
+  PASS agr_eco (31 passed, hold +8.02 ps, setup +10.40 ps, 76.343 mW). The
+  first ``agr_eco`` run with ``--release`` was killed by the out-of-memory
+  killer (four sign-off runs at once) and gave no verdict. It ran again
+  alone on the same build, with seven threads, in 38 min.
+
+Release 1.1 is commit b8acca7. The commits after it change documents and run
+records only.

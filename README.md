@@ -12,47 +12,35 @@ taken out of service as arrived, so that tiles complete without them. The block
 is built flat in ASAP7 at 800 MHz with 16 SRAM macros, and the mask is an ECO on
 the routed and signed-off base design.
 
-Releases are named by their commit. Release 1.1 is commit b8acca7: the
-base design `agr` and the failed-peer mask ECO `agr_eco`, which is the
-database to deliver, under the specification's hold margin of 6 ps for flat
-timing in the chip. One `make signoff` from a fresh clone of that commit and
-an empty build folder ended SIGNOFF PASS at both levels, and `--release` on
-that build passed at both levels (see Status). The commits after it change
-documents and run records only. Release 1.0 is commit 8ed8de7, signed off
-the same way under the limits of that commit.
-
 ![Routed layout of the ECO database](runs/layout-eco-1.1.png)
 
-The picture is the ECO database `7_eco` of the build of commit 594f92c, whose
-DEF equals that of the release 1.1 run (run record *Release 1.1: hold
-margin for flat timing in the chip*), drawn by
-`openroad -python flow/layout_picture.py` (cells only, wires left out):
-macros in dark grey, each bank's logic in its own colour with its crossbar
-queues, cells whose name carries no unit (such as clock tree, repair and ECO cells)
-in light grey, the arrival ingress along the south edge, the control column
-in the east. Release 1.0's ECO database is
-`runs/layout-eco.png`.
+The picture shows the ECO database `7_eco` of the build of commit 594f92c,
+whose DEF equals that of the release 1.1 run. It is drawn by
+`openroad -python flow/layout_picture.py` with cells only and wires left out.
+Macros are dark grey, and each bank's logic has its own colour together with
+its crossbar queues. Cells whose name carries no unit (such as clock tree,
+repair and ECO cells) are light grey. The arrival ingress lies along the
+south edge and the control column in the east.
 
 ## Targets
 
-Figures of the ECO database (`agr_eco`) of release 1.1, from the sign-off
-command's run with `--record` inside the `make signoff` from an empty build
-folder at commit b8acca7 (run record *Release 1.1: hold margin for flat
-timing in the chip*, section *Run from an empty build folder at commit
-b8acca7*; both modes, SS, TT and FF), unless the run column says otherwise.
-`runs/signoff.csv` is that run's; it equals the file that the build of
-commit 594f92c wrote, since every stage's report, DEF and netlist of the two
-builds are equal. The base design (`agr`) passed in the same run: setup
-+13.2 ps at SS, hold +8.06 ps at FF. Release 1.0's figures are in the run
-record *Release build: base and failed-peer mask ECO with the proof of the
-edit*.
+The figures are those of the ECO database (`agr_eco`) of release 1.1, from
+the sign-off command's run with `--record` inside the `make signoff` from an
+empty build folder at commit b8acca7, in both modes at SS, TT and FF, unless
+the run column says otherwise. That run is described in the run record
+[*Release 1.1: hold margin for flat timing in the chip*](runs/release-1.1.rst),
+section *Run from an empty build folder at commit b8acca7*.
+`runs/signoff.csv` is that run's. It equals the file that the build of
+commit 594f92c wrote, because every stage's report, DEF and netlist of the
+two builds are equal. Release 1.0's figures are in the run record
+[*Release build: base and failed-peer mask ECO with the proof of the edit*](runs/release-1.0.rst).
 
 | target | specification | measured (ECO database) | run |
 |---|---|---|---|
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +10.4 ps (func), +861.0 ps (shift at 100 MHz) | sign-off run |
 | hold at FF | >= 0 | +8.9 ps (func), +8.0 ps (shift) | sign-off run |
 | hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` and `--release` |
-| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the b8acca7 run (functional mode; the same figures as on the 594f92c hand-off views), shift mode at commit 893bd6e on the 594f92c views (run record *Release 1.1*, section *Flat timing on the release views*) |
+| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the b8acca7 run (functional mode, the same figures as on the 594f92c hand-off views), shift mode at commit 893bd6e on the 594f92c views (run record *Release 1.1: hold margin for flat timing in the chip*, section *Flat timing on the release views*) |
 | clock slew at TT | <= 60 ps | 32.5 ps; at SS the flow's own leaf bound of 60 ps holds, worst 44.9 ps at a count SRAM's clock pin | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
 | port-register skew, eng_clk | <= 62.5 ps | 47.6 ps at SS | sign-off run |
@@ -74,159 +62,69 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.1 (hold margin) is signed off at both levels, at commit b8acca7.
-The specification's limits gained the goal `hold_slack_ns` >= 6 ps
-(specification, section *Clocks*), which both levels of release 1.0 miss
-(+1.8 and +3.4 ps). Work toward it (run record *Release 1.1: hold margin
-for flat timing in the chip*):
+Release 1.1 is commit b8acca7. It holds the base design `agr` and the
+failed-peer mask ECO `agr_eco`, which is the database to deliver, under the
+specification's hold margin of 6 ps for flat timing in the chip. Both levels
+are signed off.
 
-- The base's repair ECO brings hold at FF to 8 ps by threshold-voltage swaps
-  on the routed database, with no cell or wire added (`flow/hold_swaps.tcl`,
-  commit 003711e). Hold buffers with the neighbour reroute were tried first
-  and stopped twice on DRT-1231 at pins no change touched.
-- The ECO's timing stage repairs hold to 10 ps before its route, and its
-  threshold-voltage stage swaps to 8 ps at FF and reads the extraction ahead
-  of the constraints; the mask clock gates' branch buffer stands at their
-  centre (commit 3127cf2).
-- The kit's clock gate passes no edge in OpenSTA with ENA held at 1, so the
-  flow's sessions left the SRAM bypass registers untimed in the shift mode,
-  where sign-off times them (the base of a fresh 3127cf2 run ended SIGNOFF
-  FAIL agr on `goals` alone, +3.4 ps in shift). Commit bd744ad adds a
-  shift-mode swap session at both levels (`flow/hold_shift.tcl`); the hold
-  probe (77d91de) and the flat timing (893bd6e) read the same views.
-- **Both levels signed off under the goal on a build of commit 594f92c**:
-  `make signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record` gave
-  SIGNOFF PASS agr (29 passed; hold +8.06 ps, setup +13.18 ps) and SIGNOFF
-  PASS agr_eco (30 passed; hold +8.02 ps, setup +10.40 ps), and `signoff
-  run --release` on the same build gave SIGNOFF PASS agr (30 passed) and SIGNOFF PASS agr_eco (31 passed). The ECO stages,
-  the hand-off views, the own checks and both sign-off runs were made in that
-  command; the base stages through the final report were those of the 3127cf2
-  run from an empty folder, whose content stamps were unchanged, and the
-  base's repair ECO was made again.
-- That command ended with status 2: its flat-timing check passed, but the
-  check's bad input (`flat-timing-case`) found no hold buffer on the worst
-  paths, which swaps now repair. Commit 2055c2a takes the buffer from the
-  worst paths through a hold buffer, and on the same views the check refused
-  it.
-- **One `make signoff` from a fresh clone and an empty build folder at
-  commit b8acca7** (10:27 UTC on 2026-12-24, run record *Release 1.1: hold
-  margin for flat timing in the chip*, section *Run from an empty build
-  folder at commit b8acca7*) rebuilt every stage of both levels; every
-  stage's report, DEF and netlist equal those of the 594f92c build, and the
-  flat timing gave the same figures. SIGNOFF PASS agr (29 passed) with
-  `--record`,
-  and SIGNOFF PASS agr_eco (30 passed; hold +8.02 ps, setup +10.40 ps). The
-  command ended with status 0 after 5 h 35 min, and `runs/signoff.csv` as it
-  wrote it equals the committed file.
-- `--release` on that build: **SIGNOFF PASS agr** (30 passed) and
-  **SIGNOFF PASS agr_eco** (31 passed; hold +8.02 ps, setup +10.40 ps,
-  76.343 mW). The first `agr_eco` run with `--release` was killed by the
-  out-of-memory killer (four sign-off runs at once) and gave no verdict; it
-  ran again alone on the same build, with seven threads, in 38 min.
+- One `make signoff` from a fresh clone of b8acca7 and an empty build folder
+  gave SIGNOFF PASS agr (29 passed, setup +13.2 ps at SS, hold +8.06 ps at
+  FF) and SIGNOFF PASS agr_eco (30 passed, hold +8.02 ps, setup +10.40 ps)
+  with `--record`.
+- `signoff run --release` on that build gave SIGNOFF PASS agr (30 passed)
+  and SIGNOFF PASS agr_eco (31 passed, hold +8.02 ps, setup +10.40 ps,
+  76.343 mW).
 
-Release 1.0:
+The commits after b8acca7 change documents and run records only. Release
+1.0 is commit 8ed8de7, signed off the same way under the limits of that
+commit. How both releases were reached is given in
+[*Runs*](runs/README.rst), section *Releases*, and in the run records named
+there.
 
-Signed off at both levels, with the limits below in Open. One `make
-signoff AGR_THREADS=8 ECO_THREADS=14 SIGNOFF_FLAGS=--record`, from a fresh
-clone of commit 41a3e9b with `build/` linked to an empty folder under
-/var/cache, made every stage of the base design and of the ECO to GDS, the
-hand-off views, the own checks and the sign-off of both levels in 4 h 26 min
-(run record *Release build: base and failed-peer mask ECO with the proof of the edit*, section *Release run from an empty build folder*):
-**SIGNOFF PASS agr** (29 checks passed) and **SIGNOFF PASS agr_eco** (30
-checks passed). Every stage's report and DEF equal those of the earlier
-release build, and the sign-off figures equal `runs/signoff.csv`. In the same
-build, `make signoff SIGNOFF_FLAGS=--release` at commit e85de37, whose
-changes since 41a3e9b (the ECO bench's long run and its planted fault, and
-docs) touch no stage input, ran no stage again and
-gave **SIGNOFF PASS agr** (30 checks passed) and **SIGNOFF PASS agr_eco**
-(31 checks passed). Release 1.0 is commit 8ed8de7, the commit that
-records these runs.
+RTL freeze is declared at commit 9bc308c, and one RTL change followed. A
+bench check of the forced scan's period under continuous demand failed, so
+the bank's hold-off count now runs through the scan's own merge (commit
+4a9814b). The outline frozen at RTL freeze stays, a die of 272.16 x 136.08 um
+(37,035.5 um2) and a core of 267.84 x 131.76 um (35,290.6 um2). The
+failed-peer mask's specification, review (rows M1 to M9 in
+[*boracite-agr design review*](doc/design_review.rst)), RTL, reference
+model, bank pipeline model and bench are patches in `eco/`, which make
+applies to a copy.
 
-How the release's databases came to be: the release build started with
-`build/` linked to an empty folder and rebuilt every stage from committed
-files, as separate make invocations in one checkout: `make eco
-AGR_THREADS=8` for the base (5,842 s, at commit 392b855), then the ECO
-stages at fourteen threads. Its first ECO database failed sign-off on
-`faults` alone, since the mask clock gates' clock pins read up to 69.7 ps of
-slew at SS over the flow's own 60 ps leaf bound. The edit now gives the
-gates a `BUFx4` branch buffer of their own (commit 26eb66c), and `make
-eco-gds ECO_THREADS=14` made the ECO stages again on the same base. That
-left one setup miss at SS (-31.9 ps, the enable of a bank full queue's clock
-gate), which a new stage on the routed database fixed by threshold-voltage
-swaps alone (`eco/vt_fix.tcl`, 41 cells to SLVT, +5.2 ps, no wire changed).
-The first version of that stage extracted parasitics before it wrote the
-database, which drops the wires' patches, and the ECO level then failed
-routing, DRC and LVS; commit b15094b fixed it. The run from an empty folder
-above repeated all of this in one command and gave the same databases.
+## Open
 
-Closed in the release build:
-
-- The ECO's final netlist matches the patched RTL. The edit had decided by
-  random simulation (4,096 patterns) whether a cone changed, which missed
-  changes that show only where a wide compare matches: 63 slot busy flags
-  and the response FIFO's error bit. Every endpoint is now proved in Yosys
-  against the patched synthesis, and an unproved one takes a structural copy
-  of its cone (`eco/prove.tcl`). The proof left exactly those 65 endpoints
-  unproved after the simulated check had passed them, and proved all 12,923
-  after the copies.
-- Clock slew at the mask: the four clock gates are `ICGx5` in place of
-  `ICGx2` (the 64 mask flops read 80.3 ps at SS before), and they hang on a
-  `BUFx4` of their own (their own clock pins read 69.7 ps at SS before,
-  59.6 ps now).
-- The last setup miss of the ECO's route, by threshold-voltage swaps on the
-  routed database.
-
-The base design was closed earlier (run record *Closure run: make signoff from an empty build folder (commit 2c5b221)*): the three
-misses of its first whole run were fixed where they arose, each in a run
-record (*Clock leaves beside their registers*, *Hold: measured margin and fewer
-hold buffers* and *Signal slew: margins from the measured estimate*). RTL freeze is declared at commit 9bc308c; one RTL
-change followed, with its reason: a bench check of the forced scan's period
-under continuous demand failed, and the bank's hold-off count now runs
-through the scan's own merge (commit 4a9814b). The outline frozen there
-stays: a die of 272.16 x 136.08 um (37,035.5 um2) and a core of 267.84 x
-131.76 um (35,290.6 um2). The failed-peer mask's specification, review
-(rows M1 to M9 in *boracite-agr design review*), RTL, reference model, bank
-pipeline model and bench are patches in `eco/`, applied to a copy by make.
-
-Sign-off reports as not applicable, with its own reasons: `frozen` for the
-base (its configuration freezes nothing), `antenna` (the kit has no antenna
-rules), `rebuilt` (no [[rebuilt]] view is listed), `levels` (no macro is a
-hardened block with a gds and no netlist) and `record` in a run that writes
-`runs/signoff.csv`. Its DRC runs on its own sample of 79 of the die's 392
-windows; the other windows were not checked. Each of the project's own
-checks (scan shift, four-state simulation, targets, floorplan check) is
-planted with its bad input from `tests/cases/` as a `[[fault]]` at both
-levels, and the ECO bench's long run at the ECO level.
-
-Open:
-
-- Release 1.0's databases miss the new hold goal (+1.8 and +3.4 ps);
+- Release 1.0's databases miss the hold goal (+1.8 and +3.4 ps), and
   release 1.1 replaces them.
-- Setup at SS has +10.4 ps of slack in the release 1.1 ECO database, and flat
-  timing of two copies lost up to 3.11 ps of setup at SS, in `hclk` paths
-  (run record *Release 1.1*, section *Flat timing on the release views*).
+- Setup at SS has +10.4 ps of slack in the release 1.1 ECO database, and
+  flat timing of two copies lost up to 3.11 ps of setup at SS in `hclk`
+  paths (run record *Release 1.1: hold margin for flat timing in the chip*,
+  section *Flat timing on the release views*).
 - The timing harness of `make flat-timing` has no chip clock tree, and it
   times no path from or to a port.
-- Hold is repaired to the margin by swaps after the route; margin earlier
-  in the flow (a hold target at global route, chain order) was not tried.
+- Hold is repaired to the margin by swaps after the route. Margin earlier in
+  the flow (a hold target at global route, chain order) was not tried.
 - The ECO bench's `deadline_wrap` run (about two and a half minutes) is
   outside the sign-off bench's 40-second budget and outside CI. `make
   eco-long-bench` runs it, `make signoff` includes it, and the ECO level's
   sign-off plants a bank whose deadline compare takes bit 20 for bit 21
   (`eco_deadline_window_halved`), which only that run refuses.
 - The rerouting of the nets beside a change in the base's repair ECO
-  (`flow/eco.tcl`) has not completed on a real change: with 57 hold
-  buffers it stopped twice on DRT-1231, at pins that no change touched, and
-  hold is now repaired by swaps that reroute nothing.
+  (`flow/eco.tcl`) has not completed on a real change. With 57 hold buffers
+  it stopped twice on DRT-1231, at pins that no change touched, and hold is
+  now repaired by swaps that reroute nothing.
 - A bank's forced scan with nothing to write comes 65 or 66 cycles after the
-  last one between arrivals that write back (specification, section Scans);
-  the bench asserts the 64-cycle period only under a flood of stale records.
+  last one between arrivals that write back (specification, section
+  *Scans*). The bench asserts the 64-cycle period only under a flood of
+  stale records.
 - The SRAM macros have only a typical Liberty view, so every figure that
   involves them is an estimate.
-- The ECO's cells are 5,700 or so against the plan's 1,022: the copies of
-  cones that synthesis rebuilt around the mask, their repair buffers, and the
-  structural copies after the proof; most stand outside the rooms, beside
-  their endpoints (run record *Release build: base and failed-peer mask ECO with the proof of the edit*).
+- The ECO's cells are 5,700 or so against the plan's 1,022. They are the
+  copies of cones that synthesis rebuilt around the mask, their repair
+  buffers, and the structural copies after the proof, and most stand outside
+  the rooms, beside their endpoints (run record *Release build: base and
+  failed-peer mask ECO with the proof of the edit*).
+- Sign-off's DRC runs on its own sample of 79 of the die's 392 windows. The
+  other windows were not checked.
 
 ## Building and testing
 
@@ -261,6 +159,16 @@ run side by side.
 Tools: the installed `signoff` command (the project's sign-off), Yosys,
 OpenROAD, Verilator, Icarus Verilog, KLayout and rumur, with the ASAP7 kit and
 the OpenROAD flow scripts' platform files read where they are installed.
+
+A level counts as signed off only when `signoff` ends with SIGNOFF PASS for
+it. The command reports some checks as not applicable, each with its own
+reason: `frozen` for the base (its configuration freezes nothing), `antenna`
+(the kit has no antenna rules), `rebuilt` (no [[rebuilt]] view is listed),
+`levels` (no macro is a hardened block with a gds and no netlist) and
+`record` in a run that writes `runs/signoff.csv`. Each of the project's own
+checks (scan shift, four-state simulation, targets, floorplan check) is
+planted with its bad input from `tests/cases/` as a `[[fault]]` at both
+levels, and the ECO bench's long run at the ECO level.
 
 ## Layout of the repository
 
