@@ -52,7 +52,7 @@ ECO_BASE_STAGE ?= 7_eco
 ECO_THREADS ?= 14
 ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
 ECO_EDIT_SCRIPTS := eco/patch/agr_eco_regs.v eco/patch/synth.tcl eco/patch/netlist.py eco/patch/plan.py eco/patch/edit.py \
-  eco/patch/verify.py eco/patch/implement.tcl eco/edit.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
+  eco/patch/verify.py eco/patch/implement.tcl eco/edit.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
 
 .PHONY: eco-implement eco-route eco-timing eco-gds eco-level
 
@@ -148,6 +148,25 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.vt $(ECO_BUILD)/7_eco.odb flow/gds.py
 	@klayout -zz -r flow/gds.py -rd build=$(ECO_BUILD) -rd stage=7_eco > $(ECO_LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_gds.log; exit 1; }
 	@$(PYTHON_EXE) flow/image.py $@ $(ECO_BUILD)/reports/7_eco.png > $(ECO_LOGS)/picture_7_eco.log 2>&1
+
+# The patch simulation alone on the built plan, and on a plan that leaves
+# one full-detect load of a row bit on the unmasked bit, which it must refuse
+.PHONY: eco-verify eco-verify-case
+eco-verify:
+	python3 eco/patch/verify.py --base $(AGR_BUILD)/$(ECO_BASE_STAGE).v --patch $(ECO_PATCH)/agr_eco_regs.v \
+	  --plan $(ECO_PATCH)/plan.json --synth $(ECO_BUILD)/1_synth.v
+
+eco-verify-case:
+	@mkdir -p $(ECO_BUILD)/checks/cases
+	@cp $(ECO_PATCH)/plan.json $(ECO_BUILD)/checks/cases/plan_row_load_dropped.json
+	@python3 tests/cases/plan_row_load_dropped.py $(ECO_BUILD)/checks/cases/plan_row_load_dropped.json
+	@if python3 eco/patch/verify.py --base $(AGR_BUILD)/$(ECO_BASE_STAGE).v --patch $(ECO_PATCH)/agr_eco_regs.v \
+	  --plan $(ECO_BUILD)/checks/cases/plan_row_load_dropped.json --synth $(ECO_BUILD)/1_synth.v \
+	  > $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log 2>&1; then \
+	  cat $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log; echo "eco-verify-case: the dropped load passed"; exit 1; \
+	elif grep "differs" $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log; then \
+	  echo "eco-verify-case: refused as it must be"; \
+	else cat $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log; echo "eco-verify-case: refused for another reason"; exit 1; fi
 
 # The project's own checks on the ECO level: scan shift through every chain
 # of the ECO netlist, four-state simulation of the patched RTL, the targets

@@ -19,7 +19,6 @@ remove_fillers
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-source eco/netlist.tcl
 source eco/edit.tcl
 source eco/mask_paths.tcl
 source $eco_build/patch/edit.tcl
