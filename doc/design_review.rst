@@ -23,6 +23,12 @@ with the kit's SS Liberty tables and the platform's wire RC, and worked the
 other cases by reading. The ECO's testbench now covers the cases of these
 rows, and the ECO's sign-off run the paths, as the last column says.
 
+Rows P1 to P5 come from a review of the mask's patch plan for release 1.2
+(the patch points in the routed base, the patch module and the edit), made
+from the specification and that plan alone. It traced the patch points
+against the RTL and priced the row bit's detour from the global route's
+guides with the kit's SS tables.
+
 Row T1 was found after RTL freeze by a testbench check of the forced scan's
 period, and its failing case is a measured one.
 
@@ -452,3 +458,56 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
      - latency (forced-scan period of every bank under stale records),
        workload
      - passes, 64 cycles in every bank. Failed at 67 cycles before the change
+   * - P1
+     - The mask OR stands in the bank room, so each row bit travels to the
+       room and back to the full detect: 115 to 137 um more wire per bit on
+       average in banks 0 and 3 and up to 174 um, from the global route's
+       guides. Priced at SS that is 127 to 169 ps, and up to 224 ps on the
+       worst bits (bank 2 bit 55), against the 125 ps kept for the OR.
+     - major
+     - None in this release. The row bit's paths are timed at SS in the
+       ECO's routed extraction like every other path. An OR beside its loads
+       would keep the detour on the mask wire, which has two cycles.
+     - sign-off ``timing`` at SS on the ECO database; the endpoint
+       comparison against the base (run record *Release 1.2*)
+     - open, see the run record
+   * - P2
+     - The row-full queue's entry clock gates take their enable from the
+       full detect, so the mask reaches their ENA pins. The multicycle
+       exception names only D pins, and its written reason lists the queue
+       push among the endpoints it covers.
+     - minor
+     - None needed for function: those 24 pins stay single-cycle paths,
+       which is the stricter check. The exception's comment overstates its
+       coverage until it is next edited.
+     - sign-off ``timing``
+     - single-cycle, met in the ECO's routed extraction
+   * - P3
+     - The patch taps every ``command_data_q`` output for the mask flops, so
+       those nets are routed again, and the register block's single-cycle
+       paths from them into ``retry_q`` and ``timeout_q`` lose hold: -0.05 ps
+       and +6.04 ps at FF after the global route, where the hold rounds
+       cannot buffer the base's nets.
+     - major
+     - Hold at the locked 6 ps margin is made by the threshold-voltage swaps
+       after the route, which reach base cells on those paths.
+     - sign-off ``timing`` hold at FF, ``hold_slack_ns``
+     - open, see the run record
+   * - P4
+     - The 73 new flops of the register room form one scan segment, which
+       goes into chain 9: 785 flops against 712 to 715 in the other engine
+       chains, so shift takes 10% longer.
+     - minor
+     - None. Splitting the segment over the chains that pass the room would
+       balance them.
+     - ECO scan shift simulation (``make eco-scan-sim``)
+     - open, weakness listed
+   * - P5
+     - The patch simulation compared only the patched synthesis's
+       endpoints, so the D pins of the load flop and of banks 1 to 5's hold
+       flops, which synthesis merges into bank 0's, were never compared.
+     - minor
+     - Each copy's next state is compared with the merged flop's (12,925
+       endpoints).
+     - ``make eco-verify``; sign-off ``equiv``
+     - passes, 0 of 12,925 differ

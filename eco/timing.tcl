@@ -18,6 +18,34 @@ read_constraints
 read_sdc eco/agr_eco_func.sdc
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Where the route already meets setup at SS, hold at both corners and the
+# slew and capacitance limits, the routed database is the ECO database:
+# repair would only cost another detailed route of the whole die. The hold
+# margin is then made by the threshold-voltage swaps that follow.
+set setup_worst [sta::worst_slack -scene slow -max]
+set hold_worst [expr {min([sta::worst_slack -scene fast -min], [sta::worst_slack -scene slow -min])}]
+tee -file $reports/7_eco_entry_electrical.txt {report_check_types -max_slew -max_capacitance -violators}
+set handle [open $reports/7_eco_entry_electrical.txt r]
+set electrical [regexp -all {VIOLATED} [read $handle]]
+close $handle
+puts [format "eco: routed setup %.1f ps at SS, hold %.1f ps, %d slew or capacitance violations" $setup_worst $hold_worst $electrical]
+if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
+  puts "eco: no repair needed, the routed database is kept"
+  write_db $eco_build/7_eco.odb
+  write_def $eco_build/7_eco.def
+  write_verilog $eco_build/7_eco.v
+  file copy -force $eco_build/6_eco_route.spef $eco_build/7_eco.spef
+  report_stage 7_eco
+  report_budget_paths $reports/7_eco_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+  source eco/mask_paths.tcl
+  set handle [open $reports/7_eco_mask_paths.txt w]
+  report_mask_paths $handle
+  close $handle
+  exit
+}
+
 remove_fillers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

@@ -142,6 +142,14 @@ def main():
         compared += 1
         if base_value(base_points[('R', 'u_post.state_q[%d]' % bit)]) != expected:
             misses.append(('R', 'u_post.state_q[%d]' % bit))
+    # Flops that synthesis merged into the first bank's hold flop: each
+    # copy's next state against the merged one's
+    merged = synth_points[('R', hold)]
+    for key, net in sorted(base_points.items()):
+        if key[0] == 'R' and (key[1].endswith('.hold_q') or key[1] == 'u_regs.mask_load_q') and key[1] != hold:
+            compared += 1
+            if base_value(net) != synth_value(merged):
+                misses.append(key)
     missing = sorted(k for k in synth_points if k not in base_points and k not in skipped
                      and not k[1].endswith('.hold_q'))
     for key in missing:

@@ -147,7 +147,8 @@ run side by side.
 | `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure, clock leaves among them |
 | `make own-checks-cases` | each own check on its bad input from `tests/cases/`, which it must refuse |
 | `make eco-sources`, `eco-model`, `eco-synth` | the failed-peer mask ECO's patched copy of the sources, its bank pipeline model and its synthesis, under `build/eco/` |
-| `make eco-implement`, `eco-route`, `eco-timing`, `eco-gds` | the ECO on the base's routed database, through global route and repair, then detailed route and extraction, then timing repair with a new route of every signal net and threshold-voltage swaps on the routed database, and GDS, under `build/eco/agr/` |
+| `make eco-implement`, `eco-route`, `eco-timing`, `eco-gds` | the ECO as a patch on the base's routed database: the patch synthesized on its own, its patch points found in the base netlist, the patched base simulated against the patched synthesis, the edit with every base cell locked and an incremental global route of the changed nets; then detailed route of those nets and extraction, repair of the patch's nets with a new route of the nets it changed and threshold-voltage swaps on the routed database, and GDS, under `build/eco/agr/` |
+| `make eco-verify`, `eco-verify-case` | the patch simulation alone, and on a plan with one row-bit load dropped, which it must refuse |
 | `make handoff` | the hand-off views of the ECO database in `build/handoff/` and their check; `make handoff-case` shows the check refusing its bad inputs |
 | `make eco-long-bench`, `eco-long-bench-case` | the ECO bench's run too long for the sign-off bench (`deadline_wrap`), and that run refusing a bank whose deadline compare takes bit 20 for bit 21 |
 | `make eco-own-checks`, `eco-floorplan-case` | the own checks on the ECO level, the floorplan check against the base database among them, and that check on its bad input |
