@@ -308,6 +308,7 @@ proc connect_clocks_and_scan_enable {} {
     dict set gate_nets [dict get $syn_pins($cell) GCLK] [[$inst findITerm GCLK] getNet]
   }
   set leaves {}
+  set enables {}
   foreach entry $new_flops {
     lassign $entry inst cell
     set place [dict get $::eco_cells [$inst getName]]
@@ -320,10 +321,21 @@ proc connect_clocks_and_scan_enable {} {
       }
       [$inst findITerm CLK] connect [dict get $leaves $place]
     }
+    # A bank's hold flop takes its scan enable from a buffer of its own on
+    # the trunk. Hung on the nearest flop's leaf, it made that leaf a changed
+    # net, and the detailed route stopped twice on DRT-1231 at other flops'
+    # SE pins of such leaves.
     if {$place eq "register"} {
       [$inst findITerm SE] connect $room_enable
     } else {
-      [$inst findITerm SE] connect [nearest_flop_net $place SE {expr 1}]
+      if {![dict exists $enables $place]} {
+        set buffer [new_cell BUFx2_ASAP7_75t_R "" $place]
+        [$buffer findITerm A] connect [scan_enable_trunk $place]
+        set enable [new_net]
+        [$buffer findITerm Y] connect $enable
+        dict set enables $place $enable
+      }
+      [$inst findITerm SE] connect [dict get $enables $place]
     }
   }
 }
