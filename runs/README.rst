@@ -80,6 +80,9 @@ empty folder (release-1.0)     sign-off        +5.2     0         +3.4      — 
 1.1 work, 594f92c (rel.-1.1)   sign-off        +10.4    0         +8.02     —         0          9,159.4
 release b8acca7 (rel.-1.1)     base sign-off   +13.2    0         +8.06     —         0          8,749.9
 release b8acca7 (rel.-1.1)     sign-off        +10.4    0         +8.02     —         0          9,159.4
+mask patch (rel.-1.2)          edit            +13.2    0         -25.3     —         —          +1,162 cells
+mask patch (rel.-1.2)          global route    +13.2    0         -0.0      —         —          +1,386 cells
+mask patch (rel.-1.2)          detailed route  stopped  —         —         —         2,637      —
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -95,7 +98,9 @@ hold record is *Hold: measured margin and fewer hold buffers*. The mask ECO's ro
 rerouted nets on global-route estimates and every other net on its base
 extraction; their area is the change in standard-cell area, and the edit row
 is before repair. Its detailed-route row is the count after the router's
-second pass, before it stopped on DRT-1231 and started again. The spread
+second pass, before it stopped on DRT-1231 and started again. The release
+1.2 rows read the same way; its detailed-route row is the count after the
+second pass of the third attempt. The spread
 rows are the committed placement; the route-extraction row is the flow's
 report on the route's extraction (area there is the whole standard-cell area),
 and the timing-repair row is the repair's own estimate before its
@@ -266,4 +271,14 @@ timing in the chip* gives the work toward it.
   alone on the same build, with seven threads, in 38 min.
 
 Release 1.1 is commit b8acca7. The commits after it change documents and run
-records only.
+records only, up to the work on release 1.2.
+
+Release 1.2 (in progress)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run record *Release 1.2: the failed-peer mask as a patch on the routed
+base* builds the mask as a patch: 1,386 cells added and none removed or
+moved, and 2,091 nets routed again, against 5,713, 2,223 and every net in
+release 1.1. Its detailed route has stopped three times on DRT-1231 at
+scan-enable pins of untouched flops, so no routed database of the patch
+exists yet, and release 1.1 stays the release.

@@ -94,3 +94,93 @@ The new wire is 14% of the base's, above the tenth that the plan's count
 suggests. Most of it is the broadcast: 65 nets from the register room, in
 the east of the control column, to six bank rooms spread over the west
 two-thirds of the die, each 200 to 300 um of half-perimeter.
+
+Edit and global route
+---------------------
+
+``make eco-implement`` (fourteen threads, about 8 minutes) edits the routed
+base ``build/agr/7_eco.odb`` of release 1.1. With the scripts of commit
+857512e, a second run in another folder wrote the same database, guides and
+chain table, byte for byte. The figures below are those of the run with the
+scripts of commit e69f68f, whose bank hold flops have their own
+scan-enable buffers (``eco_edit`` and ``eco_groute`` reports); the run
+before that change had 1,373 cells added and 2,075 nets changed.
+
+======================================  ================  ====================
+figure                                  after the edit    after hold repair
+======================================  ================  ====================
+cells added                             1,162             1,386
+cells removed, moved                    0, 0              0, 0
+base cells resized                      0                 1
+nets whose pins changed                 1,864             2,091
+setup at SS (estimate)                  +13.2 ps          +13.2 ps
+hold at FF (estimate)                   -25.3 ps          -0.0 ps
+hold at SS (estimate)                   -32.4 ps          +16.1 ps
+mask register to bank, hold at FF       +13.0 ps worst    (not reported)
+======================================  ================  ====================
+
+The base cells that keep their wires and their base extraction hold their
+release 1.1 figures in these estimates; the changed nets take the global
+route's estimate. The worst hold misses after the edit were the scan input
+of bank 1's ``u_row_ram.bypass_q[16]`` behind a new hold flop, and the
+command data into the mask flops (-14 ps at FF), whose clock gates sit one
+level above the register block's leaves. The repair's own hold pass left
+them (RSZ-0064), and three rounds of a buffer at each pin below 10 ps took
+hold at FF to -0.0 ps. About 230 attempts could not buffer a base net that
+keeps its wires (RSZ-3017), so the last hold misses on base endpoints wait
+for the threshold-voltage swaps after the route.
+
+Rooms after the edit: banks 16 to 30% full, the register room 42%, and 272
+cells (31.3 um2) outside the rooms, mostly the broadcast repeaters between
+rooms and hold buffers.
+
+Detailed route
+--------------
+
+``make eco-route`` routes only the nets without wires on the implement
+stage's guides. The router still walks the whole die in its first three
+passes, at about 15 to 22 minutes each at fourteen threads (27 to 29 GB):
+
+=======  ===============================  ===========================
+attempt  violations after pass 0, 1       result
+=======  ===============================  ===========================
+1        11,579, 2,435                    DRT-1231 in pass 2 at
+                                          ``u_request_fifo.g_entry[4].entry_q[19]``
+                                          SE; that net was cleared and
+                                          the route run again
+2        14,022, 4,893                    DRT-1231 in pass 2 at bank 1's
+                                          ``arm_word_q[14]`` SE; stopped
+3        11,929, 2,637                    DRT-1231 in pass 2 at the same
+                                          request-crossing SE pin
+                                          (stopped by hand)
+=======  ===============================  ===========================
+
+Attempt 3 followed a change that gave the bank hold flops a scan-enable
+buffer of their own instead of the nearest flop's leaf. Neither failing pin
+is on a net that the patch changed, and neither flop has a new cell within
+0.6 um (query on the placed database): the flops and their neighbours are
+all base cells. Both pins are scan enables, on leaves of the scan-enable
+tree. The route now clears the 305 nets of that tree as well (commit
+e69f68f). That route had not finished when this record was written, and it
+adds 305 nets to the 2,091, over the goal of 2,330 nets rerouted.
+
+So no routed ECO database of this method exists yet. The timing stage, the
+swaps, the GDS, sign-off of ``agr_eco``, ``make flat-timing`` on the new
+views and the endpoint comparison against the base (``eco/patch/
+endpoint_slack.tcl`` and ``slack_compare.py``; the base's file of 47,725
+endpoint slacks is written) have not run.
+
+What is still open
+------------------
+
+- The detailed route of the patch has not completed (DRT-1231 above).
+- The figures that only a routed and extracted database gives: setup at SS
+  and hold at FF by mode, the mask path's slack, the endpoints that moved
+  by more than 2 ps against the base, SLVT share, power, IR drop, wire
+  length, and the ECO's goals as sign-off measures them.
+- Review rows P1 (the row bit's detour to the bank room against the 125 ps
+  kept for the OR) and P3 (hold on the register block's paths from the
+  tapped command data) wait for that extraction.
+- The layout picture of the new ECO database and the picture of the patch
+  alone.
+- Release 1.2 is not cut; release 1.1 (commit b8acca7) stays the release.

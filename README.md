@@ -75,7 +75,17 @@ are signed off.
   and SIGNOFF PASS agr_eco (31 passed, hold +8.02 ps, setup +10.40 ps,
   76.343 mW).
 
-The commits after b8acca7 change documents and run records only. Release
+Release 1.2, which builds the mask as a patch on the routed base (1,386
+cells added, none removed or moved, 2,091 nets routed again), is in
+progress: its detailed route stops on DRT-1231, so it has no routed
+database and no sign-off yet (run record
+[*Release 1.2: the failed-peer mask as a patch on the routed base*](runs/release-1.2.rst)).
+The ECO scripts on main are those of the patch, so `make signoff` on main
+does not rebuild release 1.1's ECO database; that database is built by
+commit b8acca7.
+
+The commits after b8acca7 up to the work on release 1.2 change documents
+and run records only. Release
 1.0 is commit 8ed8de7, signed off the same way under the limits of that
 commit. How both releases were reached is given in
 [*Runs*](runs/README.rst), section *Releases*, and in the run records named
@@ -118,11 +128,23 @@ applies to a copy.
   stale records.
 - The SRAM macros have only a typical Liberty view, so every figure that
   involves them is an estimate.
-- The ECO's cells are 5,700 or so against the plan's 1,022. They are the
-  copies of cones that synthesis rebuilt around the mask, their repair
-  buffers, and the structural copies after the proof, and most stand outside
-  the rooms, beside their endpoints (run record *Release build: base and
-  failed-peer mask ECO with the proof of the edit*).
+- Release 1.1's ECO has 5,713 cells added and 2,223 removed, the copies of
+  cones that synthesis rebuilt around the mask, and every signal net routed
+  twice (run record *Release build: base and failed-peer mask ECO with the
+  proof of the edit*). The patch of release 1.2 replaces it, but its
+  detailed route stopped three times on DRT-1231 at scan-enable pins of
+  untouched flops. The route now also clears the scan-enable tree (305
+  nets, over the goal of 2,330 nets rerouted), and that route has not yet
+  finished.
+- In the patch, the mask OR stands in the bank room, so each row bit makes a
+  detour there (review row P1), and the command data that the mask flops tap
+  lose hold into `retry_q` and `timeout_q` (row P3). Both wait for the
+  patch's routed extraction.
+- The patch's 73 register-room flops lengthen scan chain 9 to 785 flops
+  against 712 to 715 in the other engine chains (row P4).
+- The queue clock-gate enables behind the mask OR stay single-cycle paths,
+  and the mask exception's comment lists them among the endpoints it covers
+  (row P2).
 - Sign-off's DRC runs on its own sample of 79 of the die's 392 windows. The
   other windows were not checked.
 
