@@ -19,6 +19,18 @@ read_sdc eco/agr_eco_func.sdc
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
+# Reports of the ECO database
+proc report_eco_stage {} {
+  global reports
+  report_stage 7_eco
+  report_budget_paths $reports/7_eco_paths.txt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+  source eco/mask_paths.tcl
+  set handle [open $reports/7_eco_mask_paths.txt w]
+  report_mask_paths $handle
+  close $handle
+}
+
 # Where the route already meets setup at SS, hold at both corners and the
 # slew and capacitance limits, the routed database is the ECO database:
 # repair would only cost another detailed route of the whole die. The hold
@@ -36,13 +48,7 @@ if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
   write_def $eco_build/7_eco.def
   write_verilog $eco_build/7_eco.v
   file copy -force $eco_build/6_eco_route.spef $eco_build/7_eco.spef
-  report_stage 7_eco
-  report_budget_paths $reports/7_eco_paths.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
-  source eco/mask_paths.tcl
-  set handle [open $reports/7_eco_mask_paths.txt w]
-  report_mask_paths $handle
-  close $handle
+  report_eco_stage
   exit
 }
 
@@ -207,10 +213,4 @@ read_spef -corner slow $eco_build/7_eco.spef
 read_spef -corner fast $eco_build/7_eco.spef
 read_constraints 0
 read_sdc eco/agr_eco_func.sdc
-report_stage 7_eco
-report_budget_paths $reports/7_eco_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
-source eco/mask_paths.tcl
-set handle [open $reports/7_eco_mask_paths.txt w]
-report_mask_paths $handle
-close $handle
+report_eco_stage
