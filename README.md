@@ -145,6 +145,9 @@ applies to a copy.
 - The queue clock-gate enables behind the mask OR stay single-cycle paths,
   and the mask exception's comment lists them among the endpoints it covers
   (row P2).
+- `eco/patch/synth.tcl` and `flow/shift_views.tcl` repeat the library list
+  of `flow/synth.tcl`. That script is an input of every base stage, so
+  moving the list into a shared file would rebuild the base.
 - Sign-off's DRC runs on its own sample of 79 of the die's 392 windows. The
   other windows were not checked.
 
