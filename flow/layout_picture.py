@@ -1,6 +1,9 @@
 """Layout picture: macros grey, standard cells coloured by unit.
 
-openroad -python flow/layout_picture.py DATABASE PICTURE [WIDTH]
+openroad -python flow/layout_picture.py DATABASE PICTURE [WIDTH] [BASE]
+
+With BASE, a patch picture: the cells that BASE lacks in red over the base
+in pale grey, with a straight line for each connection of a new cell.
 """
 import re
 import struct
@@ -11,6 +14,7 @@ import odb
 
 database, picture = sys.argv[1], sys.argv[2]
 width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+base_database = sys.argv[4] if len(sys.argv) > 4 else None
 
 # Unit colours, matched on the flat instance name
 units = [
@@ -72,7 +76,29 @@ def outline(box, colour):
         pixels[y][3 * right:3 * right + 3] = bytes(colour)
 
 
+def line(a, b, colour):
+    (x0, y0), (x1, y1) = a, b
+    steps = max(abs(x1 - x0), abs(y1 - y0), 1)
+    for step in range(steps + 1):
+        x = x0 + (x1 - x0) * step // steps
+        y = y0 + (y1 - y0) * step // steps
+        if 0 <= x < width and 0 <= y < height:
+            pixels[y][3 * x:3 * x + 3] = bytes(colour)
+
+
+def centre(box):
+    return (int(((box.xMin() + box.xMax()) / 2 - die.xMin()) * scale),
+            height - int(((box.yMin() + box.yMax()) / 2 - die.yMin()) * scale))
+
+
 outline(block.getCoreArea(), core_line)
+
+new_names = set()
+if base_database:
+    base_db = odb.dbDatabase.create()
+    odb.read_db(base_db, base_database)
+    base_names = {instance.getName() for instance in base_db.getChip().getBlock().getInsts()}
+    new_names = {instance.getName() for instance in block.getInsts()} - base_names
 
 # Standard cells first, macros on top
 for instance in block.getInsts():
@@ -81,11 +107,33 @@ for instance in block.getInsts():
         continue
     if master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or master.isFiller():
         continue
+    if base_database:
+        if instance.getName() not in new_names:
+            fill(instance.getBBox(), (225, 225, 225))
+        continue
     fill(instance.getBBox(), colour_of(instance.getName()))
+
+if base_database:
+    for instance in block.getInsts():
+        if instance.getName() not in new_names:
+            continue
+        for iterm in instance.getITerms():
+            net = iterm.getNet()
+            if net is None or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            if iterm.isOutputSignal():
+                for load in net.getITerms():
+                    if load.getInst().getName() != instance.getName() and not load.isOutputSignal():
+                        line(centre(instance.getBBox()), centre(load.getInst().getBBox()), (240, 150, 150))
+    for instance in block.getInsts():
+        if instance.getName() in new_names:
+            box = instance.getBBox()
+            fill(box, (200, 0, 0), shrink=-1)
+    print("new cells", len(new_names))
 
 for instance in block.getInsts():
     if instance.getMaster().isBlock():
-        fill(instance.getBBox(), macro_fill)
+        fill(instance.getBBox(), (150, 150, 150) if base_database else macro_fill)
 
 raw = b"".join(b"\x00" + bytes(row) for row in pixels)
 with open(picture, "wb") as handle:

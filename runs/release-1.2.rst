@@ -184,3 +184,14 @@ What is still open
 - The layout picture of the new ECO database and the picture of the patch
   alone.
 - Release 1.2 is not cut; release 1.1 (commit b8acca7) stays the release.
+
+.. figure:: patch-1.2-placed.png
+   :width: 100%
+
+   The placed patch, from the implement stage's database, drawn by
+   ``openroad -python flow/layout_picture.py`` with the base database as
+   its fourth argument: new cells in red over the base in grey, and a
+   straight line from each new cell's output to each of its loads, not the
+   wires. The bank rooms sit in the bank channels, the register room beside
+   the control column. The fans from each bank room to the full detect show
+   the row bit's detour of review row P1.
