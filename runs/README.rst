@@ -279,6 +279,6 @@ Release 1.2 (in progress)
 The run record *Release 1.2: the failed-peer mask as a patch on the routed
 base* builds the mask as a patch: 1,386 cells added and none removed or
 moved, and 2,091 nets routed again, against 5,713, 2,223 and every net in
-release 1.1. Its detailed route has stopped three times on DRT-1231 at
-scan-enable pins of untouched flops, so no routed database of the patch
+release 1.1. Its detailed route has stopped four times on DRT-1231 at
+pins of untouched flops, so no routed database of the patch
 exists yet, and release 1.1 stays the release.

@@ -153,6 +153,9 @@ attempt  violations after pass 0, 1       result
 3        11,929, 2,637                    DRT-1231 in pass 2 at the same
                                           request-crossing SE pin
                                           (stopped by hand)
+4        16,246, 3,144                    DRT-1231 in pass 2 at
+                                          ``u_regs.g_slot[60].remaining_q[0]``
+                                          D (stopped by hand)
 =======  ===============================  ===========================
 
 Attempt 3 followed a change that gave the bank hold flops a scan-enable
@@ -160,9 +163,14 @@ buffer of their own instead of the nearest flop's leaf. Neither failing pin
 is on a net that the patch changed, and neither flop has a new cell within
 0.6 um (query on the placed database): the flops and their neighbours are
 all base cells. Both pins are scan enables, on leaves of the scan-enable
-tree. The route now clears the 305 nets of that tree as well (commit
-e69f68f). That route had not finished when this record was written, and it
-adds 305 nets to the 2,091, over the goal of 2,330 nets rerouted.
+tree. Attempt 4 (commit e69f68f, from an implement stage run at eight
+threads) cleared the 305 nets of that tree as well, which adds 305 nets to
+the 2,091, over the goal of 2,330 nets rerouted. It stopped in the same
+pass at a D pin of a register-block flop, so the stops are not particular
+to the scan-enable tree. The ways left are those that have worked
+elsewhere: routing the failing nets with the other nets held as special
+wires in a scratch session and splicing them back, or clearing more nets
+around each failing pin.
 
 So no routed ECO database of this method exists yet. The timing stage, the
 swaps, the GDS, sign-off of ``agr_eco``, ``make flat-timing`` on the new

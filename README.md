@@ -132,10 +132,9 @@ applies to a copy.
   cones that synthesis rebuilt around the mask, and every signal net routed
   twice (run record *Release build: base and failed-peer mask ECO with the
   proof of the edit*). The patch of release 1.2 replaces it, but its
-  detailed route stopped three times on DRT-1231 at scan-enable pins of
-  untouched flops. The route now also clears the scan-enable tree (305
-  nets, over the goal of 2,330 nets rerouted), and that route has not yet
-  finished.
+  detailed route stopped four times on DRT-1231 in its third pass, at
+  pins of untouched flops, also after clearing the scan-enable tree (305
+  nets, over the goal of 2,330 nets rerouted).
 - In the patch, the mask OR stands in the bank room, so each row bit makes a
   detour there (review row P1), and the command data that the mask flops tap
   lose hold into `retry_q` and `timeout_q` (row P3). Both wait for the
