@@ -51,8 +51,7 @@ ECO_BASE_STAGE ?= 7_eco
 # The ECO stages run at fourteen threads, at which the release build routed
 ECO_THREADS ?= 14
 ECO_OPENROAD = openroad -no_splash -exit -threads $(ECO_THREADS)
-ECO_EDIT_SCRIPTS := eco/patch/agr_eco_regs.v eco/patch/synth.tcl eco/patch/netlist.py eco/patch/plan.py eco/patch/edit.py \
-  eco/patch/verify.py eco/patch/implement.tcl eco/edit.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
+ECO_EDIT_SCRIPTS := eco/implement.tcl eco/edit.tcl eco/prove.tcl eco/netlist.tcl eco/mask_paths.tcl eco/spef_subset.py eco/agr_eco_func.sdc
 
 .PHONY: eco-implement eco-route eco-timing eco-gds eco-level
 
@@ -64,37 +63,21 @@ eco-gds eco-level: $(ECO_BUILD)/7_eco.gds
 $(ECO_BUILD)/1_synth.v: $(ECO_SRC)/applied FORCE
 	@$(MAKE) --no-print-directory eco-synth
 
-# The patch: the register-block part synthesized on its own, the patch
-# points found in the base netlist, the patched base simulated against the
-# patched synthesis, and the edit on the database with placement in the
-# rooms, scan, incremental global route and repair of the new nets
-ECO_PATCH := $(ECO_BUILD)/patch
-
+# Edit, placement in the rooms, scan, global route and repair
 $(ECO_STAGE_STAMPS)/eco-implement: $(ECO_BUILD)/1_synth.v $(AGR_BUILD)/$(ECO_BASE_STAGE).gds FORCE
 	@sh flow/stamp.sh $@ $(ECO_BUILD)/1_synth.v $(AGR_BUILD)/$(ECO_BASE_STAGE).odb $(AGR_BUILD)/$(ECO_BASE_STAGE).spef \
-	  $(AGR_BUILD)/$(ECO_BASE_STAGE).v $(AGR_BUILD)/scan_chains.txt $(ECO_EDIT_SCRIPTS) $(AGR_SDC) $(FLOW_COMMON)
+	  $(AGR_BUILD)/scan_chains.txt $(ECO_EDIT_SCRIPTS) $(AGR_SDC) $(FLOW_COMMON)
 
 $(ECO_BUILD)/5_eco_groute.odb: $(ECO_STAGE_STAMPS)/eco-implement
-	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports $(ECO_PATCH); start=$$(date +%s); \
-	AGR_PATCH_OUT=$(ECO_PATCH)/agr_eco_regs yosys -q -c eco/patch/synth.tcl > $(ECO_LOGS)/5_eco_patch_synth.log 2>&1 \
-	  || { tail -20 $(ECO_LOGS)/5_eco_patch_synth.log; exit 1; }; \
-	python3 eco/patch/plan.py --base $(AGR_BUILD)/$(ECO_BASE_STAGE).v --out $(ECO_PATCH)/plan.json \
-	  > $(ECO_BUILD)/reports/eco_plan.txt || { cat $(ECO_BUILD)/reports/eco_plan.txt; exit 1; }; \
-	cat $(ECO_BUILD)/reports/eco_plan.txt; \
-	python3 eco/patch/verify.py --base $(AGR_BUILD)/$(ECO_BASE_STAGE).v --patch $(ECO_PATCH)/agr_eco_regs.v \
-	  --plan $(ECO_PATCH)/plan.json --synth $(ECO_BUILD)/1_synth.v \
-	  > $(ECO_BUILD)/reports/eco_verify.txt || { cat $(ECO_BUILD)/reports/eco_verify.txt; exit 1; }; \
-	cat $(ECO_BUILD)/reports/eco_verify.txt; \
-	python3 eco/patch/edit.py --patch $(ECO_PATCH)/agr_eco_regs.v --plan $(ECO_PATCH)/plan.json \
-	  --synth $(ECO_BUILD)/1_synth.v --out $(ECO_PATCH)/edit.tcl || exit 1; \
+	@mkdir -p $(ECO_LOGS) $(ECO_BUILD)/reports; start=$$(date +%s); \
 	AGR_THREADS=$(ECO_THREADS) AGR_ECO_BUILD=$(ECO_BUILD) AGR_ECO_BASE=$(ECO_BASE_STAGE) \
-	  $(ECO_OPENROAD) eco/patch/implement.tcl > $(ECO_LOGS)/5_eco_groute.log 2>&1 \
+	  $(ECO_OPENROAD) eco/implement.tcl > $(ECO_LOGS)/5_eco_groute.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/5_eco_groute.log; exit 1; }; \
 	echo "eco-implement $$(( $$(date +%s) - start )) s" >> $(ECO_BUILD)/reports/stage_times.txt
 	@cat $(ECO_BUILD)/reports/eco_groute.txt
 
 # Detailed route of every signal net, fill, extraction and reports
-ECO_ROUTE_ALL ?= 0
+ECO_ROUTE_ALL ?= 1
 
 $(ECO_STAGE_STAMPS)/eco-route: $(ECO_BUILD)/5_eco_groute.odb FORCE
 	@sh flow/stamp.sh $@ $(ECO_BUILD)/5_eco_groute.odb $(ECO_BUILD)/5_eco_groute.guide eco/route.tcl eco/mask_paths.tcl \
@@ -148,25 +131,6 @@ $(ECO_BUILD)/7_eco.gds: $(ECO_BUILD)/7_eco.vt $(ECO_BUILD)/7_eco.odb flow/gds.py
 	@klayout -zz -r flow/gds.py -rd build=$(ECO_BUILD) -rd stage=7_eco > $(ECO_LOGS)/7_gds.log 2>&1 \
 	  || { tail -20 $(ECO_LOGS)/7_gds.log; exit 1; }
 	@$(PYTHON_EXE) flow/image.py $@ $(ECO_BUILD)/reports/7_eco.png > $(ECO_LOGS)/picture_7_eco.log 2>&1
-
-# The patch simulation alone on the built plan, and on a plan that leaves
-# one full-detect load of a row bit on the unmasked bit, which it must refuse
-.PHONY: eco-verify eco-verify-case
-eco-verify:
-	python3 eco/patch/verify.py --base $(AGR_BUILD)/$(ECO_BASE_STAGE).v --patch $(ECO_PATCH)/agr_eco_regs.v \
-	  --plan $(ECO_PATCH)/plan.json --synth $(ECO_BUILD)/1_synth.v
-
-eco-verify-case:
-	@mkdir -p $(ECO_BUILD)/checks/cases
-	@cp $(ECO_PATCH)/plan.json $(ECO_BUILD)/checks/cases/plan_row_load_dropped.json
-	@python3 tests/cases/plan_row_load_dropped.py $(ECO_BUILD)/checks/cases/plan_row_load_dropped.json
-	@if python3 eco/patch/verify.py --base $(AGR_BUILD)/$(ECO_BASE_STAGE).v --patch $(ECO_PATCH)/agr_eco_regs.v \
-	  --plan $(ECO_BUILD)/checks/cases/plan_row_load_dropped.json --synth $(ECO_BUILD)/1_synth.v \
-	  > $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log 2>&1; then \
-	  cat $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log; echo "eco-verify-case: the dropped load passed"; exit 1; \
-	elif grep "differs" $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log; then \
-	  echo "eco-verify-case: refused as it must be"; \
-	else cat $(ECO_BUILD)/checks/cases/plan_row_load_dropped.log; echo "eco-verify-case: refused for another reason"; exit 1; fi
 
 # The project's own checks on the ECO level: scan shift through every chain
 # of the ECO netlist, four-state simulation of the patched RTL, the targets

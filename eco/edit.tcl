@@ -1,4 +1,4 @@
-# Physical steps of the failed-peer mask ECO, sourced by eco/patch/implement.tcl
+# Edit steps of the failed-peer mask ECO, sourced by eco/implement.tcl
 
 proc db_name {name} {
   return [string map {[ \\[ ] \\]} $name]
@@ -75,27 +75,101 @@ proc inst_xy {inst} {
   return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-
-# Cell classes and drivers
-proc plain {name} {
-  return [string map {\\ {}} [string trim $name]]
-}
-
-proc cell_class {master} {
-  return [regsub {x[0-9p]+f?_ASAP7_75t_\w+$} $master {}]
-}
-
-proc is_buffer_class {class} {
-  return [expr {$class eq "BUF" || [string match HB* $class]}]
-}
-
-proc db_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
+# Cells that feed an endpoint go to the room of its bank, or to the nearest
+# room within room_reach. Elsewhere they stand beside the endpoint.
+set room_reach 30.0
+proc home_of {name {inst ""}} {
+  global rooms room_reach
+  if {[regexp {u_scoreboard\.g_bank\[(\d+)\]\.u_bank\.} $name -> bank]} {
+    return bank$bank
+  }
+  if {$inst eq ""} {
+    return register
+  }
+  lassign [inst_xy $inst] x y
+  set best ""
+  set best_distance 1e9
+  dict for {room entry} $rooms {
+    lassign [lindex $entry 2] room_x room_y
+    set distance [expr {hypot($x - $room_x, $y - $room_y)}]
+    if {$distance < $best_distance} {
+      set best $room
+      set best_distance $distance
     }
   }
-  return "NULL"
+  if {$best_distance <= $room_reach} {
+    return $best
+  }
+  return [list at $x $y]
+}
+
+# Endpoints: flop data pins, clock gate enables, macro inputs and output
+# ports other than the scan outputs
+proc compare_endpoints {} {
+  global block db syn_cell syn_pins syn_outputs changed_endpoints kept_endpoints new_cells endpoints keep_pattern
+  set db_registers {}
+  set db_cells {}
+  foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    dict set db_cells $name $inst
+    if {[is_flop_class [cell_class [[$inst getMaster] getName]]]} {
+      dict set db_registers [register_key $name] $inst
+    }
+  }
+  set endpoints {}
+  set new_cells {}
+  foreach cell [lsort [array names syn_cell]] {
+    set master $syn_cell($cell)
+    set class [cell_class $master]
+    if {[is_flop_class $class]} {
+      set pins D
+      set key [register_key $cell]
+      set inst [expr {[dict exists $db_registers $key] ? [dict get $db_registers $key] : ""}]
+    } elseif {$class eq "ICG"} {
+      set pins ENA
+      set inst [expr {[dict exists $db_cells $cell] ? [dict get $db_cells $cell] : ""}]
+    } elseif {[string match fakeram* $master]} {
+      set pins {}
+      foreach {pin net} $syn_pins($cell) {
+        if {$pin ne "clk" && [[[$db findMaster $master] findMTerm $pin] getIoType] eq "INPUT"} {
+          lappend pins $pin
+        }
+      }
+      set inst [dict get $db_cells $cell]
+    } else {
+      continue
+    }
+    if {$inst eq ""} {
+      lappend new_cells $cell
+      continue
+    }
+    foreach pin $pins {
+      lappend endpoints [list [$inst findITerm $pin] [dict get $syn_pins($cell) $pin] [home_of $cell $inst]]
+    }
+  }
+  foreach port $syn_outputs {
+    if {[string match scan_out* $port]} continue
+    lappend endpoints [list [$block findBTerm $port] $port register]
+  }
+  set changed_endpoints {}
+  set kept_endpoints {}
+  foreach endpoint $endpoints {
+    lassign $endpoint term net
+    if {[same_function [$term getNet] $net]} continue
+    set name [endpoint_name $term]
+    if {$keep_pattern ne "" && [regexp $keep_pattern $name]} {
+      lappend kept_endpoints $name
+      continue
+    }
+    lappend changed_endpoints $endpoint
+  }
+}
+
+proc endpoint_name {term} {
+  if {[string match *dbBTerm* $term]} {
+    return [plain [$term getName]]
+  }
+  return "[plain [[$term getInst] getName]]/[[$term getMTerm] getName]"
 }
 
 # New cells and nets
@@ -122,6 +196,72 @@ proc new_cell {master_name name place} {
   return $inst
 }
 
+# New registers and clock gates keep their synthesis names. The bank hold
+# flop, which synthesis merged into one, is built once per bank.
+proc create_new_registers {} {
+  global new_cells syn_cell syn_pins hold_key hold_flops new_flops new_gates block
+  set hold_key ""
+  set hold_flops {}
+  set new_flops {}
+  set new_gates {}
+  set bank_count [llength [lsearch -all -regexp [lmap inst [$block getInsts] {$inst getName}] {u_row_ram.*u_macro$}]]
+  foreach cell $new_cells {
+    set class [cell_class $syn_cell($cell)]
+    if {$class eq "ICG"} {
+      # Each mask clock gate drives 16 flops with no tree below it. On the
+      # ICGx2 of synthesis their clock pins saw up to 80.3 ps of slew at SS
+      # in the first ECO build, over the 60 ps leaf bound; the SS table of
+      # ICGx5 gives about 40 ps at that load (some 10 fF).
+      set inst [new_cell [regsub {^ICGx[0-9p]+_} $syn_cell($cell) ICGx5_] [db_name $cell] register]
+      [$inst findITerm GCLK] connect [new_net]
+      lappend new_gates [list $inst $cell]
+      continue
+    }
+    if {![is_flop_class $class]} {
+      error "eco: new cell $cell of class $class is neither flop nor clock gate"
+    }
+    regexp {x(\d+)_ASAP7_75t_(\w+)$} $syn_cell($cell) -> drive flavour
+    set master SDFHx${drive}_ASAP7_75t_$flavour
+    if {[regexp {^u_scoreboard\.g_bank\[\d+\]\.u_bank\.hold_q} $cell]} {
+      set hold_key [register_key $cell]
+      for {set bank 0} {$bank < $bank_count} {incr bank} {
+        set name [regsub {g_bank\[\d+\]} $cell "g_bank\[$bank\]"]
+        set inst [new_cell $master [db_name $name] bank$bank]
+        dict set ::leaf_alias [register_key $name] [register_key $cell]
+        [$inst findITerm QN] connect [new_net]
+        dict set hold_flops bank$bank $inst
+        lappend new_flops [list $inst $cell]
+      }
+      continue
+    }
+    set inst [new_cell $master [db_name $cell] [home_of $cell]]
+    [$inst findITerm QN] connect [new_net]
+    lappend new_flops [list $inst $cell]
+  }
+  if {$hold_key eq ""} {
+    error "eco: no bank hold flop in the synthesis netlist"
+  }
+  foreach cell $new_cells {
+    if {[cell_class $syn_cell($cell)] eq "ICG"} {
+      dict set ::new_leaves "G|$cell" 1
+    } else {
+      dict set ::new_leaves "F|[register_key $cell]" 1
+    }
+  }
+}
+
+# Database nets by cone number, for reuse
+proc index_database {} {
+  global block nets_by_id
+  array unset nets_by_id
+  forget_database_cones
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[db_driver $net] eq "NULL" && [llength [$net getBTerms]] == 0} continue
+    lappend nets_by_id([db_id $net]) $net
+  }
+}
+
 proc net_xy {net} {
   set driver [db_driver $net]
   if {$driver ne "NULL"} {
@@ -137,8 +277,274 @@ proc net_xy {net} {
   return {0 0}
 }
 
-# No base cell is removed by the patch
+# Database net that computes a synthesis net near a place: an existing net
+# of the same cone where there is one, else new gates copied from the
+# synthesis netlist
+proc realize {net place} {
+  global realized syn_driver syn_cell syn_pins nets_by_id hold_key hold_flops
+  set key "$net|$place"
+  if {[info exists realized($key)]} {
+    return $realized($key)
+  }
+  set leaf [synth_leaf $net]
+  if {$leaf eq "F|$hold_key"} {
+    set bank [expr {[dict exists $hold_flops $place] ? $place : "bank0"}]
+    return [set realized($key) [[[dict get $hold_flops $bank] findITerm QN] getNet]]
+  }
+  set id [synth_id $net]
+  set candidates {}
+  if {[info exists nets_by_id($id)]} {
+    set candidates $nets_by_id($id)
+  } elseif {$leaf eq ""} {
+    set candidates [nets_with_function [synth_sim $net] [synth_leaves $net]]
+  }
+  if {[llength $candidates] > 0} {
+    lassign [place_xy $place] x y
+    set best ""
+    set best_distance 1e9
+    foreach candidate $candidates {
+      lassign [net_xy $candidate] net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    return [set realized($key) $best]
+  }
+  if {$leaf ne ""} {
+    error "eco: no database net for $leaf"
+  }
+  lassign $syn_driver($net) cell output
+  set class [cell_class $syn_cell($cell)]
+  if {[is_buffer_class $class]} {
+    foreach {pin input} $syn_pins($cell) {
+      if {$pin ne $output} {
+        return [set realized($key) [realize $input $place]]
+      }
+    }
+  }
+  set inst [new_cell $syn_cell($cell) "" $place]
+  set result [new_net]
+  [$inst findITerm $output] connect $result
+  set realized($key) $result
+  foreach {pin input} $syn_pins($cell) {
+    if {$pin eq $output} continue
+    [$inst findITerm $pin] connect [realize $input $place]
+  }
+  return $result
+}
+
+proc connect_term {term net} {
+  global loosened
+  set old [$term getNet]
+  if {$old eq $net} return
+  if {$old ne "NULL"} {
+    lappend loosened $old
+  }
+  $term disconnect
+  $term connect $net
+}
+
+# Frontier of the change: the first changed nets, walking from the
+# registers, whose value with the new registers at reset is an existing
+# net. Loads of that net whose own value is gone from the patched netlist
+# move to the new net; the rest keep the old one.
+proc patch_changed_endpoints {} {
+  global substitutions changed_endpoints new_flops new_gates syn_pins syn_driver syn_cell loosened eco_function frontier
+  set loosened {}
+  set substitutions {}
+  index_database
+  index_signatures
+  array unset eco_function
+  foreach net [array names syn_driver] {
+    set eco_function([synth_sim $net]|[synth_leaves $net]) 1
+  }
+  array unset frontier
+  foreach endpoint $changed_endpoints {
+    find_frontier [lindex $endpoint 1]
+  }
+  set moved 0
+  foreach net [array names frontier] {
+    foreach old $frontier($net) {
+      foreach iterm [$old getITerms] {
+        if {[$iterm isOutputSignal]} continue
+
+        # Scan pins have no net in the synthesis netlist, and the chains stay
+        if {[[$iterm getMTerm] getName] in {SI SE}} continue
+        set load [$iterm getInst]
+        set class [cell_class [[$load getMaster] getName]]
+        if {[is_buffer_class $class]} continue
+        if {[[$load getMaster] isBlock] || [is_flop_class $class] || $class eq "ICG"} {
+          set keep [same_function $old [endpoint_net $iterm]]
+        } else {
+          set output [db_output $load]
+          set keep [info exists eco_function([db_sim $output]|[db_leaves $output])]
+        }
+        if {$keep} continue
+        lappend substitutions [list $iterm $net [home_of [$load getName] $load]]
+      }
+    }
+  }
+  foreach substitution $substitutions {
+    lassign $substitution term net place
+    connect_term $term [realize $net $place]
+    incr moved
+  }
+  foreach entry [concat $new_flops $new_gates] {
+    lassign $entry inst cell
+    set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "ENA" : "D"}]
+    [$inst findITerm $pin] connect [realize [dict get $syn_pins($cell) $pin] [dict get $::eco_cells [$inst getName]]]
+  }
+  puts "eco: [array size frontier] nets on the frontier of the change, $moved pins moved to them"
+}
+
+proc db_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+# Synthesis net at the same pin of an endpoint
+proc endpoint_net {iterm} {
+  global syn_pins
+  set cell [plain [[$iterm getInst] getName]]
+  set pin [[$iterm getMTerm] getName]
+  if {[info exists syn_pins($cell)] && [dict exists $syn_pins($cell) $pin]} {
+    return [dict get $syn_pins($cell) $pin]
+  }
+  foreach name [array names syn_pins [string map {[ \\[ ] \\] * \\* ? \\?} [register_key $cell]]*] {
+    if {[dict exists $syn_pins($name) $pin]} {
+      return [dict get $syn_pins($name) $pin]
+    }
+  }
+  return "1'h0"
+}
+
+# Returns 1 when the net or a net below it is on the frontier
+proc find_frontier {net} {
+  global frontier_seen frontier syn_driver syn_pins syn_cell nets_by_id
+  if {[info exists frontier_seen($net)]} {
+    return $frontier_seen($net)
+  }
+  set frontier_seen($net) 0
+  if {[synth_leaf $net] ne ""} {
+    return 0
+  }
+  if {[info exists nets_by_id([synth_id $net])]
+      || [llength [nets_with_function [synth_sim $net] [synth_leaves $net]]] > 0} {
+    return 0
+  }
+  lassign $syn_driver($net) cell output
+  set below 0
+  foreach {pin input} $syn_pins($cell) {
+    if {$pin eq $output} continue
+    if {[find_frontier $input]} {
+      set below 1
+    }
+  }
+  if {$below} {
+    return [set frontier_seen($net) 1]
+  }
+  set old_leaves {}
+  foreach leaf [synth_leaves $net] {
+    if {![dict exists $::new_leaves $leaf]} {
+      lappend old_leaves $leaf
+    }
+  }
+  set old [nets_with_function [synth_sim_old $net] $old_leaves]
+  if {[llength $old] == 0} {
+    return 0
+  }
+  set frontier($net) $old
+  return [set frontier_seen($net) 1]
+}
+
+# Gates whose outputs no longer reach anything
 set removed_cells {}
+proc sweep_dead {} {
+  global loosened removed_cells
+  global block
+  set nets [lsort -unique [lmap net $loosened {$net getName}]]
+  set loosened {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0} continue
+    set driver [db_driver $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      continue
+    }
+    set inst [$driver getInst]
+    set class [cell_class [[$inst getMaster] getName]]
+    if {[[$inst getMaster] isBlock] || [is_flop_class $class] || $class eq "ICG"} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] || [$iterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ni $nets} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    set name [$inst getName]
+    if {[dict exists $::eco_cells $name]} {
+      dict unset ::eco_cells $name
+    } else {
+      lappend removed_cells [list $name [[$inst getMaster] getName]]
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
+# Every endpoint of the synthesis netlist against the edited database. An
+# endpoint that still differs gets a copy of its whole cone.
+proc verify_endpoints {} {
+  global endpoints new_flops new_gates syn_pins verify_misses fallback_count
+  set fallback_count 0
+  for {set round 0} {$round < 2} {incr round} {
+    index_database
+    index_signatures
+    set misses {}
+    foreach endpoint $endpoints {
+      lassign $endpoint term net place
+      if {[endpoint_name $term] in $::kept_endpoints} continue
+      if {![same_function [$term getNet] $net]} {
+        lappend misses $endpoint
+      }
+    }
+    foreach entry [concat $new_flops $new_gates] {
+      lassign $entry inst cell
+      set pin [expr {[string match ICG* [[$inst getMaster] getName]] ? "ENA" : "D"}]
+      if {![same_function [[$inst findITerm $pin] getNet] [dict get $syn_pins($cell) $pin]]} {
+        lappend misses [list [$inst findITerm $pin] [dict get $syn_pins($cell) $pin] [dict get $::eco_cells [$inst getName]]]
+      }
+    }
+    puts "eco: check $round, [llength $misses] endpoints differ from the synthesis netlist"
+    set verify_misses [llength $misses]
+    if {[llength $misses] == 0} break
+    array unset ::realized
+    foreach miss $misses {
+      lassign $miss term net place
+      connect_term $term [realize $net $place]
+      incr fallback_count
+    }
+    sweep_dead
+  }
+  if {$verify_misses > 0} {
+    error "eco: $verify_misses endpoints still differ after the copies"
+  }
+}
 
 # Broadcast from the register room: one driver there, and a repeater in
 # each bank room of a row but the last, which drives the next room and
@@ -308,7 +714,6 @@ proc connect_clocks_and_scan_enable {} {
     dict set gate_nets [dict get $syn_pins($cell) GCLK] [[$inst findITerm GCLK] getNet]
   }
   set leaves {}
-  set enables {}
   foreach entry $new_flops {
     lassign $entry inst cell
     set place [dict get $::eco_cells [$inst getName]]
@@ -321,21 +726,10 @@ proc connect_clocks_and_scan_enable {} {
       }
       [$inst findITerm CLK] connect [dict get $leaves $place]
     }
-    # A bank's hold flop takes its scan enable from a buffer of its own on
-    # the trunk. Hung on the nearest flop's leaf, it made that leaf a changed
-    # net, and the detailed route stopped twice on DRT-1231 at other flops'
-    # SE pins of such leaves.
     if {$place eq "register"} {
       [$inst findITerm SE] connect $room_enable
     } else {
-      if {![dict exists $enables $place]} {
-        set buffer [new_cell BUFx2_ASAP7_75t_R "" $place]
-        [$buffer findITerm A] connect [scan_enable_trunk $place]
-        set enable [new_net]
-        [$buffer findITerm Y] connect $enable
-        dict set enables $place $enable
-      }
-      [$inst findITerm SE] connect [dict get $enables $place]
+      [$inst findITerm SE] connect [nearest_flop_net $place SE {expr 1}]
     }
   }
 }

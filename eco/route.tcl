@@ -39,29 +39,6 @@ if {$route_all} {
   puts "eco: wires of $cleared more nets cleared, every signal net is routed"
 }
 
-# The scan-enable tree is routed again too. With only the changed nets
-# routed, the router stopped on DRT-1231 in its third pass at SE pins of
-# flops that no change touched or neighboured (u_request_fifo's entry 4 bit
-# 19, twice, and bank 1's arm_word_q[14]), on the leaves of that tree.
-if {!$route_all} {
-  set enable_nets [list [$block findNet scan_en]]
-  set cleared 0
-  for {set index 0} {$index < [llength $enable_nets]} {incr index} {
-    set net [lindex $enable_nets $index]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {![$iterm isOutputSignal] && [string match BUF* [$master getName]]} {
-        lappend enable_nets [[[$iterm getInst] findITerm Y] getNet]
-      }
-    }
-  }
-  puts "eco: wires of $cleared scan-enable nets cleared"
-}
-
 # A pin that finds no access point stops the router, as in the repair ECO:
 # its net loses its wires too and the route runs once more.
 proc route_changes {log} {

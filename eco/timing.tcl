@@ -1,8 +1,11 @@
 # Timing repair of the routed failed-peer mask ECO, into 7_eco
-# Repair works on the route's extraction. Every net that kept its base wires
-# through the ECO's route is dont_touch, so only the patch's nets and cells
-# are sized or buffered; only new, resized and moved cells move, and only
-# the nets whose pins changed are routed again.
+# The route of every signal net on the ECO's guides (eco/route.tcl) took
+# setup at SS from +13.2 ps at global route to -199.9 ps, on the bank full
+# detect into the full queue's clock gate enables, whose copies stand where
+# the spread placement put them, and left slew 12.6 ps over the limit on a
+# few new nets and hold at FF 0.1 ps short on the mask flops. Repair runs on
+# the route's extraction; only new, resized and moved cells move, and every
+# signal net is then routed again on its guide.
 source flow/setup.tcl
 set ::clock_tree_built 1
 set eco_build $::env(AGR_ECO_BUILD)
@@ -18,40 +21,6 @@ read_constraints
 read_sdc eco/agr_eco_func.sdc
 dont_use_cells
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-
-# Reports of the ECO database
-proc report_eco_stage {} {
-  global reports
-  report_stage 7_eco
-  report_budget_paths $reports/7_eco_paths.txt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
-  source eco/mask_paths.tcl
-  set handle [open $reports/7_eco_mask_paths.txt w]
-  report_mask_paths $handle
-  close $handle
-}
-
-# Where the route already meets setup at SS, hold at both corners and the
-# slew and capacitance limits, the routed database is the ECO database:
-# repair would only cost another detailed route of the whole die. The hold
-# margin is then made by the threshold-voltage swaps that follow.
-set setup_worst [sta::worst_slack -scene slow -max]
-set hold_worst [expr {min([sta::worst_slack -scene fast -min], [sta::worst_slack -scene slow -min])}]
-tee -file $reports/7_eco_entry_electrical.txt {report_check_types -max_slew -max_capacitance -violators}
-set handle [open $reports/7_eco_entry_electrical.txt r]
-set electrical [regexp -all {VIOLATED} [read $handle]]
-close $handle
-puts [format "eco: routed setup %.1f ps at SS, hold %.1f ps, %d slew or capacitance violations" $setup_worst $hold_worst $electrical]
-if {$setup_worst >= 0 && $hold_worst >= 0 && $electrical == 0} {
-  puts "eco: no repair needed, the routed database is kept"
-  write_db $eco_build/7_eco.odb
-  write_def $eco_build/7_eco.def
-  write_verilog $eco_build/7_eco.v
-  file copy -force $eco_build/6_eco_route.spef $eco_build/7_eco.spef
-  report_eco_stage
-  exit
-}
-
 remove_fillers
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -81,13 +50,6 @@ proc unchanged {inst} {
 set slew_margin_repair 20
 set setup_margin_repair 40.0
 set hold_margin_repair 10.0
-set kept_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  if {[string match eco_* [$net getName]]} continue
-  $net setDoNotTouch 1
-  lappend kept_nets $net
-}
 global_route -start_incremental
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin $slew_margin_repair
@@ -113,9 +75,12 @@ check_placement -verbose
 # stopped on congestion (GRT-0232).
 global_route -end_incremental -congestion_report_file $reports/congestion_timing.rpt
 
-# Nets whose pins changed, or whose cells moved or were resized, lose their
-# wires and are routed again on the repair's guides; every other net keeps
-# its wires
+# Every signal net loses its wires and is routed again on its guide. The
+# repair's incremental global route gives new guides to the nets it changed;
+# every other net keeps the guide that its route followed. Routing only the
+# changed nets and the nets beside them (2,890 nets) stopped twice on
+# DRT-1231 at pins the repair had not touched, whose access the old wires
+# held; the route of every net on the spread placement never met it.
 set changed {}
 foreach inst [$block getInsts] {
   if {![unchanged $inst]} {
@@ -124,22 +89,11 @@ foreach inst [$block getInsts] {
 }
 set touched 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
-  set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne $pins}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $changed [[$iterm getInst] getName]]} {
-      set redo 1
-    }
-  }
-  if {$redo} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr touched
   }
-}
-foreach net $kept_nets {
-  $net setDoNotTouch 0
 }
 set added 0
 set resized 0
@@ -151,7 +105,7 @@ foreach inst [$block getInsts] {
     incr resized
   }
 }
-puts "eco: timing repair added $added cells and resized $resized, [dict size $changed] cells new, resized or moved; $touched nets routed again"
+puts "eco: timing repair added $added cells and resized $resized, [dict size $changed] cells new, resized or moved; $touched nets cleared and routed again"
 
 # A net of two or more pins without a guide would be left open by the router
 set unguided 0
@@ -213,4 +167,10 @@ read_spef -corner slow $eco_build/7_eco.spef
 read_spef -corner fast $eco_build/7_eco.spef
 read_constraints 0
 read_sdc eco/agr_eco_func.sdc
-report_eco_stage
+report_stage 7_eco
+report_budget_paths $reports/7_eco_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.txt
+source eco/mask_paths.tcl
+set handle [open $reports/7_eco_mask_paths.txt w]
+report_mask_paths $handle
+close $handle

@@ -7,7 +7,8 @@ CHECK_THREADS ?= 4
 export CHECK_THREADS
 
 .PHONY: own-checks scan-sim xprop-sim targets-check
-.PHONY: own-checks-cases scan-sim-case xprop-sim-case targets-check-case clock-leaf-case floorplan-check-case
+.PHONY: own-checks-cases scan-sim-case xprop-sim-case targets-check-case clock-leaf-case floorplan-check-case \
+  floorplan-shrunk-case
 
 own-checks: scan-sim xprop-sim targets-check
 
@@ -27,7 +28,7 @@ targets-check:
 
 # Each check on its bad input from tests/cases. A case target passes only when
 # the check refuses the input.
-own-checks-cases: scan-sim-case xprop-sim-case targets-check-case floorplan-check-case
+own-checks-cases: scan-sim-case xprop-sim-case targets-check-case floorplan-check-case floorplan-shrunk-case
 
 scan-sim-case:
 	@mkdir -p $(CHECKS)/cases
@@ -65,3 +66,17 @@ floorplan-check-case:
 	  --frozen-outline 270.00 136.08 265.68 131.76; then \
 	  echo "floorplan-check-case: a die wider than the frozen outline passed"; exit 1; \
 	  else echo "floorplan-check-case: refused as it must be"; fi
+
+# An outline one 2.16 um step lower than the frozen one, which the check must
+# refuse as not the frozen outline
+floorplan-shrunk-case: $(AGR_BUILD)/3_1_global.odb
+	@mkdir -p $(CHECKS)/cases
+	@AGR_CASE_IN=$(AGR_BUILD)/3_1_global.odb AGR_CASE_OUT=$(CHECKS)/cases/outline_shrunk.odb \
+	  openroad -no_splash -exit -threads 1 tests/cases/outline_shrunk.tcl > $(CHECKS)/cases/outline_shrunk.log 2>&1
+	@grep "^shrunk" $(CHECKS)/cases/outline_shrunk.log
+	@if openroad -python scripts/check_floorplan.py --db $(CHECKS)/cases/outline_shrunk.odb \
+	  --floorplan-report $(AGR_BUILD)/reports/floorplan_size.txt > $(CHECKS)/cases/outline_shrunk_check.log 2>&1; then \
+	  cat $(CHECKS)/cases/outline_shrunk_check.log; echo "floorplan-shrunk-case: the smaller outline passed"; exit 1; \
+	elif grep "^MISS die .* is not the frozen" $(CHECKS)/cases/outline_shrunk_check.log; then \
+	  echo "floorplan-shrunk-case: refused as it must be"; \
+	else cat $(CHECKS)/cases/outline_shrunk_check.log; echo "floorplan-shrunk-case: refused for another reason"; exit 1; fi

@@ -31,19 +31,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Outline from the areas at the target utilization, die exactly 2:1
-# Sizes snap to 2.16 um, the common multiple of the row height, the site
-# width and the M4 and M5 track pitches, so macros land on tracks.
-set grid 2.16
+# Planned cell area at the target utilization, reported against the outline
 set planned_cells [expr {($cell_area + $scan_growth) * (1.0 + $repair_growth)}]
 set core_needed [expr {($planned_cells + $macro_area) / $target_utilization}]
-set margin $core_margin
-set root [expr {36.0 * $margin * $margin - 8.0 * (4.0 * $margin * $margin - $core_needed)}]
-set die_height [expr {(6.0 * $margin + sqrt($root)) / 4.0}]
-set die_height [expr {ceil($die_height / $grid) * $grid}]
-if {$frozen_die_height ne ""} {
-  set die_height $frozen_die_height
+
+# Outline: the one frozen at RTL freeze (specification, "RTL freeze and the
+# frozen outline"), die exactly 2:1. Its height is a multiple of 2.16 um, the
+# common multiple of the row height, the site width and the M4 and M5 track
+# pitches, so macros land on tracks; the flow snaps other sizes to it.
+set grid 2.16
+if {$frozen_die_height eq ""} {
+  error "flow/settings.tcl gives no frozen die height"
 }
+set margin $core_margin
+set die_height $frozen_die_height
 set die_width [expr {$outline_aspect * $die_height}]
 set core_left $margin
 set core_bottom $margin

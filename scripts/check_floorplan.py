@@ -21,8 +21,9 @@ parser.add_argument("--utilization-tolerance", type=float, default=0.03)
 # An ECO database: its rooms are used, and macros, pins and outline must
 # stand exactly as in the base database
 parser.add_argument("--base", help="base database that the ECO started from")
-# The outline recorded at RTL freeze (specification, "Area and outline"),
-# which never grows: die width and height, then core width and height (um)
+# The outline frozen at RTL freeze (specification, "RTL freeze and the frozen
+# outline"), which neither grows nor shrinks: die width and height, then core
+# width and height (um)
 parser.add_argument("--frozen-outline", type=float, nargs=4, default=[272.16, 136.08, 267.84, 131.76],
                     metavar=("DIE_W", "DIE_H", "CORE_W", "CORE_H"))
 arguments = parser.parse_args([item for item in sys.argv[1:] if item != "--"])
@@ -142,11 +143,22 @@ else:
 die_w, die_h, core_w, core_h = arguments.frozen_outline
 print("outline: die %.2f x %.2f um, core %.2f x %.2f um; frozen die %.2f x %.2f um, core %.2f x %.2f um"
       % (microns(die.dx()), microns(die.dy()), microns(core.dx()), microns(core.dy()), die_w, die_h, core_w, core_h))
-if microns(die.dx()) > die_w + 1e-6 or microns(die.dy()) > die_h + 1e-6:
-    miss("die %.2f x %.2f um exceeds the frozen %.2f x %.2f um" % (microns(die.dx()), microns(die.dy()), die_w, die_h))
-if microns(core.dx()) > core_w + 1e-6 or microns(core.dy()) > core_h + 1e-6:
-    miss("core %.2f x %.2f um exceeds the frozen %.2f x %.2f um"
-         % (microns(core.dx()), microns(core.dy()), core_w, core_h))
+# The die from the origin and the core centred in it, both exactly the frozen size
+frozen_die = (0.0, 0.0, die_w, die_h)
+frozen_core = ((die_w - core_w) / 2, (die_h - core_h) / 2, (die_w + core_w) / 2, (die_h + core_h) / 2)
+
+
+def corners(box):
+    return (microns(box.xMin()), microns(box.yMin()), microns(box.xMax()), microns(box.yMax()))
+
+
+if any(abs(now - frozen) > 1e-6 for now, frozen in zip(corners(die), frozen_die)):
+    miss("die %.2f x %.2f um at (%.2f, %.2f) is not the frozen %.2f x %.2f um at the origin"
+         % (microns(die.dx()), microns(die.dy()), microns(die.xMin()), microns(die.yMin()), die_w, die_h))
+if any(abs(now - frozen) > 1e-6 for now, frozen in zip(corners(core), frozen_core)):
+    miss("core %.2f x %.2f um at (%.2f, %.2f) is not the frozen %.2f x %.2f um at (%.2f, %.2f)"
+         % (microns(core.dx()), microns(core.dy()), microns(core.xMin()), microns(core.yMin()), core_w, core_h,
+            frozen_core[0], frozen_core[1]))
 if abs(microns(die.dx()) / microns(die.dy()) - float(settings["outline_aspect"])) > 0.001:
     miss("outline %.2f x %.2f um is not %s:1" % (microns(die.dx()), microns(die.dy()), settings["outline_aspect"]))
 

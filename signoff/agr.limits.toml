@@ -97,9 +97,11 @@ min = 2.85
 figure = "bench_max_release_latency_cycles"
 max = 11
 
-# Outline fixed at RTL freeze: die 272.16 x 136.08 um, never to grow
+# Outline fixed at RTL freeze: die 272.16 x 136.08 um, neither to grow nor
+# to shrink, so the pins stay where the transaction layer's bundles meet them
 [[goal]]
 figure = "die_area_um2"
+min = 37035.52
 max = 37035.54
 
 # Hold margin for the chip: the two copies are timed flat in the chip, where

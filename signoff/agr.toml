@@ -137,3 +137,10 @@ build = "cp tests/cases/flow_settings_signals_on_m8.tcl flow/settings.tcl"
 command = "openroad -python scripts/check_floorplan.py --db build/agr/3_1_global.odb"
 says = "flow routes signals on M2-M8"
 needs = ["build/agr/3_1_global.odb"]
+
+[[fault]]
+name = "outline_shrunk"
+build = "AGR_CASE_IN=build/agr/3_1_global.odb AGR_CASE_OUT=build/agr/3_1_global.odb openroad -no_splash -exit -threads 1 tests/cases/outline_shrunk.tcl"
+command = "openroad -python scripts/check_floorplan.py --db build/agr/3_1_global.odb"
+says = "is not the frozen"
+needs = ["build/agr/3_1_global.odb", "build/agr/reports/floorplan_size.txt"]

@@ -17,8 +17,8 @@ set synth_adder_map none
 set planned_cells 48000
 
 # Floorplan
-# The die height is left empty until RTL freeze fixes the outline.
-set frozen_die_height {}
+# Die height of the outline frozen at RTL freeze (die 272.16 x 136.08 um)
+set frozen_die_height 136.08
 set target_utilization 0.52
 set outline_aspect 2.0
 set core_margin 2.16
