@@ -551,9 +551,9 @@ Area and outline
 ~~~~~~~~~~~~~~~~
 
 The plan estimated 6,500 um2 of standard cells after scan insertion and
-11,100 um2 of macros for eight banks. The floorplan script sizes the core
-from the synthesized netlist at six banks (``make synth`` and ``make
-floorplan`` at commit 9bc308c).
+11,100 um2 of macros for eight banks. Up to RTL freeze the floorplan script
+sized the core from the synthesized netlist, and at six banks it gave the
+figures below (``make synth`` and ``make floorplan`` at commit 9bc308c).
 
 ==========================================  ===========
 figure (floorplan size report)              value
@@ -569,8 +569,8 @@ die                                         272.16 x 136.08 um
 ==========================================  ===========
 
 The planned cells are (7,137.8 + 810.5) x 1.12 = 8,902.1 um2, and with the
-macros the core needs (8,902.1 + 8,987.5) / 0.52 = 34,403 um2. The script keeps
-the die at 2:1 with a 2.16 um margin and rounds its height up to a multiple of
+macros the core needs (8,902.1 + 8,987.5) / 0.52 = 34,403 um2. The script kept
+the die at 2:1 with a 2.16 um margin and rounded its height up to a multiple of
 2.16 um, the common multiple of the row height, the site width and the M4 and
 M5 track pitches, so that macros land on tracks. The core is then 35,291 um2,
 and the planned utilization is (8,902.1 + 8,987.5) / 35,291 = 50.7%. The banks
@@ -608,9 +608,13 @@ die        272.16 x 136.08       37,035.5
 core       267.84 x 131.76       35,290.6
 =========  ====================  ============
 
-It never grows. The floorplan check (``scripts/check_floorplan.py``, in CI)
-reports the outline of the placed database against these figures and fails
-when the die or the core is larger.
+It neither grows nor shrinks, so the south-edge pins stay where the
+transaction layer's bundles meet them. The flow settings give its die height
+(``frozen_die_height``), and the floorplan takes the outline from it and no
+longer sizes it from synthesis. The floorplan check
+(``scripts/check_floorplan.py``, in CI) reports the outline of the placed
+database against these figures and fails when the die or the core differs
+from them.
 
 Rows in flight are 6 banks x 256 rows = 1,536, or 384 tiles of four rows.
 
