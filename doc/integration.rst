@@ -149,8 +149,19 @@ the block the path from each reset pin to its synchronizer is bounded at
 1,250 ps and has no hold check.
 
 While the engine is in reset the block drives ``arrP_ready``, ``req_valid``
-and ``rel_valid`` low. While the fabric side is in reset it drives
-``hreadyout`` high, ``hresp`` OKAY and ``irq`` low.
+and ``rel_valid`` low. While ``hresetn`` is low it drives ``hreadyout`` high,
+``hresp`` OKAY and ``irq`` low.
+
+The front end leaves reset two to three ``hclk`` edges after ``hresetn``
+falls, so a write or doorbell whose data phase is in progress at that moment
+is carried out with the value on ``hwdata`` at the end of its data phase, or
+lost. AHB-Lite does not define ``hwdata`` from a master in reset. Where the
+chip resets the master with the block's fabric side, it asserts ``hresetn``
+only while no write to the block is in its data phase, or software treats the
+cut write as unknown: once ``STATUS.LINK`` reads 1 it reads back the registers
+it wrote and writes again any that differ, and it reads ``BUSY_LO`` and
+``BUSY_HI`` before it rings a doorbell again, since a cut doorbell can have
+started a slot or not.
 
 After either reset the AHB crossings stay held until both sides are out of
 reset, at most 16 ``hclk`` cycles after the later of the two internal
@@ -354,16 +365,18 @@ period of their chain's clock.
 Throughput and latency
 ----------------------
 
-With records spread over the six banks and 64-member groups the block takes
-2.93 arrival records per cycle by design, and the closure run's workload
-measured 2.94 against the specification's 2.85, as did the ECO's sign-off
-bench. The four arrival ports
+With records spread evenly over the six banks (each port sending to the six
+banks in turn) and 64-member groups the block takes 2.93 arrival records per
+cycle by design, and the closure run's workload measured 2.94 against the
+specification's 2.85, as did the ECO's sign-off bench. The four arrival ports
 together can offer 4 per cycle, and at full offered load ``arrP_ready`` holds
-them back. Without contention ``rel_valid`` rises at most 11 ``eng_clk``
-cycles after the record that completes a tile is transferred at its arrival
-port. The design's worst case is 10 cycles, and the closure run's latency test
-measured 7. A held release port holds back the arrival ports and loses
-nothing.
+them back. With banks chosen at random each port's head record waits for its
+bank, and the block takes about 2.7 per cycle, an estimate that no bench run
+measures. Latency counts ``eng_clk`` edges from the edge on which the record
+that completes a tile transfers at its arrival port to the first edge that
+samples ``rel_valid`` at 1. Without contention it is at most 11. The design's
+worst case is 10, and the closure run's latency test measured 7. A held release
+port holds back the arrival ports and loses nothing.
 
 Failed-peer mask
 ----------------
@@ -384,7 +397,7 @@ Software uses it as follows.
    after the ``hclk`` edge that ends its data phase, or later behind another
    mask write, and a read behind it completes after the load.
 #. Rows that wait only for masked peers then complete at their next scan,
-   within 256 cycles in an idle bank and 16,896 cycles under full arrival
+   within 256 cycles in an idle bank and 17,152 cycles under full arrival
    load, while the release and request ports move. ``IRQ_STATUS.DONE`` still
    waits until the collective's last post has left. Re-reads queued for the
    peer before its bit was set are still sent, at most 141, and the peer may

@@ -26,22 +26,27 @@ reset takes effect two to three clock edges after the pin falls and ends two to
 three edges after it rises. Both clocks run during reset. In functional use
 ``scan_en`` and ``test_mode`` are held at 0 and ``scan_in`` is ignored.
 
-A reset of the engine alone clears all engine state: every collective in flight
-is dropped, every register returns to its reset value and ``CTRL.ENABLE``
-returns to 0. A reset of the fabric side alone clears the AHB front end only,
-and the engine keeps working. Either reset also clears both sides of both clock
-crossings. The crossings stay held until both domains are out of reset and each
-has seen the other's release, which takes at most 16 ``hclk`` cycles after the
-later of the two internal releases. While the crossings are held, the front end
-answers ERROR to every access except a read of ``STATUS``, and a read or
-doorbell that was waiting for the engine ends with ERROR. A posted write that
-is still inside the request crossing when either reset asserts is either
-carried out or lost. No write is carried out twice or out of order.
+A reset of the engine alone clears the engine's state: every collective in
+flight is dropped, every register returns to its reset value and
+``CTRL.ENABLE`` returns to 0. The descriptor SRAM is not cleared: a slot keeps
+the descriptor last committed to it, and software commits a slot before its
+first doorbell after power-up. A reset of the fabric side alone clears the AHB
+front end only, and the engine keeps working. Either reset also clears both
+sides of both clock crossings. The crossings stay held until both domains are
+out of reset and each has seen the other's release, which takes at most 16
+``hclk`` cycles after the later of the two internal releases. While the
+crossings are held, the front end answers ERROR to every access except a read
+of ``STATUS``, and a read or doorbell that was waiting for the engine ends with
+ERROR. A posted write that is still inside the request crossing when either
+reset asserts is either carried out or lost. A write or doorbell whose data
+phase is in progress when ``hresetn`` falls is carried out with the value on
+``hwdata`` at the end of its data phase, or lost. No write is carried out twice
+or out of order.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``arr*_ready``, ``req_valid`` and ``rel_valid`` are 0 while the engine is in
-reset, and ``hreadyout`` is 1, ``hresp`` is 0 (OKAY) and ``irq`` is 0 while the
-fabric side is in reset.
+reset, and ``hreadyout`` is 1, ``hresp`` is 0 (OKAY) and ``irq`` is 0 while
+``hresetn`` is low.
 
 Arrival ports
 -------------
@@ -77,7 +82,9 @@ bits       field    meaning
 A record is dropped and counted in ``CNT_CHECK`` when a lane's parity is odd,
 a reserved bit is 1, the opcode is not ``4'h1``, the status is not 0, the tag's
 bank is 6 or more (the block has six banks, ``NUM_BANKS`` = 6), or
-``CTRL.ENABLE`` is 0.
+``CTRL.ENABLE`` is 0. ``ENABLE`` and the checks apply when a record leaves the
+ingress register, which can be some hundreds of cycles after its transfer, and
+``CNT_CHECK`` counts it then.
 
 A record that passes those checks goes to its bank. There it is dropped and
 counted in ``CNT_TAG`` when its row is not armed (early record, or a row
@@ -183,8 +190,13 @@ offset  name              access  reset       contents
 ======  ================  ======  ==========  ===================================
 
 ``STATUS`` is answered by the front end itself and works while the crossings
-are held. Every other register lives in the engine. The counters wrap at
-16 bits. ``NOW`` counts engine cycles from reset and wraps at 22 bits.
+are held. Every other register lives in the engine. A read of ``DOORBELL`` or
+``COMMIT`` returns 0. The counters wrap at 16 bits. ``NOW`` counts engine
+cycles from reset and wraps at 22 bits.
+
+At an engine reset ``LINK`` can still read 1 for up to two ``hclk`` cycles
+after ``ENGINE_RESET`` reads 1. Software waits for ``LINK`` 1 with
+``ENGINE_RESET`` 0.
 
 ``FAIL_MASK_LO`` and ``FAIL_MASK_HI`` exist only in the failed-peer mask ECO
 (see `Failed-peer mask`_). In the base design their offsets are unmapped.
@@ -213,6 +225,9 @@ word   bits     field           meaning
 5-7    —        —               stored, unused
 =====  =======  ==============  ==========================================
 
+Other bits of words 3 and 4 are ignored. A member mask of 0 is legal: every
+row is full when armed and completes at its first scan.
+
 Software allocates the tile positions and the generation for the whole group,
 so that every member's descriptor names the same rows with the same ``gen``
 and a record's tag matches the same chunk at every receiver. A tile position is a
@@ -230,10 +245,12 @@ Doorbells
 ---------
 
 A write of a slot number to ``DOORBELL`` starts that slot's collective. The
-engine answers at once: OKAY when the doorbell queue (8 entries) took it, and
-ERROR when ``CTRL.ENABLE`` is 0, the slot is busy, or the queue is full. An
-accepted doorbell marks the slot busy. The slot stays busy, and its descriptor
-locked, until the collective's last release has been sent on the release port.
+engine answers at once: OKAY when the doorbell queue (8 entries, behind the
+collective that the post unit is working on) took it, and ERROR when
+``CTRL.ENABLE`` is 0, the slot is busy, or the queue is full. An accepted
+doorbell marks the slot busy. The slot stays busy, and its descriptor locked,
+until the releases of all its tiles have been sent on the release port (the one
+flagged last can come before others).
 Its busy flag then clears and ``IRQ_STATUS.DONE`` is set.
 
 The post unit takes doorbells in order. For each tile ``k`` it waits until the
@@ -247,25 +264,31 @@ been queued for the release port.
 Timeouts and re-reads
 ---------------------
 
-Each bank scans its armed rows in idle cycles, and at least once in every 64
-cycles. A scan that finds a row past its deadline queues one re-read for every
-missing peer and moves the deadline to ``NOW + RETRY``, so each missing peer is
-asked at most once per retry interval. Because a bank reaches each row again
-only as its scan pointer comes round, a re-read follows the deadline by up to
-one scan sweep: at most 256 cycles in an idle bank and at most 16,896 cycles
-under full arrival load. This bound holds while the row is scanned within
+Each bank scans its armed rows in idle cycles. While its row-full queue has
+room and its expired register is free, a bank also starts a scan read at most
+67 cycles after the last one, whatever else it is doing. A scan held off for 64
+cycles takes the next slot that no write-back or arm write takes, and those can
+hold it for at most three cycles. A scan that finds a row past its deadline
+queues one re-read for every missing peer and moves the deadline to
+``NOW + RETRY``, so each missing peer is queued for a re-read at most once per
+retry interval. Re-reads that waited behind a held request port can leave
+closer together. Because a bank reaches each row again only as its scan pointer
+comes round, the scan that finds the row expired comes up to one sweep after
+the deadline: at most 256 cycles in an idle bank and at most 256 x 67 = 17,152
+cycles under full arrival load. The re-read then waits its turn in the reissue
+queue and at the request port. This bound holds while the row is scanned within
 2^21 cycles (about 2.6 ms) of its deadline. A row kept from its scan for longer
-by a held port reads as not expired until ``NOW`` has wrapped past its
-deadline again, and its re-reads can come up to 2^21 cycles late. A re-read is
-dropped at the request egress, and not counted, when its slot is no
-longer busy (the collective completed), when the slot's descriptor now has
-another ``gen``, or when the row lies outside the descriptor's tiles. A re-read
-already offered on the request port (``req_valid`` at 1) is sent, since the
-port's holding rule forbids taking it back. Re-reads are queued in the reissue queue
-(132 entries, 128 in its SRAM and four in its output FIFO) and sent on the
-request port, sharing it with posts. When the
-reissue queue is full, expired rows wait and nothing is lost. A scan that finds
-a row complete completes it as an arrival would.
+by a held port reads as not expired until ``NOW`` has wrapped past its deadline
+again, and its re-reads can come up to 2^21 cycles after its scans resume, and
+at most 2^22 cycles after its deadline. A re-read is dropped at the request
+egress, and not counted, when its slot is no longer busy (the collective
+completed), when the slot's descriptor now has another ``gen``, or when the row
+lies outside the descriptor's tiles. A re-read already offered on the request
+port (``req_valid`` at 1) is sent, since the port's holding rule forbids taking
+it back. Re-reads are queued in the reissue queue (132 entries, 128 in its SRAM
+and four in its output FIFO) and sent on the request port, sharing it with
+posts. When the reissue queue is full, expired rows wait and nothing is lost. A
+scan that finds a row complete completes it as an arrival would.
 
 Failed-peer mask
 ----------------
@@ -297,7 +320,7 @@ one in the timeout scanner, 132 in the reissue queue and two in the request
 egress), and the peer may answer any of them after it returns.
 
 A scan completes a waiting row as an arrival would. It reaches each armed row
-within 256 cycles in an idle bank and within 16,896 cycles under full arrival
+within 256 cycles in an idle bank and within 17,152 cycles under full arrival
 load, while the row-full queue and the reissue queue move. So a held release
 port or a held request port also holds completions by scan.
 
@@ -369,12 +392,18 @@ an AHB access in the first cycle after reset  held until the front end can answe
 Latency and throughput
 ----------------------
 
-Without contention, ``rel_valid`` rises at most 11 ``eng_clk`` cycles after the
-record that completes a tile transferred at its arrival port (10 by design).
-With records spread over the six banks the block takes at least 2.85 records
-per cycle in steady state, with 64-member groups: each bank takes one record
+Latency is counted in ``eng_clk`` edges, from the edge on which the record
+that completes a tile transfers at its arrival port to the first edge that
+samples ``rel_valid`` at 1. Without contention it is at most 11 edges. The
+design takes 7, and up to 10 when the record waits for slots.
+
+With records spread evenly over the six banks, each port sending to the six
+banks in turn, the block takes at least 2.85 records per cycle in steady
+state, with 64-member groups: each bank takes one record
 every two cycles less the slots of forced scans and arms (31.3 records in 64
-cycles), which gives 2.93 over six banks. The peak of the four arrival ports
+cycles), which gives 2.93 over six banks. With banks chosen at random, each
+port's head record waits for its bank, and the block takes about 2.7 per cycle
+(an estimate that no bench run measures). The peak of the four arrival ports
 together is 4 per cycle, so at full offered load the ports are held back.
 
 A bank holds its arrivals while its row-full queue is full, so a held release

@@ -230,10 +230,16 @@ The held-off count runs in every cycle in which the pointer stands on a valid
 row and the row-full queue has room, including the cycle of the scan's own
 merge and the cycles in which the expired register waits for the timeout
 scanner. Under continuous demand a forced scan therefore comes 64 cycles after
-the last scan, unless that cycle is taken by a write. With arrivals that write
-back, the 64th cycle after a scan with nothing to write is always an arrival's
-write, because the 63 slots in between cannot all go to read and write pairs,
-and such a forced scan comes 65 or 66 cycles after the last.
+the last scan, unless that cycle is taken by a write-back or an arm write. With
+arrivals that write back, the 64th cycle after a scan with nothing to write is
+always an arrival's write, because the 63 slots in between cannot all go to
+read and write pairs, and such a forced scan comes 65 or 66 cycles after the
+last. An arm write also goes ahead of a forced scan. Arm writes to one bank
+come at least two cycles apart, and a write-back needs a read two cycles
+earlier, which the forced scan stops. So at most three cycles (two write-backs
+and an arm write, or an arm write, a write-back and an arm write) go ahead of
+it, and a forced scan comes at most 67 cycles after the last under every
+demand that the slot rule allows.
 
 The count used to stop in the merge cycle and while the expired register was
 full, and the latency run's forced-scan period check failed with "bank 0
@@ -242,9 +248,10 @@ The bank's count changed after RTL freeze for that reason.
 
 When a scan finds a valid row past its deadline, it sends the row's tag, slot
 and missing peers to the timeout scanner. In its write slot it restamps the
-deadline word with ``NOW + RETRY``, so each missing peer is asked at most once
-per retry interval. A scan that needs the timeout scanner and finds it busy does
-not start, and the row is found again on a later pass.
+deadline word with ``NOW + RETRY``, so each missing peer is queued for a
+re-read at most once per retry interval. Re-reads that waited behind a held
+request port can leave closer together. A scan that needs the timeout scanner
+and finds it busy does not start, and the row is found again on a later pass.
 
 Tile unit
 ---------
@@ -273,15 +280,18 @@ and nothing is lost. The reissue queue is a 128-entry FIFO in the 128x64 SRAM
 behind a four-entry output FIFO. An SRAM read on its way to the output FIFO
 counts against its four entries, so the queue holds 132 re-reads at most.
 
-A bank reaches a row again only when its scan pointer comes round, so a re-read
-follows the deadline by up to one scan sweep. That is 256 cycles in an idle bank
-and 16,896 cycles under full arrival load (see `Throughput`_).
+A bank reaches a row again only when its scan pointer comes round, so the scan
+that finds a row expired comes up to one scan sweep after the deadline. That is
+256 cycles in an idle bank and 17,152 cycles under full arrival load (see
+`Throughput`_). The re-read then waits its turn in the reissue queue and at the
+request port.
 
 The bound needs the scan to reach the row within 2^21 cycles (2.6 ms) of its
 deadline. A held release or request port can stop the scans for longer. The
 row then reads as not expired, because ``(NOW - deadline) mod 2^22`` has
 passed ``2^21``, until ``NOW`` wraps past the deadline again, so its re-reads
-can come up to 2^21 cycles late.
+can come up to 2^21 cycles after its scans resume, and at most 2^22 cycles
+after its deadline.
 
 The request egress shares the request port between posts and re-reads, and the
 two take turns when both wait. For a re-read it reads the descriptor slot named
@@ -313,10 +323,11 @@ alone, because an earlier re-arm would reset ``rows_done`` under an event still
 in a queue.
 
 A descriptor slot is busy, and its descriptor locked, from its doorbell until
-the collective's last release has been sent on the release port. The lock is
-there because the egress reads the descriptor to build every re-read. A commit
-to a busy slot is dropped and raises ``IRQ_STATUS.COMMIT_ERROR``. So is a commit
-whose first tile position names bank 6 or 7, or whose tile count is over 384.
+the releases of all its tiles have been sent on the release port (the one
+flagged last can come before others). The lock is there because the egress
+reads the descriptor to build every re-read. A commit to a busy slot is dropped
+and raises ``IRQ_STATUS.COMMIT_ERROR``. So is a commit whose first tile
+position names bank 6 or 7, or whose tile count is over 384.
 
 A commit writes the whole 256-bit staging register, because the descriptor SRAM
 has no write mask. Commit writes, post reads and egress reads share its one
@@ -381,14 +392,16 @@ Each reset pin passes a two-flop synchronizer in its domain. The reset then
 asserts and releases on a clock edge, and all outputs change on timed paths.
 All flip-flops reset synchronously, because the kit's scan flops have no
 asynchronous reset. The clocks run during reset. While the engine is in reset
-``arr*_ready``, ``req_valid`` and ``rel_valid`` are low, and while the fabric
-side is in reset ``hreadyout`` is high and ``irq`` low.
+``arr*_ready``, ``req_valid`` and ``rel_valid`` are low, and while ``hresetn``
+is low ``hreadyout`` is high and ``irq`` low.
 
-A reset of the engine alone clears all engine state and drops the collectives
-in flight. ``CTRL.ENABLE`` returns to 0, and until software sets it again all
-arrival records are accepted and dropped and doorbells are refused. Records
-of collectives from before the reset are still in the switch, and a new use of
-a row can carry the same ``gen`` as an old one. Software must therefore wait
+A reset of the engine alone clears the engine's state and drops the collectives
+in flight. The descriptor SRAM is not cleared: a slot keeps the descriptor last
+committed to it, and software commits a slot before its first doorbell after
+power-up. ``CTRL.ENABLE`` returns to 0, and until software sets it again all
+arrival records are accepted and dropped and doorbells are refused. Records of
+collectives from before the reset are still in the switch, and a new use of a
+row can carry the same ``gen`` as an old one. Software must therefore wait
 until the fabric has drained before it sets ``ENABLE``.
 
 A reset of the fabric side alone clears the AHB front end, and the engine keeps
@@ -624,7 +637,10 @@ Latency
 The specification's limit is 11 cycles from the arrival record that completes a
 tile to ``rel_valid`` at the pin, without contention. Without contention means
 no other arrival, post, arm or re-read in the block, with the scans running as
-usual. The pipeline takes 7 cycles.
+usual. The pipeline takes 7 cycles. The cycle in which the record transfers
+is cycle 0, and the latency is the cycle in which ``rel_valid`` is first high,
+which is the count of ``eng_clk`` edges from the transfer edge to the first
+edge that samples ``rel_valid`` at 1 (interface, *Latency and throughput*).
 
 =====  ================================================================
 cycle  step
@@ -681,13 +697,18 @@ slots per tile of four events, or 4 / 9 = 0.44 events per cycle. The first
 count SRAM serves banks 0 to 3, which take 4 x 31.3 / 64 = 1.96 arrivals per
 cycle. A group of ``m`` members completes 1.96 / ``m`` of their rows per cycle,
 which fits for ``m`` of 1.96 / 0.44 = 4.4 or more, so five members. A group of
-two is held to about 0.44 x 2 = 0.89 arrivals per cycle on each count SRAM's
-banks, 1.8 in all. That is close to the 2 per cycle that two peers posting one
-chunk a cycle each can send at most.
+two completes a row with every two records. With records spread evenly, banks
+0 to 3 carry two thirds of them, and their count SRAM takes at most 0.44 events
+per cycle. That gives 0.44 x 2 = 0.89 records per cycle on banks 0 to 3 and
+0.89 x 6 / 4 = 1.33 in all. With the tiles armed ahead, the count SRAM spends
+only the two slots of each event and takes 0.5 events per cycle, which gives
+1.0 records per cycle on banks 0 to 3 and 1.5 in all. The second count SRAM
+takes a third of the events and is never the limit.
 
 A bank saturated by arrivals scans only in its forced slots. A valid row is
-then visited at least once in 256 x 66 = 16,896 cycles (21.1 us). A deadline can
-be seen that late. The bound holds only while the bank's row-full queue has
+then visited at least once in 256 x 67 = 17,152 cycles (21.4 us), since a
+forced scan comes at most 67 cycles after the last (see `Scans`_). A deadline
+can be seen that late. The bound holds only while the bank's row-full queue has
 room and its expired register is free, because a scan starts only then.
 
 Timing budget
@@ -919,7 +940,7 @@ When a bit is set, a row that waits only for that peer completes at its next
 merge. That is normally its next scan, since all other members have arrived,
 but a duplicate or a late record of another peer completes it as well (and is
 counted in ``CNT_DUP`` as before). A scan visits a valid row within 256 cycles
-in an idle bank and 16,896 cycles under full arrival load (see `Throughput`_),
+in an idle bank and 17,152 cycles under full arrival load (see `Throughput`_),
 as long as the bank's row-full queue has room and its expired register is free.
 The expired register stays full while the reissue queue is full, so completions
 by scan wait for a held request port just as timeouts do.
@@ -1036,7 +1057,8 @@ releases is free.
 If ``rel_ready`` is held low for more than 2^21 cycles (2.6 ms) past a row's
 deadline, the row reads as not expired until ``NOW`` has wrapped past the
 deadline again (see `Timeouts and re-reads`_). Rows that also wait for
-unmasked peers then get their re-reads up to 2^21 cycles late. This is the
+unmasked peers then get their re-reads up to 2^21 cycles after the scans
+resume, and at most 2^22 cycles after their deadline. This is the
 base design's behaviour, and the ECO does not change it.
 
 Implementation
