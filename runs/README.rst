@@ -83,6 +83,11 @@ release b8acca7 (rel.-1.1)     sign-off        +10.4    0         +8.02     — 
 mask patch (rel.-1.2)          edit            +13.2    0         -25.3     —         —          +1,162 cells
 mask patch (rel.-1.2)          global route    +13.2    0         -0.0      —         —          +1,386 cells
 mask patch (rel.-1.2)          detailed route  stopped  —         —         —         2,637      —
+outline fixed (rel.-1.1.1)     final           +13.2    0         +1.8      —         0          8,927.2
+outline fixed (rel.-1.1.1)     repair ECO      +13.2    0         +8.2      —         0          8,927.2
+outline fixed (rel.-1.1.1)     ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
+outline fixed (rel.-1.1.1)     7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
+outline fixed (rel.-1.1.1)     Vt swaps        +10.4    0         +8.9      —         0          9,336.8
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -132,7 +137,10 @@ rows are ``signoff run --record`` (hold the worst of both modes, +8.02 ps
 the ECO database's shift mode after its two shift swaps). The ``release b8acca7`` rows are the
 sign-off command's ``--record`` runs inside the ``make signoff`` from an empty
 build folder at b8acca7 (section *Run from an empty build folder at commit
-b8acca7*), the commit of release 1.1.
+b8acca7*), the commit of release 1.1. The ``outline fixed`` rows are the
+flow's reports of the ``make signoff`` from an empty build folder at commit
+3262007 (run record *Release 1.1.1: the frozen outline set by the flow*),
+read as the release 1.1 rows above.
 
 Releases
 --------
@@ -273,12 +281,21 @@ timing in the chip* gives the work toward it.
 Release 1.1 is commit b8acca7. The commits after it change documents and run
 records only, up to the work on release 1.2.
 
-Release 1.2 (in progress)
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Release 1.1.1
+~~~~~~~~~~~~~
+
+The flow's settings now give the outline frozen at RTL freeze, and the
+floorplan check refuses any other outline. The run record *Release 1.1.1:
+the frozen outline set by the flow* gives the fix and the run from an empty
+build folder at commit 3262007, whose databases equal release 1.1's.
+
+Release 1.2 (stopped)
+~~~~~~~~~~~~~~~~~~~~~
 
 The run record *Release 1.2: the failed-peer mask as a patch on the routed
 base* builds the mask as a patch: 1,386 cells added and none removed or
 moved, and 2,091 nets routed again, against 5,713, 2,223 and every net in
 release 1.1. Its detailed route has stopped four times on DRT-1231 at
 pins of untouched flops, so no routed database of the patch
-exists yet, and release 1.1 stays the release.
+exists. The work stopped at commit 6a60f70, and its scripts stay in
+``eco/patch`` outside the build and CI.

@@ -191,7 +191,10 @@ What is still open
   tapped command data) wait for that extraction.
 - The layout picture of the new ECO database and the picture of the patch
   alone.
-- Release 1.2 is not cut; release 1.1 (commit b8acca7) stays the release.
+- Release 1.2 is not cut. The work stopped at commit 6a60f70, where the
+  patch scripts are the build's ECO stages. From commit 3262007 on, the
+  build makes release 1.1's ECO again, and the patch scripts stay in
+  ``eco/patch`` outside the build and CI; they run at commit 6a60f70.
 
 .. figure:: patch-1.2-placed.png
    :width: 100%

@@ -27,12 +27,9 @@ south edge and the control column in the east.
 The figures are those of the ECO database (`agr_eco`) of release 1.1, from
 the sign-off command's run with `--record` inside the `make signoff` from an
 empty build folder at commit b8acca7, in both modes at SS, TT and FF, unless
-the run column says otherwise. That run is described in the run record
-[*Release 1.1: hold margin for flat timing in the chip*](runs/release-1.1.rst),
-section *Run from an empty build folder at commit b8acca7*.
-`runs/signoff.csv` is that run's. It equals the file that the build of
-commit 594f92c wrote, because every stage's report, DEF and netlist of the
-two builds are equal. Release 1.0's figures are in the run record
+the run column says otherwise (run record
+[*Release 1.1: hold margin for flat timing in the chip*](runs/release-1.1.rst)).
+`runs/signoff.csv` is that run's. Release 1.0's figures are in the run record
 [*Release build: base and failed-peer mask ECO with the proof of the edit*](runs/release-1.0.rst).
 
 | target | specification | measured (ECO database) | run |
@@ -40,13 +37,13 @@ two builds are equal. Release 1.0's figures are in the run record
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +10.4 ps (func), +861.0 ps (shift at 100 MHz) | sign-off run |
 | hold at FF | >= 0 | +8.9 ps (func), +8.0 ps (shift) | sign-off run |
 | hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` and `--release` |
-| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the b8acca7 run (functional mode, the same figures as on the 594f92c hand-off views), shift mode at commit 893bd6e on the 594f92c views (run record *Release 1.1: hold margin for flat timing in the chip*, section *Flat timing on the release views*) |
+| hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the 3262007 run, both modes, the same figures as release 1.1's (run record *Release 1.1.1: the frozen outline set by the flow*) |
 | clock slew at TT | <= 60 ps | 32.5 ps; at SS the flow's own leaf bound of 60 ps holds, worst 44.9 ps at a count SRAM's clock pin | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
 | port-register skew, eng_clk | <= 62.5 ps | 47.6 ps at SS | sign-off run |
 | release latency without contention | <= 11 cycles | 7 cycles | bench `latency`, sign-off run |
 | records per cycle, 64-member groups | >= 2.85 (six banks) | 2.94 | bench `workload`, sign-off run |
-| die area, frozen outline | <= 37,035.54 um2 | 37,035.53 um2 (272.16 x 136.08 um), pins and pin order as the base | sign-off run (`frozen`) |
+| die area, frozen outline | 37,035.52 to 37,035.54 um2 | 37,035.53 um2 (272.16 x 136.08 um), pins and pin order as the base | sign-off run (`frozen`) |
 | synthesized cells | about 48,000, locked ceiling 96,000 | 49,870 (103.9%) without buffers and ties | `make eco-synth` |
 | utilization | 52% starting | 51.9% routed | sign-off run |
 | SLVT share | <= 35% of cells | 11.0% | flow report `7_eco` |
@@ -63,33 +60,31 @@ typical-only views and are estimates.
 ## Status
 
 Release 1.1 is commit b8acca7. It holds the base design `agr` and the
-failed-peer mask ECO `agr_eco`, which is the database to deliver, under the
-specification's hold margin of 6 ps for flat timing in the chip. Both levels
-are signed off.
+failed-peer mask ECO `agr_eco`, which is the database to deliver. Both
+levels are signed off (SIGNOFF PASS agr and agr_eco with `--record` and
+with `--release`, hold +8.02 ps, setup +10.40 ps).
 
-- One `make signoff` from a fresh clone of b8acca7 and an empty build folder
-  gave SIGNOFF PASS agr (29 passed, setup +13.2 ps at SS, hold +8.06 ps at
-  FF) and SIGNOFF PASS agr_eco (30 passed, hold +8.02 ps, setup +10.40 ps)
-  with `--record`.
-- `signoff run --release` on that build gave SIGNOFF PASS agr (30 passed)
-  and SIGNOFF PASS agr_eco (31 passed, hold +8.02 ps, setup +10.40 ps,
-  76.343 mW).
+From commit 3262007 the flow's settings give the outline frozen at RTL
+freeze, and the floorplan check refuses any other die or core. The same
+commit puts release 1.1's ECO scripts back into the build. One `make
+signoff` from a fresh clone of 3262007 and an empty build folder made every
+stage of both levels: its databases from synthesis to global route equal
+those of a build of b8acca7 byte for byte, and every later stage report, the
+own checks and the flat timing give release 1.1's figures (run record
+[*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
+Its sign-off of both levels was still running at this commit, so release
+1.1.1 is not cut yet. The commits after b8acca7 up to 3262007 change
+documents, run records and the patch scripts below only. How the releases
+were reached is given in [*Runs*](runs/README.rst), section *Releases*, and
+in the run records named there.
 
-Release 1.2, which builds the mask as a patch on the routed base (1,386
-cells added, none removed or moved, 2,091 nets routed again), is in
-progress: its detailed route stops on DRT-1231, so it has no routed
-database and no sign-off yet (run record
+The failed-peer mask as a patch on the routed base, with the base's
+placement and wires kept (1,386 cells added, none removed or moved, 2,091
+nets routed again), stopped at commit 6a60f70: its detailed route stopped
+four times on DRT-1231 (run record
 [*Release 1.2: the failed-peer mask as a patch on the routed base*](runs/release-1.2.rst)).
-The ECO scripts on main are those of the patch, so `make signoff` on main
-does not rebuild release 1.1's ECO database; that database is built by
-commit b8acca7.
-
-The commits after b8acca7 up to the work on release 1.2 change documents
-and run records only. Release
-1.0 is commit 8ed8de7, signed off the same way under the limits of that
-commit. How both releases were reached is given in
-[*Runs*](runs/README.rst), section *Releases*, and in the run records named
-there.
+Its scripts stay in `eco/patch` outside the build and CI, and they run at
+commit 6a60f70.
 
 RTL freeze is declared at commit 9bc308c, and one RTL change followed. A
 bench check of the forced scan's period under continuous demand failed, so
@@ -122,29 +117,18 @@ applies to a copy.
   (`flow/eco.tcl`) has not completed on a real change. With 57 hold buffers
   it stopped twice on DRT-1231, at pins that no change touched, and hold is
   now repaired by swaps that reroute nothing.
-- A bank's forced scan with nothing to write comes 65 or 66 cycles after the
-  last one between arrivals that write back (specification, section
-  *Scans*). The bench asserts the 64-cycle period only under a flood of
-  stale records.
+- A bank's forced scan comes 65 to 67 cycles after the last under load
+  (specification, section *Scans*). The bench asserts the 64-cycle period
+  only under a flood of stale records.
 - The SRAM macros have only a typical Liberty view, so every figure that
   involves them is an estimate.
-- Release 1.1's ECO has 5,713 cells added and 2,223 removed, the copies of
-  cones that synthesis rebuilt around the mask, and every signal net routed
-  twice (run record *Release build: base and failed-peer mask ECO with the
-  proof of the edit*). The patch of release 1.2 replaces it, but its
-  detailed route stopped four times on DRT-1231 in its third pass, at
-  pins of untouched flops, also after clearing the scan-enable tree (305
-  nets, over the goal of 2,330 nets rerouted).
-- In the patch, the mask OR stands in the bank room, so each row bit makes a
-  detour there (review row P1), and the command data that the mask flops tap
-  lose hold into `retry_q` and `timeout_q` (row P3). Both wait for the
-  patch's routed extraction.
-- The patch's 73 register-room flops lengthen scan chain 9 to 785 flops
-  against 712 to 715 in the other engine chains (row P4).
-- The queue clock-gate enables behind the mask OR stay single-cycle paths,
-  and the mask exception's comment lists them among the endpoints it covers
-  (row P2).
-- `eco/patch/synth.tcl` and `flow/shift_views.tcl` repeat the library list
+- The ECO adds 5,713 cells and removes 2,223, the copies of cones that
+  synthesis rebuilt around the mask, and routes every signal net twice (run
+  record *Release build: base and failed-peer mask ECO with the proof of
+  the edit*). The patch that would keep the base's placement and wires has
+  no completed detailed route (above). Review rows P1 to P4 list its open
+  faults.
+- `flow/shift_views.tcl` and `eco/patch/synth.tcl` repeat the library list
   of `flow/synth.tcl`. That script is an input of every base stage, so
   moving the list into a shared file would rebuild the base.
 - Sign-off's DRC runs on its own sample of 79 of the die's 392 windows. The
@@ -171,8 +155,7 @@ run side by side.
 | `make own-checks` | scan shift simulation, four-state simulation and the targets the sign-off command does not measure, clock leaves among them |
 | `make own-checks-cases` | each own check on its bad input from `tests/cases/`, which it must refuse |
 | `make eco-sources`, `eco-model`, `eco-synth` | the failed-peer mask ECO's patched copy of the sources, its bank pipeline model and its synthesis, under `build/eco/` |
-| `make eco-implement`, `eco-route`, `eco-timing`, `eco-gds` | the ECO as a patch on the base's routed database: the patch synthesized on its own, its patch points found in the base netlist, the patched base simulated against the patched synthesis, the edit with every base cell locked and an incremental global route of the changed nets; then detailed route of those nets and extraction, repair of the patch's nets with a new route of the nets it changed and threshold-voltage swaps on the routed database, and GDS, under `build/eco/agr/` |
-| `make eco-verify`, `eco-verify-case` | the patch simulation alone, and on a plan with one row-bit load dropped, which it must refuse |
+| `make eco-implement`, `eco-route`, `eco-timing`, `eco-gds` | the ECO on the base's routed database, through global route and repair, then detailed route and extraction, then timing repair with a new route of every signal net and threshold-voltage swaps on the routed database, and GDS, under `build/eco/agr/` |
 | `make handoff` | the hand-off views of the ECO database in `build/handoff/` and their check; `make handoff-case` shows the check refusing its bad inputs |
 | `make eco-long-bench`, `eco-long-bench-case` | the ECO bench's run too long for the sign-off bench (`deadline_wrap`), and that run refusing a bank whose deadline compare takes bit 20 for bit 21 |
 | `make eco-own-checks`, `eco-floorplan-case` | the own checks on the ECO level, the floorplan check against the base database among them, and that check on its bad input |
