@@ -12,13 +12,14 @@ interface*), and the design itself is explained in the specification
 The chip gets the views of the failed-peer mask ECO. The ECO keeps the outline,
 the pins, the pin order and the macro placement of the base design, which its
 sign-off holds frozen. Everything said here about placement holds for both.
-Figures marked as the ECO's come from the second ECO database of the release
-build (run record *Release build: base and failed-peer mask ECO with the
-proof of the edit*, section *Second ECO build*), which ends SIGNOFF PASS
-with ``--record`` and with ``--release``. Other figures are the base
-design's from the closure run, the sign-off of the base design rebuilt from
-an empty build folder (run record *Closure run*, SIGNOFF PASS at commit
-32e99bd).
+Figures marked as the ECO's come from the ECO database of release 1.1.1,
+built by one ``make signoff`` from an empty build folder at commit 3262007
+(run record *Release 1.1.1: the frozen outline set by the flow*), which
+ends SIGNOFF PASS at both levels with ``--record``. Its databases and
+sign-off figures equal those of release 1.1 (commit b8acca7). Other figures
+are the base design's from the closure run, the sign-off of the base design
+rebuilt from an empty build folder (run record *Closure run*, SIGNOFF PASS
+at commit 32e99bd).
 
 Placement
 ---------
@@ -182,17 +183,18 @@ Timing in the chip
 ------------------
 
 ==============================================  ================================  ==========
-figure (ECO database, release build)            value                             SRAM view
+figure (ECO database, release 1.1.1)           value                             SRAM view
 ==============================================  ================================  ==========
-setup slack, func, SS                           +5.2 ps                           estimate
-hold slack, func, FF / TT / SS                  +3.4 / +12.5 / +19.6 ps
-setup slack, shift, SS                          +857.2 ps
-``eng_clk`` at the port registers, SS           mean 387 ps
-port-register skew, ``eng_clk``, SS             46 ps (limit 62.5 ps)
-power, workload at TT                           76.4 mW, 63.6 mW of it macros     estimate
+setup slack, func, SS                           +10.4 ps                          estimate
+hold slack, func, FF / TT                       +8.9 / +18.4 ps
+hold slack, shift, FF / TT                      +8.0 / +16.3 ps
+setup slack, shift, SS                          +861.0 ps
+``eng_clk`` at the port registers, SS           339 to 412 ps, flops' mean 387 ps
+port-register skew, ``eng_clk``, SS             47.6 ps (limit 62.5 ps)
+power, workload at TT                           76.3 mW, 63.6 mW of it macros     estimate
 static IR drop                                  1.85% (12.9 mV)                   estimate
 cells without buffers and ties (synthesis)      49,870
-standard-cell area, utilization                 9,159.3 um2, 51.9%
+standard-cell area, utilization                 9,159.4 um2, 51.9%
 DRC                                             0 in the 79 of 392 windows
                                                 that sign-off samples
 LVS                                             pass
@@ -307,7 +309,7 @@ grid repeats every 50 um, two copies can both match it only if their offset
 is a multiple of 50 um in x and in y.
 
 With these feed points and the workload's activity at TT, the ECO database
-read a static drop of 1.85% (12.9 mV) at 76.4 mW (the closure run 76.2 mW),
+read a static drop of 1.85% (12.9 mV) at 76.3 mW (the closure run 76.2 mW),
 against the specification's 3%
 per rail. The 3% is the block's share, from the feed points down to the cells.
 The chip's own drop, from the package to the feed points, adds to it and must
@@ -317,8 +319,8 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views from the ECO's routed database into
-``build/handoff``. In the release build they were made from the second ECO
-database, the one signed off, and pass their own check ("check_handoff: 13
+``build/handoff``. In the release 1.1.1 run they were made from the ECO
+database that sign-off passed, and pass their own check ("check_handoff: 13
 views of build/handoff pass").
 
 =========  ==================================================================  ============

@@ -88,6 +88,8 @@ outline fixed (rel.-1.1.1)     repair ECO      +13.2    0         +8.2      — 
 outline fixed (rel.-1.1.1)     ECO route ext.  -198.9   -8,306.8  +6.6      —         0          9,317.1
 outline fixed (rel.-1.1.1)     7_eco extract.  +0.3     0         +8.9      —         0          9,336.8
 outline fixed (rel.-1.1.1)     Vt swaps        +10.4    0         +8.9      —         0          9,336.8
+outline fixed (rel.-1.1.1)     base sign-off   +13.2    0         +8.06     —         0          8,749.9
+outline fixed (rel.-1.1.1)     sign-off        +10.4    0         +8.02     —         0          9,159.4
 =============================  ==============  =======  ========  ========  ========  =========  ==================
 
 Hold at placement is not repaired; the flow repairs hold after the clock
@@ -140,7 +142,8 @@ build folder at b8acca7 (section *Run from an empty build folder at commit
 b8acca7*), the commit of release 1.1. The ``outline fixed`` rows are the
 flow's reports of the ``make signoff`` from an empty build folder at commit
 3262007 (run record *Release 1.1.1: the frozen outline set by the flow*),
-read as the release 1.1 rows above.
+read as the release 1.1 rows above, and its sign-off rows the sign-off
+command's ``--record`` runs in that command.
 
 Releases
 --------
@@ -163,6 +166,11 @@ release  commit     what ran
                     build (SIGNOFF PASS agr, 30; SIGNOFF PASS agr_eco, 31)
                     (run record *Release 1.1: hold margin for flat timing in
                     the chip*)
+1.1.1    3262007    one ``make signoff`` from a fresh clone and an empty build
+                    folder at 3262007 (SIGNOFF PASS agr, 29, and agr_eco,
+                    30, with ``--record``); ``--release`` not run (run
+                    record *Release 1.1.1: the frozen outline set by the
+                    flow*)
 =======  =========  ==========================================================
 
 Base design before release 1.0
@@ -287,7 +295,10 @@ Release 1.1.1
 The flow's settings now give the outline frozen at RTL freeze, and the
 floorplan check refuses any other outline. The run record *Release 1.1.1:
 the frozen outline set by the flow* gives the fix and the run from an empty
-build folder at commit 3262007, whose databases equal release 1.1's.
+build folder at commit 3262007, whose databases equal release 1.1's. It
+gave SIGNOFF PASS at both levels with ``--record``, with release 1.1's
+figures. Release 1.1.1 is commit 3262007; the commits after it change
+documents and run records only.
 
 Release 1.2 (stopped)
 ~~~~~~~~~~~~~~~~~~~~~

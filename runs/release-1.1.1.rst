@@ -116,5 +116,36 @@ eight threads (at ``nice`` 5 and 15), for the comparison below.
 Sign-off
 --------
 
-The sign-off command's runs of both levels inside the ``make signoff``
-were still running when this record was committed.
+The two sign-off runs inside the command, side by side with ``--record``:
+
+.. code-block:: text
+
+   figures: ... synth_cells=53214 ... cell_area_um2=8749.9 wire_length_um=4.7655e+05 power_mw=76.177 period_ns=1.25 setup_slack_ns=0.013178 hold_slack_ns=0.008062 ...
+   SIGNOFF PASS agr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   figures: ... synth_cells=53998 ... cell_area_um2=9159.4 wire_length_um=6.321e+05 power_mw=76.343 period_ns=1.25 setup_slack_ns=0.010401 hold_slack_ns=0.008016 ... multicycles=3
+   SIGNOFF PASS agr_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The base level's ``faults`` check planted the new ``outline_shrunk`` beside
+the other four, and the check refused it ("the command exited with 1 and
+printed 'is not the frozen'"). The ``goals`` check holds ``die_area_um2``
+to the new range at both levels. ``runs/signoff.csv`` as this run wrote it
+equals the file of release 1.1 (``cmp``). The ECO database by mode and
+corner (sign-off's slack figures, ps) is release 1.1's too:
+
+=========  ==========  ==========  ==========
+mode       setup SS    hold FF     hold TT
+=========  ==========  ==========  ==========
+func       +10.4       +8.9        +18.4
+shift      +861.0      +8.0        +16.3
+=========  ==========  ==========  ==========
+
+The command ended at 13:07 UTC, 5 h 44 min after it started, with both
+verdicts SIGNOFF PASS and no failed part in its log.
+
+Not done
+--------
+
+- The b8acca7 build beside this run stopped after global route, so the
+  detailed route and later stages were compared by their reports and the
+  sign-off figures, not by ``cmp`` of the databases.
+- ``signoff run --release`` was not run on this build.

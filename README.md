@@ -24,19 +24,21 @@ south edge and the control column in the east.
 
 ## Targets
 
-The figures are those of the ECO database (`agr_eco`) of release 1.1, from
-the sign-off command's run with `--record` inside the `make signoff` from an
-empty build folder at commit b8acca7, in both modes at SS, TT and FF, unless
-the run column says otherwise (run record
-[*Release 1.1: hold margin for flat timing in the chip*](runs/release-1.1.rst)).
-`runs/signoff.csv` is that run's. Release 1.0's figures are in the run record
+The figures are those of the ECO database (`agr_eco`) of release 1.1.1,
+from the sign-off command's run with `--record` inside the `make signoff`
+from an empty build folder at commit 3262007, in both modes at SS, TT and
+FF, unless the run column says otherwise. That run is described in the run
+record [*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst).
+`runs/signoff.csv` is that run's, and it equals release 1.1's file byte for
+byte.
+Release 1.0's figures are in the run record
 [*Release build: base and failed-peer mask ECO with the proof of the edit*](runs/release-1.0.rst).
 
 | target | specification | measured (ECO database) | run |
 |---|---|---|---|
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +10.4 ps (func), +861.0 ps (shift at 100 MHz) | sign-off run |
 | hold at FF | >= 0 | +8.9 ps (func), +8.0 ps (shift) | sign-off run |
-| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` and `--release` |
+| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` (release 1.1 also with `--release`) |
 | hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the 3262007 run, both modes, the same figures as release 1.1's (run record *Release 1.1.1: the frozen outline set by the flow*) |
 | clock slew at TT | <= 60 ps | 32.5 ps; at SS the flow's own leaf bound of 60 ps holds, worst 44.9 ps at a count SRAM's clock pin | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
@@ -59,24 +61,25 @@ typical-only views and are estimates.
 
 ## Status
 
-Release 1.1 is commit b8acca7. It holds the base design `agr` and the
-failed-peer mask ECO `agr_eco`, which is the database to deliver. Both
-levels are signed off (SIGNOFF PASS agr and agr_eco with `--record` and
-with `--release`, hold +8.02 ps, setup +10.40 ps).
+Release 1.1.1 is commit 3262007. It holds the base design `agr` and the
+failed-peer mask ECO `agr_eco`, which is the database to deliver, with the
+outline frozen at RTL freeze set by the flow's settings and held exactly by
+the floorplan check. Both levels are signed off.
 
-From commit 3262007 the flow's settings give the outline frozen at RTL
-freeze, and the floorplan check refuses any other die or core. The same
-commit puts release 1.1's ECO scripts back into the build. One `make
-signoff` from a fresh clone of 3262007 and an empty build folder made every
-stage of both levels: its databases from synthesis to global route equal
-those of a build of b8acca7 byte for byte, and every later stage report, the
-own checks and the flat timing give release 1.1's figures (run record
-[*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
-Its sign-off of both levels was still running at this commit, so release
-1.1.1 is not cut yet. The commits after b8acca7 up to 3262007 change
-documents, run records and the patch scripts below only. How the releases
-were reached is given in [*Runs*](runs/README.rst), section *Releases*, and
-in the run records named there.
+- One `make signoff` from a fresh clone of 3262007 and an empty build folder
+  gave SIGNOFF PASS agr (29 passed, setup +13.2 ps at SS, hold
+  +8.06 ps at FF) and SIGNOFF PASS agr_eco (30 passed, hold +8.02
+  ps, setup +10.40 ps) with `--record`.
+- Its databases from synthesis to global route equal those of a build of
+  release 1.1 (commit b8acca7) byte for byte, and its later stages and its
+  sign-off figures equal release 1.1's (run record
+  [*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
+
+`signoff run --release` has not been run on this build. Release 1.1 (commit
+b8acca7) was signed off the same way, with `--release` too, and release 1.0 is
+commit 8ed8de7. The commits after 3262007 change documents and run records
+only. How the releases were reached is given in [*Runs*](runs/README.rst),
+section *Releases*, and in the run records named there.
 
 The failed-peer mask as a patch on the routed base, with the base's
 placement and wires kept (1,386 cells added, none removed or moved, 2,091
@@ -89,7 +92,7 @@ commit 6a60f70.
 RTL freeze is declared at commit 9bc308c, and one RTL change followed. A
 bench check of the forced scan's period under continuous demand failed, so
 the bank's hold-off count now runs through the scan's own merge (commit
-4a9814b). The outline frozen at RTL freeze stays, a die of 272.16 x 136.08 um
+4a9814b). The outline frozen at RTL freeze, set by the flow's settings, is a die of 272.16 x 136.08 um
 (37,035.5 um2) and a core of 267.84 x 131.76 um (35,290.6 um2). The
 failed-peer mask's specification, review (rows M1 to M9 in
 [*boracite-agr design review*](doc/design_review.rst)), RTL, reference
