@@ -168,9 +168,10 @@ release  commit     what ran
                     the chip*)
 1.1.1    3262007    one ``make signoff`` from a fresh clone and an empty build
                     folder at 3262007 (SIGNOFF PASS agr, 29, and agr_eco,
-                    30, with ``--record``); ``--release`` not run (run
-                    record *Release 1.1.1: the frozen outline set by the
-                    flow*)
+                    30, with ``--record``), then ``--release`` at both
+                    levels on that build (SIGNOFF PASS agr, 30; SIGNOFF
+                    PASS agr_eco, 31) (run record *Release 1.1.1: the
+                    frozen outline set by the flow*)
 =======  =========  ==========================================================
 
 Base design before release 1.0
@@ -296,8 +297,8 @@ The flow's settings now give the outline frozen at RTL freeze, and the
 floorplan check refuses any other outline. The run record *Release 1.1.1:
 the frozen outline set by the flow* gives the fix and the run from an empty
 build folder at commit 3262007, whose databases equal release 1.1's. It
-gave SIGNOFF PASS at both levels with ``--record``, with release 1.1's
-figures. Release 1.1.1 is commit 3262007; the commits after it change
+gave SIGNOFF PASS at both levels with ``--record`` and with ``--release``,
+with release 1.1's figures. Release 1.1.1 is commit 3262007; the commits after it change
 documents and run records only.
 
 Release 1.2 (stopped)

@@ -142,10 +142,19 @@ shift      +861.0      +8.0        +16.3
 The command ended at 13:07 UTC, 5 h 44 min after it started, with both
 verdicts SIGNOFF PASS and no failed part in its log.
 
+Release checks on the same build, side by side from 13:12 UTC:
+``signoff run signoff/agr.toml -j 7 --release --out build/signoff-release``
+and ``signoff run signoff/agr_eco.toml -j 7 --release --out
+build/signoff-release-eco``, with the same figures as above:
+
+.. code-block:: text
+
+   SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS agr_eco: 31 passed; not applicable: antenna, rebuilt, levels
+
 Not done
 --------
 
 - The b8acca7 build beside this run stopped after global route, so the
   detailed route and later stages were compared by their reports and the
   sign-off figures, not by ``cmp`` of the databases.
-- ``signoff run --release`` was not run on this build.

@@ -38,7 +38,7 @@ Release 1.0's figures are in the run record
 |---|---|---|---|
 | engine clock at SS, 0.63 V, 100 C, 5% OCV | 800 MHz, setup slack >= 0 | +10.4 ps (func), +861.0 ps (shift at 100 MHz) | sign-off run |
 | hold at FF | >= 0 | +8.9 ps (func), +8.0 ps (shift) | sign-off run |
-| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` (release 1.1 also with `--release`) |
+| hold margin, worst over both modes and every corner (`hold_slack_ns`) | >= 6 ps | +8.02 ps (shift, FF); base design +8.06 ps; release 1.0: +3.4 and +1.8 ps | sign-off run, `--record` and `--release` |
 | hold lost in flat timing of two copies against the block alone | within the 6 ps margin | 1.32 ps (func and shift, FF), setup 3.11 ps at SS, all in `hclk`; no hold miss inside either copy (worst +8.79 ps func, +8.02 ps shift) | `make flat-timing` inside the 3262007 run, both modes, the same figures as release 1.1's (run record *Release 1.1.1: the frozen outline set by the flow*) |
 | clock slew at TT | <= 60 ps | 32.5 ps; at SS the flow's own leaf bound of 60 ps holds, worst 44.9 ps at a count SRAM's clock pin | sign-off run; `make eco-targets-check` |
 | signal slew, capacitance | <= 320 ps, Liberty limits | no violation | sign-off `electrical`, flow report `7_eco` |
@@ -70,13 +70,15 @@ the floorplan check. Both levels are signed off.
   gave SIGNOFF PASS agr (29 passed, setup +13.2 ps at SS, hold
   +8.06 ps at FF) and SIGNOFF PASS agr_eco (30 passed, hold +8.02
   ps, setup +10.40 ps) with `--record`.
+- `signoff run --release` on that build gave SIGNOFF PASS agr (30 passed)
+  and SIGNOFF PASS agr_eco (31 passed, hold +8.02 ps, setup +10.40 ps,
+  76.343 mW).
 - Its databases from synthesis to global route equal those of a build of
   release 1.1 (commit b8acca7) byte for byte, and its later stages and its
   sign-off figures equal release 1.1's (run record
   [*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
 
-`signoff run --release` has not been run on this build. Release 1.1 (commit
-b8acca7) was signed off the same way, with `--release` too, and release 1.0 is
+Release 1.1 (commit b8acca7) was signed off the same way, and release 1.0 is
 commit 8ed8de7. The commits after 3262007 change documents and run records
 only. How the releases were reached is given in [*Runs*](runs/README.rst),
 section *Releases*, and in the run records named there.
