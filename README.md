@@ -14,8 +14,9 @@ the routed and signed-off base design.
 
 ![Routed layout of the ECO database](runs/layout-eco-1.1.png)
 
-The picture shows the ECO database `7_eco` of the build of commit 594f92c,
-whose DEF equals that of the release 1.1 run. It is drawn by
+The picture shows the ECO database `7_eco` of the build of commit 594f92c.
+Drawn again from the release 1.1.1 run's `7_eco`, it is the same file. It is
+drawn by
 `openroad -python flow/layout_picture.py` with cells only and wires left out.
 Macros are dark grey, and each bank's logic has its own colour together with
 its crossbar queues. Cells whose name carries no unit (such as clock tree,
