@@ -182,23 +182,23 @@ input, enables every clock gate and holds every macro's chip enable low.
 Timing in the chip
 ------------------
 
-==============================================  ================================  ==========
-figure (ECO database, release 1.1.1)           value                             SRAM view
-==============================================  ================================  ==========
-setup slack, func, SS                           +10.4 ps                          estimate
+==============================================  =================================  ==========
+figure (ECO database, release 1.1.1)            value                              SRAM view
+==============================================  =================================  ==========
+setup slack, func, SS                           +10.4 ps                           estimate
 hold slack, func, FF / TT                       +8.9 / +18.4 ps
 hold slack, shift, FF / TT                      +8.0 / +16.3 ps
 setup slack, shift, SS                          +861.0 ps
 ``eng_clk`` at the port registers, SS           339 to 412 ps, flops' mean 387 ps
 port-register skew, ``eng_clk``, SS             47.6 ps (limit 62.5 ps)
-power, workload at TT                           76.3 mW, 63.6 mW of it macros     estimate
-static IR drop                                  1.85% (12.9 mV)                   estimate
+power, workload at TT                           76.3 mW, 63.6 mW of it macros      estimate
+static IR drop                                  1.85% (12.9 mV)                    estimate
 cells without buffers and ties (synthesis)      49,870
 standard-cell area, utilization                 9,159.4 um2, 51.9%
 DRC                                             0 in the 79 of 392 windows
                                                 that sign-off samples
 LVS                                             pass
-==============================================  ================================  ==========
+==============================================  =================================  ==========
 
 The paragraph below describes the base design's worst paths (closure run).
 

@@ -95,14 +95,14 @@ passed after the tree and again on the repair ECO's database:
    1369 leaf nets, worst clock pin slew 44.9 ps (u_scoreboard.u_tile.u_count_ram0...u_macro/clk), worst reach 29.2 um   (routed, SPEF)
    check_targets: PASS
 
-================================  ====================  ====================
-clock slew                        first sign-off run    closure run
-================================  ====================  ====================
-sign-off, TT, worst clock pin     74.6 ps, 25 pins over 33.9 ps, none over
-target check, SS, routed          80.3 ps               44.9 ps
-leaf drivers beyond 40 um         28 (worst 81.0 um)    0 (worst 29.2 um)
-port registers, eng_clk, SS       36 ps from the mean   43 ps from the mean
-================================  ====================  ====================
+================================  =====================  ====================
+clock slew                        first sign-off run     closure run
+================================  =====================  ====================
+sign-off, TT, worst clock pin     74.6 ps, 25 pins over  33.9 ps, none over
+target check, SS, routed          80.3 ps                44.9 ps
+leaf drivers beyond 40 um         28 (worst 81.0 um)     0 (worst 29.2 um)
+port registers, eng_clk, SS       36 ps from the mean    43 ps from the mean
+================================  =====================  ====================
 
 The signal-slew check of sign-off reads the register clock pins at TT; the
 SRAM clock pins, which the target check reads too, are its worst pins at SS.

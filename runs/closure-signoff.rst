@@ -14,14 +14,14 @@ endpoint, and the ECO's sources were added under ``eco/``.
 
 Stage times at eight threads:
 
-=============  ======  =============  ======  =============  ======
-stage          time    stage          time    stage          time
-=============  ======  =============  ======  =============  ======
-synthesis      92 s    clock tree     259 s   final          92 s
-floorplan      22 s    global route   614 s   repair ECO     151 s
-global place   427 s   detailed route 5,358 s ECO GDS        9 s
+=============  ======  ==============  =======  =============  ======
+stage          time    stage           time     stage          time
+=============  ======  ==============  =======  =============  ======
+synthesis      92 s    clock tree      259 s    final          92 s
+floorplan      22 s    global route    614 s    repair ECO     151 s
+global place   427 s   detailed route  5,358 s  ECO GDS        9 s
 placement      59 s
-=============  ======  =============  ======  =============  ======
+=============  ======  ==============  =======  =============  ======
 
 The flow took 7,083 s, and the whole ``make signoff`` 2 hours 18 minutes.
 Global route had no overflow (18.3% of the resource used). The detailed route
