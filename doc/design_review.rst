@@ -414,8 +414,8 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        deadline makes the row read as not expired, and its re-reads can come
        up to 2^21 cycles late.
      - minor
-     - The drain is bounded by 2,048 + 256 + 564 = 2,868 cycles, which the
-       interface states as 2,900 cycles (3.6 us) after ``rel_ready`` rises,
+     - The drain is bounded by 2,048 + 512 + 564 = 3,124 cycles, which the
+       interface states as 3,200 cycles (4.0 us) after ``rel_ready`` rises,
        with ``req_ready`` high. Both documents state the 2^21-cycle limit on a
        re-read following its deadline by one sweep. The wrap is the base
        design's and is not changed.

@@ -399,11 +399,13 @@ Software uses it as follows.
    after the ``hclk`` edge that ends its data phase, or later behind another
    mask write, and a read behind it completes after the load.
 #. Rows that wait only for masked peers then complete at their next scan,
-   within 256 cycles in an idle bank and 17,152 cycles under full arrival
-   load, while the release and request ports move. ``IRQ_STATUS.DONE`` still
-   waits until the collective's last post has left. Re-reads queued for the
-   peer before its bit was set are still sent, at most 141, and the peer may
-   answer them after it returns.
+   within one scan sweep of their bank (interface, section *Timeouts and
+   re-reads*), at most 512 cycles in an idle bank with every row armed, plus
+   two cycles and any wait for the timeout scanner for each row found expired,
+   and 17,152 cycles under full arrival load, while the release and request
+   ports move. ``IRQ_STATUS.DONE`` still waits until the collective's last post
+   has left. Re-reads queued for the peer before its bit was set are still
+   sent, at most 141, and the peer may answer them after it returns.
 #. While a bit is set, keep a list of the tile positions and ``gen`` values
    armed. Do not arm a tile position with a ``gen`` that it used while a peer
    was masked until that peer has been reset or is known to hold no requests

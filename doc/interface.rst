@@ -266,16 +266,20 @@ Timeouts and re-reads
 
 Each bank scans its armed rows in idle cycles. While its row-full queue has
 room and its expired register is free, a bank also starts a scan read at most
-67 cycles after the last one, whatever else it is doing. A scan held off for 64
-cycles takes the next slot that no write-back or arm write takes, and those can
-hold it for at most three cycles. A scan that finds a row past its deadline
-queues one re-read for every missing peer and moves the deadline to
-``NOW + RETRY``, so each missing peer is queued for a re-read at most once per
-retry interval. Re-reads that waited behind a held request port can leave
+67 cycles after the last one, plus one cycle for each row that is not armed
+that its scan pointer passes in between, whatever else it is doing. A scan held
+off for 64 cycles takes the next slot that no write-back or arm write takes,
+and those can hold it for at most three cycles. A scan that finds a row past
+its deadline queues one re-read for every missing peer and moves the deadline
+to ``NOW + RETRY``, so each missing peer is queued for a re-read at most once
+per retry interval. Re-reads that waited behind a held request port can leave
 closer together. Because a bank reaches each row again only as its scan pointer
 comes round, the scan that finds the row expired comes up to one sweep after
-the deadline: at most 256 cycles in an idle bank and at most 256 x 67 = 17,152
-cycles under full arrival load. The re-read then waits its turn in the reissue
+the deadline. In an idle bank a sweep takes at most two cycles for each armed
+row and one for each other row, so 512 cycles with every row armed, and two
+more for each row that the scan finds expired, plus every cycle that such a row
+then waits for the timeout scanner. Under full arrival load a sweep takes at
+most 256 x 67 = 17,152 cycles. The re-read then waits its turn in the reissue
 queue and at the request port. This bound holds while the row is scanned within
 2^21 cycles (about 2.6 ms) of its deadline. A row kept from its scan for longer
 by a held port reads as not expired until ``NOW`` has wrapped past its deadline
@@ -320,9 +324,9 @@ one in the timeout scanner, 132 in the reissue queue and two in the request
 egress), and the peer may answer any of them after it returns.
 
 A scan completes a waiting row as an arrival would. It reaches each armed row
-within 256 cycles in an idle bank and within 17,152 cycles under full arrival
-load, while the row-full queue and the reissue queue move. So a held release
-port or a held request port also holds completions by scan.
+within one sweep (see `Timeouts and re-reads`_), while the row-full queue and
+the reissue queue move. So a held release port or a held request port also
+holds completions by scan.
 
 A release can be sent before the collective's posts have left the request
 port, when the mask completes rows whose posts are still waiting. The slot's
@@ -365,7 +369,7 @@ read that can complete a row only when its row-full queue has room, so with
 ``rel_ready`` held at 0 the banks stop and the arrival ports are held. No
 completion is lost and every tile is released exactly once after ``rel_ready``
 returns to 1, in an order that is free. With ``req_ready`` at 1 and no other
-traffic, the last release is sent within 2,900 ``eng_clk`` cycles (3.6 us)
+traffic, the last release is sent within 3,200 ``eng_clk`` cycles (4.0 us)
 after ``rel_ready`` returns to 1.
 
 Requests that meet

@@ -238,8 +238,10 @@ last. An arm write also goes ahead of a forced scan. Arm writes to one bank
 come at least two cycles apart, and a write-back needs a read two cycles
 earlier, which the forced scan stops. So at most three cycles (two write-backs
 and an arm write, or an arm write, a write-back and an arm write) go ahead of
-it, and a forced scan comes at most 67 cycles after the last under every
-demand that the slot rule allows.
+it, and a forced scan comes at most 67 cycles after the last under every demand
+that the slot rule allows, plus one cycle for each row that is not valid that
+the pointer passes in between, since the count waits while the pointer stands
+on such a row.
 
 The count used to stop in the merge cycle and while the expired register was
 full, and the latency run's forced-scan period check failed with "bank 0
@@ -281,10 +283,15 @@ behind a four-entry output FIFO. An SRAM read on its way to the output FIFO
 counts against its four entries, so the queue holds 132 re-reads at most.
 
 A bank reaches a row again only when its scan pointer comes round, so the scan
-that finds a row expired comes up to one scan sweep after the deadline. That is
-256 cycles in an idle bank and 17,152 cycles under full arrival load (see
-`Throughput`_). The re-read then waits its turn in the reissue queue and at the
-request port.
+that finds a row expired comes up to one scan sweep after the deadline. In an
+idle bank a sweep takes at most two cycles for each valid row, because no scan
+read starts in the merge cycle of the scan before it, and one cycle for each
+other row, so 512 cycles with every row valid. A row that the scan finds
+expired adds two more cycles, in which its restamp is written and the timeout
+scanner takes its entry from the expired register, plus every cycle that the
+entry waits while the scanner is busy. Under full arrival load a sweep takes at
+most 17,152 cycles (see `Throughput`_). The re-read then waits its turn in the
+reissue queue and at the request port.
 
 The bound needs the scan to reach the row within 2^21 cycles (2.6 ms) of its
 deadline. A held release or request port can stop the scans for longer. The
@@ -707,9 +714,11 @@ takes a third of the events and is never the limit.
 
 A bank saturated by arrivals scans only in its forced slots. A valid row is
 then visited at least once in 256 x 67 = 17,152 cycles (21.4 us), since a
-forced scan comes at most 67 cycles after the last (see `Scans`_). A deadline
-can be seen that late. The bound holds only while the bank's row-full queue has
-room and its expired register is free, because a scan starts only then.
+forced scan comes at most 67 cycles after the last, plus one cycle for each row
+that is not valid that the pointer passes, and a sweep scans or passes each of
+the 256 rows once (see `Scans`_). A deadline can be seen that late. The bound
+holds only while the bank's row-full queue has room and its expired register is
+free, because a scan starts only then.
 
 Timing budget
 ~~~~~~~~~~~~~
@@ -939,11 +948,11 @@ either word is a correct outcome.
 When a bit is set, a row that waits only for that peer completes at its next
 merge. That is normally its next scan, since all other members have arrived,
 but a duplicate or a late record of another peer completes it as well (and is
-counted in ``CNT_DUP`` as before). A scan visits a valid row within 256 cycles
-in an idle bank and 17,152 cycles under full arrival load (see `Throughput`_),
-as long as the bank's row-full queue has room and its expired register is free.
-The expired register stays full while the reissue queue is full, so completions
-by scan wait for a held request port just as timeouts do.
+counted in ``CNT_DUP`` as before). A scan visits a valid row within one sweep
+(see `Timeouts and re-reads`_), as long as the bank's row-full queue has room
+and its expired register is free. The expired register stays full while the
+reissue queue is full, so completions by scan wait for a held request port just
+as timeouts do.
 
 When a bit is cleared, rows that completed stay completed, because their valid
 flop is clear and their row-full event is queued. A row that has not completed
@@ -1045,11 +1054,12 @@ without a queue entry, so no event is lost.
 Once ``rel_ready`` rises, with ``req_ready`` high and no other traffic, the
 releases leave at the rate of the count SRAMs. Banks 0 to 3 share one count
 SRAM, so their 1,024 rows take 2,048 cycles. A bank's last rows can wait for
-one more sweep of 256 cycles. If the rows were already past their deadline,
-the scans first wait for the re-reads queued before the mask (at most 141 for
-the peer, four cycles each at the egress, 564 cycles) to leave the expired
-registers. All 384 tiles are therefore released within 2,048 + 256 + 564 =
-2,868 cycles, which the interface states as 2,900 cycles (3.6 us). Each row
+one more sweep of 512 cycles, two for each of its 256 valid rows, since a scan
+finds none of them expired. If the rows were already past their deadline, the
+scans first wait for the re-reads queued before the mask (at most 141 for the
+peer, four cycles each at the egress, 564 cycles) to leave the expired
+registers. All 384 tiles are therefore released within 2,048 + 512 + 564 =
+3,124 cycles, which the interface states as 3,200 cycles (4.0 us). Each row
 completes once, because its valid flop clears in the merge cycle (review row
 R14). Each tile gets four events and sends one release. The order of the
 releases is free.

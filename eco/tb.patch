@@ -431,7 +431,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
 +  // All 1,536 rows wait for peer 21 alone when software masks it, with the
 +  // release port held for 20,000 cycles. Stale records behind the held
 +  // banks must wait at the pins. Once rel_ready rises, the 384 releases
-+  // leave within the specification's 2,900 cycles.
++  // leave within 2,900 cycles, inside the specification's 3,200.
 +  task automatic mask_flood_phase();
 +    policy_t waiting;
 +    longint released;

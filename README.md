@@ -123,9 +123,10 @@ applies to a copy.
   (`flow/eco.tcl`) has not completed on a real change. With 57 hold buffers
   it stopped twice on DRT-1231, at pins that no change touched, and hold is
   now repaired by swaps that reroute nothing.
-- A bank's forced scan comes 65 to 67 cycles after the last under load
-  (specification, section *Scans*). The bench asserts the 64-cycle period
-  only under a flood of stale records.
+- A bank's forced scan comes 65 to 67 cycles after the last under load, plus
+  one cycle for each row that is not armed that its scan pointer passes in
+  between (specification, section *Scans*). The bench asserts the 64-cycle
+  period only between neighbouring armed rows under a flood of stale records.
 - The SRAM macros have only a typical Liberty view, so every figure that
   involves them is an estimate.
 - The ECO adds 5,713 cells and removes 2,223, the copies of cones that
