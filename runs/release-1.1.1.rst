@@ -77,14 +77,14 @@ eight threads (at ``nice`` 5 and 15), for the comparison below.
   b8acca7 build (``cmp``; only ``stage_times.txt`` differs): ``1_synth.v``,
   ``2_floorplan``, ``3_1_global``, ``3_place``, ``4_cts`` and
   ``5_1_global_route``, with ``scan_chains.txt``.
-- From the detailed route on, the b8acca7 build was not made again, so the
-  later stages are compared with the figures that release 1.1's record gives
-  for its run (run record *Release 1.1: hold margin for flat timing in the
-  chip*). The detailed route read 2,631 violations after its second pass and
-  0 at the end. The final report gives setup +13.2 ps at SS, hold +1.8 ps at
-  FF, 65,594 cells and 8,927.2 um2, and the repair ECO made 32 functional
-  swaps (hold at FF +1.5 to +8.2 ps) and 10 shift swaps, each as in release
-  1.1.
+- The later stages were first compared with the figures that release 1.1's
+  record gives for its run (run record *Release 1.1: hold margin for flat
+  timing in the chip*), and later by ``cmp`` (section *Databases past global
+  route*). The detailed route read 2,631 violations after its second pass
+  and 0 at the end. The final report gives setup +13.2 ps at SS, hold
+  +1.8 ps at FF, 65,594 cells and 8,927.2 um2, and the repair ECO made 32
+  functional swaps (hold at FF +1.5 to +8.2 ps) and 10 shift swaps, each as
+  in release 1.1.
 - ECO stage times: synthesis 106 s, implement 1,294, route 4,503, timing
   4,619, threshold-voltage stage with both shift sessions 343. The edit
   added 4,238 cells and removed 2,223 before repair, the route read 27,104,
@@ -152,9 +152,35 @@ build/signoff-release-eco``, with the same figures as above:
    SIGNOFF PASS agr: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    SIGNOFF PASS agr_eco: 31 passed; not applicable: antenna, rebuilt, levels
 
+Databases past global route
+---------------------------
+
+After the sign-off, the b8acca7 build beside this run was taken on from its
+global route to the ECO's GDS, at the same thread counts, 14:24 to 18:33 UTC
+(the first 12 minutes beside a CI check):
+
+.. code-block:: text
+
+   make eco-gds AGR_THREADS=8 ECO_THREADS=14
+
+Its stage times were: detailed route 4,574 s, final 93, repair ECO 307, GDS
+8, ECO synthesis 129, implement 1,373, route 3,997, timing 4,112 and
+threshold-voltage stage 293. Every file of both levels equals this run's
+(``cmp``):
+
+- base: ``5_route``, ``6_final`` and ``7_eco`` (database, DEF and netlist)
+- ECO: ``1_synth.v``, ``5_eco_edit.odb``, ``5_eco_groute`` (database,
+  guide and netlist), ``6_eco_route`` and ``7_eco`` (database, DEF and
+  netlist), ``7_eco_repair.odb``, ``7_eco.vt``, ``eco_touched_nets.txt`` and
+  ``scan_chains.txt``
+- the 50 base and 26 ECO report files, apart from ``stage_times.txt``
+
+The SPEF files differ only in their ``*DATE`` line. The GDS files differ only
+in the dates of the library header and the 191 structure headers. With those
+dates set to zero, both GDS files hash alike.
+
 Not done
 --------
 
-- The b8acca7 build beside this run stopped after global route, so the
-  detailed route and later stages were compared by their reports and the
-  sign-off figures, not by ``cmp`` of the databases.
+- The sign-off, the hand-off views and flat timing were not run on the
+  b8acca7 build, since its databases equal this run's.

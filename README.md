@@ -74,10 +74,10 @@ the floorplan check. Both levels are signed off.
 - `signoff run --release` on that build gave SIGNOFF PASS agr (30 passed)
   and SIGNOFF PASS agr_eco (31 passed, hold +8.02 ps, setup +10.40 ps,
   76.343 mW).
-- Its databases from synthesis to global route equal those of a build of
-  release 1.1 (commit b8acca7) byte for byte, and its later stages and its
-  sign-off figures equal release 1.1's (run record
-  [*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
+- Its databases at every stage of both levels equal those of a build of
+  release 1.1 (commit b8acca7) byte for byte, apart from the dates in the
+  SPEF and GDS headers, and its sign-off figures equal release 1.1's
+  (run record [*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
 
 Release 1.1 (commit b8acca7) was signed off the same way, and release 1.0 is
 commit 8ed8de7. The commits after 3262007 change documents and run records
