@@ -80,8 +80,8 @@ the floorplan check. Both levels are signed off.
   (run record [*Release 1.1.1: the frozen outline set by the flow*](runs/release-1.1.1.rst)).
 
 Release 1.1 (commit b8acca7) was signed off the same way, and release 1.0 is
-commit 8ed8de7. The commits after 3262007 change documents and run records
-only. How the releases were reached is given in [*Runs*](runs/README.rst),
+commit 8ed8de7. The commits after 3262007 change documents, run records and
+one comment in the ECO bench's patch only. How the releases were reached is given in [*Runs*](runs/README.rst),
 section *Releases*, and in the run records named there.
 
 The failed-peer mask as a patch on the routed base, with the base's
