@@ -127,7 +127,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
      model.count_lag = 400;
    endtask
  
-@@ -2097,6 +2136,8 @@
+@@ -2098,6 +2137,8 @@
      drain(10000);
  
      stale_reread_phase();
@@ -135,8 +135,8 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
 +    mask_reread_bound_phase();
    endtask
  
-   // A re-read queued behind a held request port for a row that then
-@@ -2386,6 +2427,7 @@
+   // Re-reads across a collective of 384 tiles, the most a descriptor names.
+@@ -2456,6 +2497,7 @@
      small_group_phase(14, 64, 64, 1);
      check_all_registers();
      bank_burst_phase();
@@ -144,7 +144,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
    endtask
  
    // Each port in turn sends 32 records of one row to one bank, for every
-@@ -2561,6 +2603,8 @@
+@@ -2631,6 +2673,8 @@
      rel_ready_per_mille = 700;
      start_collective(14, 32'h9000_0000, peer_mask(8, 16), 8'hE1, 0, 4'd1, 32, 256, traffic);
      wait_releases(3, 20000);
@@ -153,7 +153,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
  
      // Posted writes and a read in the request crossing, and more writes
      // arriving while the reset takes hold
-@@ -2672,6 +2716,7 @@
+@@ -2742,6 +2786,7 @@
      start_collective(15, 32'h9100_0000, peer_mask(30, 5), 8'hE2, 2, 4'd3, 4, 256, traffic);
      drain(20000);
  
@@ -161,7 +161,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
      test_mode_phase();
    endtask
  
-@@ -2808,6 +2853,8 @@
+@@ -2878,6 +2923,8 @@
      wait_transfer(access);
    endtask
  
@@ -170,7 +170,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
    task automatic run_fab_reset();
      policy_t traffic;
      ahb_transfer pending;
-@@ -2821,11 +2868,16 @@
+@@ -2891,11 +2938,16 @@
      traffic.delay_high = 40;
      start_collective(15, 32'hA000_0000, peer_mask(0, 16), 8'hF1, 64, 4'd2, 48, 256, traffic);
      wait_releases(3, 20000);
@@ -187,7 +187,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
      access = new_transfer(1, model.AddrTimeout, 20000);
      access.checked = 0;
      ahb_queue.push_back(access);
-@@ -2855,6 +2907,7 @@
+@@ -2925,6 +2977,7 @@
      note($sformatf("IRQ_ENABLE write in the first cycle after reset answered %s", access.error ? "ERROR" : "OKAY"));
      wait_link();
      check_reg(model.AddrIrqEnable);
@@ -195,7 +195,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
  
      // A counter read in the first cycle
      fabric_reset_pulse(10);
-@@ -2897,11 +2950,17 @@
+@@ -2967,11 +3020,17 @@
      write_reg(model.AddrIrqEnable, 3);
      check_all_registers();
  
@@ -214,7 +214,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
  
      // Reset falling across ERROR responses, one from the front end and one
      // from the engine
-@@ -2963,6 +3022,871 @@
+@@ -3033,6 +3092,871 @@
      wait_link();
    endtask
  
@@ -1086,7 +1086,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
    // Random collectives, records, faults and bus traffic
    task automatic run_random();
      int total;
-@@ -3061,6 +3985,9 @@
+@@ -3131,6 +4055,9 @@
      real limit_ns;
      void'($value$plusargs("test=%s", test_name));
      limit_ns = test_name == "random" ? 150000.0 : test_name == "doorbell" ? 90000.0 : 60000.0;
@@ -1096,7 +1096,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
      #(limit_ns);
      fail("watchdog expired");
    end
-@@ -3077,7 +4004,7 @@
+@@ -3147,7 +4074,7 @@
      end
      note($sformatf("run %s seed %0d, eng_clk %0.3f ns", test_name, seed, eng_period));
      if (!(test_name inside {"smoke", "workload", "latency", "merge", "timeout", "doorbell", "small_group", "checks",
@@ -1105,7 +1105,7 @@ diff -ruN a/tb/agr_tb.sv b/tb/agr_tb.sv
        fail($sformatf("unknown run %s", test_name));
      end
      power_up();
-@@ -3172,5 +4099,13 @@
+@@ -3242,5 +4169,13 @@
        finish_run();
      end
    end

@@ -2000,6 +2000,7 @@ module agr_tb;
     longint hold_start;
     longint rereads_before;
 
+    far_tile_reread_phase();
     model.reread_slack = 60;
     configure(21'd400, 21'd250);
     slow = manual_policy();
@@ -2097,6 +2098,75 @@ module agr_tb;
     drain(10000);
 
     stale_reread_phase();
+  endtask
+
+  // Re-reads across a collective of 384 tiles, the most a descriptor names.
+  // A re-read entry carries only the row's bank, index and row, from which
+  // the egress rebuilds the tile's sequence number k, the chunk address and,
+  // in row 3 of the last tile, the last length. The single member withholds
+  // row k mod 4 of every tile k and answers every other row as it is posted,
+  // so each k from 0 to 383 is re-read exactly once, the last tile's row 3
+  // among them. The first position is bank 5, index 50, so the index step
+  // from the first tile takes every value from 0 to 63 (bit 5 is set from
+  // k = 192 on), the indices wrap past 63, and every bank but 5 borrows a
+  // tile step. The model checks each re-read's address, length, collective
+  // id and peer; this phase checks that exactly the withheld rows were
+  // re-read, each once.
+  task automatic far_tile_reread_phase();
+    localparam int Slot = 12;
+    localparam int Member = 33;
+    localparam bit [3:0] Gen = 4'd12;
+    policy_t quiet;
+    bit withheld [bit [14:0]];
+    int reread_count [bit [14:0]];
+    bit [14:0] tag;
+    int first;
+    int answered;
+
+    model.reread_slack = 60;
+    configure(21'd600, 21'h1F_FFFF);
+    first = 6 * 50 + 5;
+    for (int k = 0; k < model.Positions; k++) begin
+      withheld[make_tag(Gen, first + k, k % 4)] = 1;
+    end
+    reread_log.delete();
+    quiet = manual_policy();
+    start_collective(Slot, 32'hD000_0000, peer_mask(Member, 1), 8'hD7, first, Gen, model.Positions, 77, quiet);
+
+    begin_step("posts of 384 tiles", 20000);
+    answered = 0;
+    while (answered < 4 * model.Positions) begin
+      while (answered < slot_tags[Slot].size()) begin
+        tag = slot_tags[Slot][answered];
+        if (!withheld.exists(tag)) begin
+          send_member(home_port(tag), tag, Member, random_range(0, 4));
+        end
+        answered++;
+      end
+      @(posedge eng_clk);
+    end
+    step_deadline = 0;
+    drain(30000);
+
+    foreach (reread_log[i]) begin
+      tag = reread_log[i].tag;
+      if (!withheld.exists(tag)) begin
+        fail($sformatf("384 tiles: re-read of tag %h, which was answered when posted", tag));
+      end else if (reread_log[i].peer != Member) begin
+        fail($sformatf("384 tiles: re-read of tag %h for peer %0d", tag, reread_log[i].peer));
+      end
+      reread_count[tag] = reread_count.exists(tag) ? reread_count[tag] + 1 : 1;
+    end
+    foreach (withheld[t]) begin
+      if (!reread_count.exists(t)) begin
+        fail($sformatf("384 tiles: withheld tag %h was never re-read", t));
+      end else if (reread_count[t] != 1) begin
+        fail($sformatf("384 tiles: withheld tag %h re-read %0d times", t, reread_count[t]));
+      end
+    end
+    note($sformatf("384 tiles: %0d re-reads of %0d withheld rows", reread_log.size(), withheld.num()));
+    reread_log.delete();
+    check_counters();
   endtask
 
   // A re-read queued behind a held request port for a row that then
