@@ -36,9 +36,12 @@ Testbench runs are named by their ``+test`` name, the Murphi models are run by
 ``make model``, and sign-off checks are named as the sign-off tool names them.
 The last column gives what the covering run has shown so far. Every testbench
 run passed in ``signoff run --only lock,design,bench`` at commit b978907, and
-both Murphi models ran without error as recorded in *Protocol models*. The
-ECO's testbench cases passed in ``signoff run signoff/agr_eco.toml --only
-lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
+the timeout run with its 384-tile case passed again at commit e52ccdc (``--only
+lock,design,bench,coverage,mutants``, and ``--only lock,design,bench,mutants``
+at the ECO level). Both Murphi models ran without error as recorded in
+*Protocol models*. The ECO's testbench cases passed in ``signoff run
+signoff/agr_eco.toml --only lock,design,bench,coverage,mutants`` on the
+patches of commit 82afd1f.
 
 .. list-table::
    :header-rows: 1
@@ -203,8 +206,9 @@ lock,design,bench,coverage,mutants`` on the patches of commit 82afd1f.
        (``{gen, slot, deadline[21:0]}``) and the egress reads that slot to
        build the re-read. A slot stays busy, with its descriptor locked, from
        its doorbell until the collective's last release has been sent.
-     - timeout, doorbell
-     - passes
+     - timeout, doorbell; the timeout run re-reads one row of every tile of a
+       384-tile collective, so every tile sequence from 0 to 383
+     - passes; the 384-tile case at commit e52ccdc, at both levels
    * - S3
      - A bank starts a read while its row-full queue has one free entry, and a
        read already in flight completes a row first. The second completion

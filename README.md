@@ -81,8 +81,11 @@ the floorplan check. Both levels are signed off.
 
 Release 1.1 (commit b8acca7) was signed off the same way, and release 1.0 is
 commit 8ed8de7. The commits after 3262007 change documents, run records and
-one comment in the ECO bench's patch only. How the releases were reached is given in [*Runs*](runs/README.rst),
-section *Releases*, and in the run records named there.
+the bench only, not the design: the bench's timeout run, and the ECO bench
+through its patch, now also re-read one row of every tile of a 384-tile
+collective (commit e52ccdc). How the releases were reached is given in
+[*Runs*](runs/README.rst), section *Releases*, and in the run records named
+there.
 
 The failed-peer mask as a patch on the routed base, with the base's
 placement and wires kept (1,386 cells added, none removed or moved, 2,091
